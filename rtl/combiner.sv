@@ -1,0 +1,178 @@
+// Combiner with LLR scaling.
+// A tone accepted at edge T reads the W and scale words of its slot and group at T+1, takes
+// them from the bank registers at T+2 and through the bank select at T+3, multiplies at T+4
+// and T+5, rounds at T+5 and T+6 and enters the output queue at T+7, so it leaves at T+8.
+// Because fft_ready is never high in two adjacent cycles, every stage register holds a tone
+// for two cycles, which lets the multipliers work twice per tone and the stages load without enables.
+module combiner (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        fft_valid,
+  output logic        fft_ready,
+  input  logic [47:0] fft_data,
+  input  logic [12:0] fft_tag,
+
+  output logic        dmp_valid,
+  input  logic        dmp_ready,
+  output logic [47:0] dmp_data,
+  output logic [15:0] dmp_scale,
+  output logic [12:0] dmp_tag,
+
+  input  logic [31:0] slot_gain,
+  input  logic [3:0]  slot_valid,
+
+  input  logic        w_write_valid,
+  output logic        w_write_ready,
+  input  logic [1:0]  w_write_slot,
+  input  logic [7:0]  w_write_group,
+  input  logic [63:0] w_write_matrix,
+  input  logic [15:0] w_write_scales
+);
+
+  // valid pulse of each stage
+  logic [6:0] valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 7'd0;
+    end else begin
+      valid <= {valid[5:0], fft_valid & fft_ready};
+    end
+  end
+
+  // input register
+  logic [47:0] samples_0;
+  logic [12:0] tag_0;
+
+  always_ff @(posedge clk) begin
+    if (fft_valid & fft_ready) begin
+      samples_0 <= fft_data;
+      tag_0 <= fft_tag;
+    end
+  end
+
+  // Sample slot_valid once, in the read cycle, so that both rows of W and the scales of a
+  // tone come from the same decision.
+  logic tracked_1;
+  logic tracked_2;
+
+  always_ff @(posedge clk) begin
+    if (valid[0]) begin
+      tracked_1 <= slot_valid[tag_0[12:11]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tracked_2 <= tracked_1;
+  end
+
+  // samples and tag to the datapath
+  logic [47:0] samples_1;
+  logic [47:0] samples_2;
+  logic [47:0] samples_3;
+  logic [12:0] tag_1;
+  logic [12:0] tag_2;
+  logic [12:0] tag_3;
+  logic [12:0] tag_4;
+  logic [12:0] tag_5;
+
+  always_ff @(posedge clk) begin
+    samples_1 <= samples_0;
+    samples_2 <= samples_1;
+    samples_3 <= samples_2;
+    tag_1 <= tag_0;
+    tag_2 <= tag_1;
+    tag_3 <= tag_2;
+    tag_4 <= tag_3;
+    tag_5 <= tag_4;
+  end
+
+  // banks
+  logic [63:0] matrix_3;
+  logic [15:0] scales_3;
+
+  combiner_banks u_banks (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .read_valid     (valid[0]),
+    .read_slot      (tag_0[12:11]),
+    .read_group     (tag_0[10:3]),
+    .w_write_valid  (w_write_valid),
+    .w_write_ready  (w_write_ready),
+    .w_write_slot   (w_write_slot),
+    .w_write_group  (w_write_group),
+    .w_write_matrix (w_write_matrix),
+    .w_write_scales (w_write_scales),
+    .select_slot    (tag_2[12:11]),
+    .select_tracked (tracked_2),
+    .matrix         (matrix_3),
+    .scales         (scales_3)
+  );
+
+  // combining multiply
+  logic [23:0] stream_0;
+  logic [23:0] stream_1;
+
+  combiner_multiply u_multiply (
+    .clk       (clk),
+    .first_row (valid[3]),
+    .matrix    (matrix_3),
+    .samples   (samples_3),
+    .stream_0  (stream_0),
+    .stream_1  (stream_1)
+  );
+
+  // LLR scale products
+  logic [7:0]  gain_3;
+  logic [7:0]  gain_4;
+  logic [15:0] scales_4;
+
+  always_ff @(posedge clk) begin
+    if (valid[2]) begin
+      gain_3 <= slot_gain[8*tag_2[12:11] +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gain_4 <= gain_3;
+    scales_4 <= scales_3;
+  end
+
+  // Bit 15 of both products is unread in A0 but must survive synthesis, because revision A1
+  // ORs it into the stream's scale byte from spare gates.
+  (* keep *) logic [15:0] scale_product_0;
+  (* keep *) logic [15:0] scale_product_1;
+
+  always_ff @(posedge clk) begin
+    scale_product_0 <= scales_4[7:0] * gain_4;
+    scale_product_1 <= scales_4[15:8] * gain_4;
+  end
+
+  // output queue
+  logic [76:0] result;
+  logic [76:0] dmp_word;
+
+  assign result = {tag_5, scale_product_1[14:7], scale_product_0[14:7], stream_1, stream_0};
+
+  combiner_queue #(
+    .WIDTH (77)
+  ) u_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fft_valid    (fft_valid),
+    .fft_ready    (fft_ready),
+    .result_valid (valid[6]),
+    .result       (result),
+    .dmp_valid    (dmp_valid),
+    .dmp_ready    (dmp_ready),
+    .dmp_word     (dmp_word)
+  );
+
+  assign dmp_data = dmp_word[47:0];
+  assign dmp_scale = dmp_word[63:48];
+  assign dmp_tag = dmp_word[76:64];
+
+endmodule
