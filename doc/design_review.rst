@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the customer's statement
+and the plan, and who worked concrete cases through it. A second reading of the plan later
+added two cases (R12 and R13). Each row gives the failing case, its severity, what was done,
+and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With three engines one engine runs 86 groups. At 150 cycles a group that is 12,900
+       cycles before any port wait, over the 12,800-cycle slot bound.
+     - serious
+     - The engine issues a group every 140 cycles or less with port waits counted
+       (86 x 140 = 12,040).
+     - ``test=workload`` prints ``slot_cycles`` at the chosen engine count
+   * - R2
+     - With the tracker first on the T port, a new sounding of the slot being tracked holds
+       its T bank for 512 cycles and an engine waiting for H takes about 660 cycles.
+     - serious
+     - Engines first on the T port, round-robin. The tracker waits and holds ``est_ready`` low.
+     - ``test=retrack``
+   * - R3
+     - Engines started one cycle apart finish together. With tones of the same slot
+       streaming, the C/L port is free every other cycle, so waits reach four cycles and a
+       single write buffer loses results.
+     - serious
+     - A one-entry result buffer per engine, granted round-robin; an engine with a full
+       buffer stalls. The waits are counted in the group budget.
+     - ``test=retrack``
+   * - R4
+     - ``H + ((E - H) >>> k)`` rounds toward minus infinity. A step from 20 to 30 stalls at 23
+       for k = 3 and never moves for k = 4.
+     - serious
+     - Round before the shift, ``(E - H + 2^(k-1)) >>> k`` (see R13 for the remaining dead
+       zone).
+     - ``test=tracking``
+   * - R5
+     - With ``W = U^H`` stream ``i`` leaves as ``sigma_i`` times its symbols, and the demapper
+       slices wrong bits for outer points at any SNR.
+     - serious
+     - ``W = S^-1 U^H`` in Q2.5 with saturated sums; the LLR scales follow ``sigma_i`` squared.
+     - model accuracy check; ``test=workload`` with singular values 1 and 0.5
+   * - R6
+     - One kept overflow bit for two scale products either forces the other stream to 255 or
+       leaves it wrapping, and synthesis removes the unkept bit with its carry logic.
+     - serious
+     - Both products keep bit 15 in A0, and A1 ORs each into its own byte.
+     - ``test=scales`` shows the A0 wrap per stream
+   * - R7
+     - About 220 groups are needed for 60 um coverage, and at 125 um2 a group they exceed 3%
+       of the cell area.
+     - serious
+     - The smallest complete group (scan flop, tie-low, NAND2, NOR2, OR2, INV). The count is
+       taken from coverage on the real floorplan, and both figures are measured.
+     - the spare check in the flow, on every placed layout
+   * - R8
+     - Metal1 followpins and via stacks from TopMetal1 would put Metal1 to Metal4 inside the
+       process-monitor keep-out.
+     - serious
+     - Rows and followpins are cut around the keep-out and no via stack lands in it.
+     - the floorplan check in CI reads every Metal1 to Metal4 shape
+   * - R9
+     - The north edge centre lies over the codebook macro, so clock pins there face a macro.
+     - minor
+     - Clock and reset pins west of CB, beside the MAC pins.
+     - the pin-side check in CI
+   * - R10
+     - A status read that clears the overrun flag loses it when a MAC reset discards the
+       report.
+     - minor
+     - The flag clears only on the core reset.
+     - revision A1 bench case
+   * - R11
+     - Rows A and B are about 2,140 um long with halos and fit only while the core is about
+       2,180 um wide.
+     - minor
+     - One L bank of each row moves to the open east part of row C if the synthesis comes in
+       smaller.
+     - the floorplan run at the synthesized netlist
+   * - R12
+     - A core reset alone in the middle of a 40-word codebook load clears the FIFOs. The MAC
+       then sends word 41, which the decoder would take as a header. Reports cut by a reset
+       are likewise continued by the next report's header.
+     - serious
+     - ``mac_rx_first`` and ``mac_tx_first`` mark every header. After any reset the decoder
+       discards words until a first word, and a cut report is never continued.
+     - ``test=resets``
+   * - R13
+     - With rounding alone, k = 4, H = +5 and every later E = -3 give a correction of 0, so H
+       keeps the wrong sign forever (the dead zone is 2^(k-1) LSB).
+     - serious
+     - When the rounded correction is zero and E differs from H, H moves one LSB toward E.
+     - ``test=tracking``; the tracker model

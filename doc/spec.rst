@@ -1,0 +1,195 @@
+sanya-bfrx specification
+========================
+
+sanya-bfrx is the precoding and combining block of a two-stream powerline receiver. The tones
+of a symbol are grouped eight at a time into 256 groups, and the mains cycle is split into
+four slots. For each group and slot the block tracks the 2x2 complex channel from sounding
+estimates, takes its SVD by complex Jacobi rotations on CORDIC engines, quantizes the right
+singular vectors to a codebook index for feedback and reads the quantized precoder back. A
+second Jacobi pass on the effective channel gives the combining matrix and the singular
+values, which are applied to every data tone together with LLR scaling.
+
+The block is closed flat in IHP SG13G2 at 137.5 MHz as revision A0. Revision A1 adds two
+changes as a metal-only respin of A0, using spare cells placed in A0.
+
+What the ports show is specified in the interface document, and the arithmetic of the Jacobi
+engines in the algorithm description. This document covers the structure, the budgets and
+the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+     - memories
+   * - configuration-packet decoder and slot sequencer
+     - ``config_sequencer``
+     - MAC-side CDC FIFOs, packet decoding into slot and global registers, codebook loads,
+       reports, dispatch of a slot's 256 group jobs to free engines, slot completion, status
+     - none
+   * - channel tracker
+     - ``channel_tracker``
+     - read-modify-write of the tracked channel from each estimate
+     - T0 to T3 (256x64, one per slot)
+   * - Jacobi engine array
+     - ``jacobi_array``
+     - ``NUM_ENGINES`` engines (planned 4), shared ports to T, to the quantizer and to C/L
+     - none
+   * - precoder quantizer and feedback writer
+     - ``precoder_quantizer``
+     - angle quantization to the 6-bit index, codebook read of V, feedback-index writes
+     - CB (256x64, four books of 64), FB (256x32, a byte lane per slot)
+   * - combiner with LLR scaling
+     - ``combiner``
+     - ``y = W r`` for every tone and the two scaled LLR scales, fixed latency 8
+     - C0 to C3 (256x64), L0 to L3 (256x16)
+
+Every memory is a single-port IHP SRAM (``RM_IHPSG13_1P_256x64_c2_bm_bist``,
+``_256x16_`` and ``_256x32_``) behind a wrapper that ties the BIST pins low, sets ``A_DLY``
+to 1 and holds ``A_MEN`` low while ``test_mode`` is high. Clock gates
+(``sg13g2_slgcp_1``) and two-flop synchronizers have wrappers too.
+
+Data flow
+---------
+
+A sounding arrives as 256 estimates of one slot. The tracker updates T at each estimate, and
+the 256th estimate of a slot completes its sounding. If tracking is enabled, the sequencer
+then starts the slot and hands its groups to free engines. An engine reads H from T, runs
+pass 1, sends its two angles to the shared quantizer, gets V back from the codebook, runs
+pass 2 on ``H V`` and writes W and the two scales to C and L. The slot completes with its
+256th write, and its combining words become valid if they were not already.
+
+Data tones flow independently of tracking. Each tone reads the W and scale word of its slot
+and group, so a tone always sees a whole old or a whole new pair.
+
+Combiner pipeline
+-----------------
+
+T is the edge at which a tone is accepted. With the demapper ready, the tone leaves at T+8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - T+1
+     - input register drives address and enable of the slot's C and L banks
+   * - T+2
+     - SRAM read; DOUT is registered beside each bank
+   * - T+3
+     - bank select and transport to the datapath
+   * - T+4, T+5
+     - combining multiply on eight 12x8 multipliers, each used twice per tone
+   * - T+6
+     - sums, rounding and saturation; scale products registered at full 16-bit width
+   * - T+7
+     - output select
+   * - T+8
+     - output register, ``dmp_valid``
+
+The SRAM's clock-to-output is 5.2 ns of the 7.27 ns period at the slow corner (5.15 to 5.29 ns
+in the Liberty tables, depending on load and input slew). That leaves about 1.8 ns, less
+the 0.22 ns uncertainty and the setup of the capturing flop, so only wire may stand between
+DOUT and its register, and each DOUT register is placed within about 100 um of its pin.
+
+Two latencies are architectural and cannot be pipelined away. The eight-cycle tone latency
+is what the demapper's pilot alignment counts on, and the 200-cycle group bound keeps
+tracking within two symbol periods.
+
+Engine budget
+-------------
+
+A slot has 256 groups and must be tracked in 12,800 cycles (two symbols). With ``N``
+engines one engine runs ``ceil(256 / N)`` groups, so the issue interval ``I`` must satisfy
+``ceil(256 / N) * I <= 12,800`` with room for the start and the last writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engines
+     - groups per engine
+     - largest interval
+     - at 140 cycles
+   * - 3
+     - 86
+     - 148
+     - 12,040
+   * - 4
+     - 64
+     - 200
+     - 8,960
+   * - 5
+     - 52
+     - 246
+     - 7,280
+
+We design the engine for 140 cycles or less with the port waits counted, so every count from
+3 to 5 meets the bound. The waits are up to ``N - 1`` cycles on the T port (round-robin among
+engines), the shared quantizer's queue, and up to ``2N`` cycles on a C/L port, where
+streaming tones of the same slot take every other cycle. The schedule of one group is in the
+algorithm description.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - users
+     - rule
+   * - C_s and L_s port
+     - combiner read, engine write
+     - combiner first; engine results wait in one-entry buffers, granted round-robin
+   * - T_s port
+     - engine read, tracker read-modify-write
+     - engines first, round-robin; the tracker holds ``est_ready`` low while it waits
+   * - CB port
+     - quantizer read, codebook load
+     - quantizer first
+   * - FB port
+     - quantizer write, report read
+     - quantizer first; a report reads only its slot's byte lane
+   * - slot start
+     - sequencer
+     - a start while another slot runs is queued, one pending bit per slot
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - serves
+   * - ``clk_core``
+     - 7.2727 ns (137.5 MHz)
+     - everything but the MAC halves of the CDC FIFOs
+   * - ``clk_mac``
+     - 10 ns (100 MHz), asynchronous
+     - the MAC halves of both CDC FIFOs
+   * - both, mode ``scan_shift``
+     - 40 ns (25 MHz)
+     - scan shift with ``scan_en`` and ``test_mode`` high
+
+The engine array, the tracker and the combiner have their own clock gates, and an idle engine
+is gated. Both resets assert asynchronously and release synchronously in their own domain.
+
+Revision A1
+-----------
+
+A1 changes metal only. Its two changes are designed in from A0:
+
+1. LLR scale saturation. Each stream's 16-bit scale product register keeps bit 15 in A0,
+   although A0 leaves it unread, because synthesis would otherwise remove it with its carry
+   logic and no spare could rebuild it. A1 ORs stream ``i``'s bit 15 into stream ``i``'s eight
+   output bits with 16 spare gates beside the output register.
+2. Overrun flag. The sequencer's ``slot_start`` pulse and ``jobs_running`` signal exist in A0,
+   and the status word has a reserved bit that reads 0. A1 takes one spare scan flop as a
+   sticky flag (D = Q or (``slot_start`` and ``jobs_running``)), cleared only by the core
+   reset, and drives the reserved bit from it.
