@@ -23,7 +23,15 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=retrack +seed=2",
+      "+test=tracking +seed=3",
+      "+test=scales +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=mixed +seed=6",
+      "+test=resets +seed=7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/sanya_model.py",
