@@ -1,7 +1,7 @@
 // Channel tracker: read-modify-write of the tracked channel H in T0..T3 for each estimate.
 // An estimate waits in the input register for a cycle in which no engine read and no own
-// write uses its bank, is read, updated from the bank register one cycle later and queued for
-// its write, which again waits for a cycle without an engine read. Engine reads are registered
+// write uses its bank, is read, updated two cycles later and queued for its write, which
+// again waits for a cycle without an engine read. Engine reads are registered
 // and always served first, and return their word four cycles after the request.
 module channel_tracker (
   input  logic        clk,
@@ -107,27 +107,44 @@ module channel_tracker (
     end
   end
 
-  // update pipeline: bank access, then the step from the bank register
+  // Update pipeline: bank access, bank select, then the step. Reads are at least two cycles
+  // apart, so every stage register holds its estimate for two cycles and update_data can be
+  // taken straight from access_data.
   logic        access_valid;
+  logic        select_valid;
   logic        update_valid;
   logic [63:0] access_data;
   logic [63:0] update_data;
   logic [1:0]  access_slot;
+  logic [1:0]  select_slot;
   logic [1:0]  update_slot;
   logic [7:0]  access_group;
+  logic [7:0]  select_group;
   logic [7:0]  update_group;
   logic        access_first;
+  logic        select_first;
   logic        update_first;
   logic        access_last;
+  logic        select_last;
   logic        update_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid <= 1'b0;
+      select_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
       access_valid <= estimate_read;
-      update_valid <= access_valid;
+      select_valid <= access_valid;
+      update_valid <= select_valid;
+    end
+  end
+
+  // The counters move on the read edge, so the sounding flags are taken only then.
+  always_ff @(posedge clk) begin
+    if (estimate_read) begin
+      access_first <= estimate_first;
+      access_last <= estimate_last;
     end
   end
 
@@ -135,22 +152,29 @@ module channel_tracker (
     access_data <= estimate_data;
     access_slot <= estimate_slot;
     access_group <= estimate_group;
-    access_first <= estimate_first;
-    access_last <= estimate_last;
+    select_slot <= access_slot;
+    select_group <= access_group;
+    select_first <= access_first;
+    select_last <= access_last;
     update_data <= access_data;
-    update_slot <= access_slot;
-    update_group <= access_group;
-    update_first <= access_first;
-    update_last <= access_last;
+    update_slot <= select_slot;
+    update_group <= select_group;
+    update_first <= select_first;
+    update_last <= select_last;
   end
 
+  // bank select
   logic [63:0] bank_read [4];
   logic [63:0] channel;
-  logic [63:0] updated;
   logic [2:0]  shift;
 
-  assign channel = bank_read[update_slot];
-  assign shift = track_shift[3*update_slot +: 3];
+  always_ff @(posedge clk) begin
+    channel <= bank_read[select_slot];
+    shift <= track_shift[3*select_slot +: 3];
+  end
+
+  // tracking step
+  logic [63:0] updated;
 
   for (genvar index = 0; index < 8; index++) begin : g_element
     tracker_element u_element (
@@ -163,14 +187,16 @@ module channel_tracker (
   end
 
   // write queue
-  logic [63:0] queue_data [2];
-  logic [1:0]  queue_slot [2];
-  logic [7:0]  queue_group [2];
-  logic [1:0]  queue_last;
-  logic [1:0]  queue_valid;
-  logic        queue_head;
-  logic        queue_tail;
-  logic        write_go;
+  localparam int ENTRIES = 3;
+
+  logic [63:0]        queue_data [ENTRIES];
+  logic [1:0]         queue_slot [ENTRIES];
+  logic [7:0]         queue_group [ENTRIES];
+  logic [ENTRIES-1:0] queue_last;
+  logic [ENTRIES-1:0] queue_valid;
+  logic [1:0]         queue_head;
+  logic [1:0]         queue_tail;
+  logic               write_go;
 
   always_ff @(posedge clk) begin
     if (update_valid) begin
@@ -183,27 +209,28 @@ module channel_tracker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_valid <= 2'b00;
-      queue_head <= 1'b0;
-      queue_tail <= 1'b0;
+      queue_valid <= '0;
+      queue_head <= 2'd0;
+      queue_tail <= 2'd0;
     end else begin
       if (update_valid) begin
-        queue_tail <= ~queue_tail;
+        queue_tail <= (queue_tail == 2'(ENTRIES - 1)) ? 2'd0 : queue_tail + 2'd1;
       end
       if (write_go) begin
-        queue_head <= ~queue_head;
+        queue_head <= (queue_head == 2'(ENTRIES - 1)) ? 2'd0 : queue_head + 2'd1;
       end
-      for (int entry = 0; entry < 2; entry++) begin
-        if (update_valid & (queue_tail == 1'(entry))) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (update_valid & (queue_tail == 2'(entry))) begin
           queue_valid[entry] <= 1'b1;
-        end else if (write_go & (queue_head == 1'(entry))) begin
+        end else if (write_go & (queue_head == 2'(entry))) begin
           queue_valid[entry] <= 1'b0;
         end
       end
     end
   end
 
-  // Port order on each bank: engine read, then own write, then own read.
+  // Port order on each bank: engine read, then own read, then own write. Own reads come at
+  // most every other cycle, so a write waits for one of them at most one cycle.
   logic       write_valid;
   logic [1:0] write_slot;
   logic [7:0] write_group;
@@ -213,32 +240,33 @@ module channel_tracker (
   assign write_valid = queue_valid[queue_head];
   assign write_slot = queue_slot[queue_head];
   assign write_group = queue_group[queue_head];
-  assign write_blocked = engine_valid_1 & (engine_slot_1 == write_slot);
+  assign read_blocked = engine_valid_1 & (engine_slot_1 == estimate_slot);
+  assign write_blocked = (engine_valid_1 & (engine_slot_1 == write_slot))
+                       | (estimate_read & (estimate_slot == write_slot));
   assign write_go = write_valid & ~write_blocked;
 
-  assign read_blocked = (engine_valid_1 & (engine_slot_1 == estimate_slot))
-                      | (write_go & (write_slot == estimate_slot));
-
   // An estimate of a group still in flight waits for that write, so it reads the new H.
-  logic       same_group;
-  logic [1:0] queued_same;
+  logic               same_group;
+  logic [ENTRIES-1:0] queued_same;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_queued
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_queued
     assign queued_same[entry] = queue_valid[entry]
                               & (queue_slot[entry] == estimate_slot)
                               & (queue_group[entry] == estimate_group);
   end
 
   assign same_group = (access_valid & (access_slot == estimate_slot) & (access_group == estimate_group))
+                    | (select_valid & (select_slot == estimate_slot) & (select_group == estimate_group))
                     | (update_valid & (update_slot == estimate_slot) & (update_group == estimate_group))
                     | (|queued_same);
 
-  // The queue has two places: count every estimate that will reach it, less the one leaving now.
+  // Every estimate already read must find a place in the queue.
   logic [2:0] pending;
   logic       room;
 
-  assign pending = 3'(access_valid) + 3'(update_valid) + 3'(queue_valid[0]) + 3'(queue_valid[1]);
-  assign room = (pending - 3'(write_go)) < 3'd2;
+  assign pending = 3'(access_valid) + 3'(select_valid) + 3'(update_valid)
+                 + 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]);
+  assign room = pending < 3'(ENTRIES);
 
   assign estimate_read = estimate_valid & ~read_blocked & ~same_group & room;
 

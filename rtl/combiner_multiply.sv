@@ -46,8 +46,8 @@ module combiner_multiply (
   logic signed [21:0] sum_re;
   logic signed [21:0] sum_im;
 
-  assign sum_re = product[0] - product[1] + product[4] - product[5] + 22'sd16;
-  assign sum_im = product[2] + product[3] + product[6] + product[7] + 22'sd16;
+  assign sum_re = 22'(product[0]) - 22'(product[1]) + 22'(product[4]) - 22'(product[5]) + 22'sd16;
+  assign sum_im = 22'(product[2]) + 22'(product[3]) + 22'(product[6]) + 22'(product[7]) + 22'sd16;
 
   logic signed [16:0] rounded_re;
   logic signed [16:0] rounded_im;

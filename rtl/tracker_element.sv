@@ -10,21 +10,24 @@ module tracker_element (
   logic signed [8:0] difference;
   assign difference = $signed({estimate[7], estimate}) - $signed({channel[7], channel});
 
-  // round half up before the shift
-  logic [9:0]        half;
-  logic signed [9:0] biased;
-  logic signed [9:0] shifted;
+  // Rounding by (d + 2^(k-1)) >>> k is done as ((d >>> (k-1)) + 1) >>> 1, which gives the
+  // same value and puts an incrementer instead of an adder behind the shifter.
+  logic signed [8:0] partial;
+  logic signed [9:0] incremented;
+  logic [8:0]        rounded;
 
-  assign half = (shift == 3'd0) ? 10'd0 : (10'd1 << (shift - 3'd1));
-  assign biased = $signed({difference[8], difference}) + $signed(half);
-  assign shifted = biased >>> shift;
+  assign partial = difference >>> (shift - 3'd1);
+  assign incremented = $signed({partial[8], partial}) + 10'sd1;
+  assign rounded = (shift == 3'd0) ? difference : incremented[9:1];
 
   // A rounded step of zero still moves one LSB toward the estimate, which removes the dead zone.
-  logic       stalled;
+  logic settled;
+  logic stalled;
   logic [7:0] step;
 
-  assign stalled = (shifted == 10'sd0) & (difference != 9'sd0);
-  assign step = stalled ? {{7{difference[8]}}, 1'b1} : shifted[7:0];
+  assign settled = (&partial) | ~(|partial);
+  assign stalled = (shift != 3'd0) & settled & (difference != 9'sd0);
+  assign step = stalled ? {{7{difference[8]}}, 1'b1} : rounded[7:0];
 
   assign updated = first ? estimate : channel + step;
 
