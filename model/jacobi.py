@@ -161,12 +161,8 @@ def pass_two(h, v, trace=None):
     d_re = magnitude_shift(det_re, det_exponent)
     d_im = magnitude_shift(det_im, det_exponent)
     d_power = d_re * d_re + d_im * d_im
-    if d_power:
-        power_exponent = d_power.bit_length() - 12
-        power_mantissa = d_power >> power_exponent
-    else:
-        power_exponent = 0
-        power_mantissa = 0
+    power_exponent = max(9, d_power.bit_length() - 12)
+    power_mantissa = d_power >> power_exponent
     det_inverse = reciprocal(power_mantissa)
     z_re = round_shift(d_re * det_inverse, 11)
     z_im = round_shift(-(d_im * det_inverse), 11)
@@ -180,8 +176,8 @@ def pass_two(h, v, trace=None):
 
     # scales: 32 sigma^2
     scale0 = clamp((norm + 1024) >> 11, 0, 255)
-    scale_shift = 33 + norm_exponent - power_exponent - 2 * det_exponent
-    scale1 = saturate_scale(power_mantissa * norm_inverse, scale_shift)
+    scale_shift = 32 + norm_exponent - power_exponent - 2 * det_exponent
+    scale1 = saturate_scale((power_mantissa >> 1) * norm_inverse, scale_shift)
 
     if trace is not None:
         trace.update(g=g, norm=norm, det_re=det_re, det_im=det_im, norm_mantissa=norm_mantissa,

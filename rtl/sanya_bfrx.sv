@@ -158,6 +158,18 @@ module sanya_bfrx #(
     .t_read_data       (t_read_data)
   );
 
+  // quantizer requests and precoder responses
+  logic        quantize_valid;
+  logic        quantize_ready;
+  logic [1:0]  quantize_slot;
+  logic [7:0]  quantize_group;
+  logic [1:0]  quantize_book;
+  logic [5:0]  quantize_index;
+  logic [2:0]  quantize_tag;
+  logic        precoder_valid;
+  logic [2:0]  precoder_tag;
+  logic [63:0] precoder_matrix;
+
   jacobi_array #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_jacobi_array (
@@ -181,8 +193,17 @@ module sanya_bfrx #(
     .w_write_slot      (w_write_slot),
     .w_write_group     (w_write_group),
     .w_write_matrix    (w_write_matrix),
-    .w_write_scales    (w_write_scales)
-    // quantizer request and response ports: see precoder_quantizer
+    .w_write_scales    (w_write_scales),
+    .quantize_valid    (quantize_valid),
+    .quantize_ready    (quantize_ready),
+    .quantize_slot     (quantize_slot),
+    .quantize_group    (quantize_group),
+    .quantize_book     (quantize_book),
+    .quantize_index    (quantize_index),
+    .quantize_tag      (quantize_tag),
+    .precoder_valid    (precoder_valid),
+    .precoder_tag      (precoder_tag),
+    .precoder_matrix   (precoder_matrix)
   );
 
   precoder_quantizer u_precoder_quantizer (
@@ -197,8 +218,17 @@ module sanya_bfrx #(
     .fb_read_ready      (fb_read_ready),
     .fb_read_group      (fb_read_group),
     .fb_read_data_valid (fb_read_data_valid),
-    .fb_read_data       (fb_read_data)
-    // engine request and response ports: see jacobi_array
+    .fb_read_data       (fb_read_data),
+    .quantize_valid     (quantize_valid),
+    .quantize_ready     (quantize_ready),
+    .quantize_slot      (quantize_slot),
+    .quantize_group     (quantize_group),
+    .quantize_book      (quantize_book),
+    .quantize_index     (quantize_index),
+    .quantize_tag       (quantize_tag),
+    .precoder_valid     (precoder_valid),
+    .precoder_tag       (precoder_tag),
+    .precoder_matrix    (precoder_matrix)
   );
 
   combiner u_combiner (
