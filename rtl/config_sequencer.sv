@@ -187,14 +187,13 @@ module config_sequencer (
   );
 
   // status words
-  logic [31:0] status_word0;
   logic [31:0] status_word1;
+  logic [31:0] status_word2;
 
-  assign status_word0 = {completed_longest, completed_cycles};
-
-  // Bit 11 is held for the revision A1 overrun flag and reads 0 here.
-  assign status_word1 = {8'd0, error_count, auto_feedback, tracking_enable, completed_slot,
-                         1'b0, tracked_slot, running, pending, slot_valid};
+  // Bit 31 is held for the revision A1 overrun flag and reads 0 here.
+  assign status_word1 = {1'b0, auto_feedback, tracking_enable, completed_slot, tracked_slot,
+                         running, pending, slot_valid, completed_cycles};
+  assign status_word2 = {8'd0, error_count, completed_longest};
 
   // reports
 
@@ -209,8 +208,8 @@ module config_sequencer (
     .slot_completed     (completed),
     .completed_slot     (completed_slot),
     .auto_feedback      (auto_feedback),
-    .status_word0       (status_word0),
     .status_word1       (status_word1),
+    .status_word2       (status_word2),
     .fb_read_valid      (fb_read_valid),
     .fb_read_ready      (fb_read_ready),
     .fb_read_group      (fb_read_group),

@@ -17,8 +17,8 @@ module report_builder (
   input  logic [1:0]  completed_slot,
   input  logic        auto_feedback,
 
-  input  logic [31:0] status_word0,
   input  logic [31:0] status_word1,
+  input  logic [31:0] status_word2,
 
   output logic        fb_read_valid,
   input  logic        fb_read_ready,
@@ -221,7 +221,7 @@ module report_builder (
   // the first one leaves, so both words describe one moment.
   always_ff @(posedge clk) begin
     if (state == STATUS_FIRST) begin
-      packed_word <= status_word1;
+      packed_word <= status_word2;
     end else if (response_valid) begin
       packed_word <= {response_byte, packed_word[31:8]};
     end
@@ -239,7 +239,7 @@ module report_builder (
       tx_data = {1'b1, OPCODE_FEEDBACK, 2'b00, head_slot, 24'd0};
     end else if (state == STATUS_FIRST) begin
       tx_push = 1'b1;
-      tx_data = {1'b0, status_word0};
+      tx_data = {1'b0, status_word1};
     end else if (state == STATUS_SECOND) begin
       tx_push = 1'b1;
       tx_data = {1'b0, packed_word};
