@@ -1,0 +1,87 @@
+# Shared setup for the OpenROAD stages of sanya_bfrx
+
+set stage_dir $::env(STAGE_DIR)
+set build_dir $::env(BUILD)
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+} else {
+  set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+}
+
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(SRAM_LEFS) { read_lef $lef }
+  read_timing_views
+}
+
+proc read_timing_views {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+  foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+}
+
+# parasitics estimate from the kit's layer values
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}
+
+proc load_stage {previous} {
+  read_timing_views
+  read_db $::build_dir/$previous/$previous.odb
+  read_sdc $::env(SDC_FILE)
+  set_wire_parasitics
+  set_dont_use $::env(DONT_USE)
+}
+
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb
+}
+
+# Stop on an unclocked register, an unconstrained endpoint or a loop.
+proc check_constraints {} {
+  sta::with_output_to_variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+  }
+  puts $report
+  if {[string trim $report] ne ""} {
+    error "check_setup is not clean"
+  }
+}
+
+# Every supply pin of every instance must sit on a supply net.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+  if {$open} { error "$open supply pins are unconnected" }
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+proc report_stage_timing {name} {
+  estimate_parasitics -placement
+  set report [open $::stage_dir/timing.rpt w]
+  foreach corner {slow fast} {
+    puts $report "corner $corner: wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max]"
+  }
+  close $report
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
