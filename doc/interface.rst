@@ -267,22 +267,336 @@ to its write, and a slot completes at most 12,800 cycles after it starts.
 MAC link
 --------
 
-Packet formats, the registers, the reports and the reset behaviour of the MAC link are
-given below.
+Both directions of the MAC link carry packets of 32-bit words on ``clk_mac``. The first word
+of every packet is its header, marked by ``mac_rx_first`` (or ``mac_tx_first``) high, and
+the opcode in header bits [31:28] sets the packet's kind and length. The link has no end
+marker, so a packet ends with its last word and a new header is the only way to start the
+next one.
 
-.. The sections below are completed with the configuration decoder.
+The block executes the packets one at a time and in the order they arrive, each when its
+last word has arrived. The words cross to ``clk_core`` through an eight-word receive FIFO,
+and ``mac_rx_ready`` is high whenever that FIFO has room. The decoder takes one word per
+``clk_core`` cycle, so the link runs at the full ``clk_mac`` rate except where the decoder
+waits. It waits for a codebook entry while the quantizer holds the codebook port, and for a
+status or feedback request while four reports are already queued.
+
+Framing
+~~~~~~~
+
+The decoder treats every word by the rules below. A packet is open from its header until
+its last word. After a reset, an unknown opcode or a cut packet, no packet is open and the
+decoder waits for the next header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - state
+     - outcome
+     - error count
+   * - header, known opcode
+     - no packet open, or the last one complete
+     - starts the packet (a one-word packet is executed at once)
+     - unchanged
+   * - header, unknown opcode
+     - no packet open, or the last one complete
+     - discarded with every word up to the next header
+     - +1
+   * - header
+     - codebook load open
+     - the load is cut and the header starts a new packet
+     - +1
+   * - first low
+     - codebook load open
+     - next half of a codebook entry
+     - unchanged
+   * - first low
+     - the last packet complete
+     - the packet was too long, the word and every word up to the next header are discarded
+     - +1
+   * - first low
+     - no packet open
+     - discarded
+     - unchanged
+
+For example, a slot configuration header followed by two words with ``mac_rx_first`` low
+configures the slot and adds one to the error count. A codebook load of three entries that
+is cut by a new header after its third word writes its first entry only, adds one to the
+error count, and the new header is decoded as usual.
+
+The error count saturates at 255 and only the core reset clears it.
 
 Packets
 ~~~~~~~
 
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - packet
+     - words
+     - header fields
+   * - 0x1
+     - slot configuration
+     - 1
+     - [25:24] slot, [23:16] LLR gain, [9:8] codebook, [2:0] tracking shift k
+   * - 0x2
+     - control
+     - 1
+     - [0] tracking enable, [1] automatic feedback reports
+   * - 0x3
+     - codebook load
+     - 1 + 2N
+     - [7:0] first entry address {book, index}, [15:8] N - 1 (N = 1 to 256)
+   * - 0x4
+     - status request
+     - 1
+     - none
+   * - 0x5
+     - feedback request
+     - 1
+     - [25:24] slot
+
+Fields not listed must be zero and are ignored. Every register that these packets write is
+0 after the core reset, so tracking is off and every slot has gain 0, codebook 0 and k = 0.
+
+A slot configuration takes effect in the cycle after its header arrives, and the tracker,
+the engines and the combiner use the new values from then on. An estimate or a tone already
+inside the block may still see the old ones, and so may the one group job that can be
+waiting at the engines' job port.
+
+A codebook load writes N consecutive entries from the first address, wrapping from 255 to 0.
+Each entry is a V matrix word (Q1.6, matrix layout) sent as two words, bits [31:0] first and
+bits [63:32] second, and it is written when its second word arrives. A load that is cut by a
+new header or by a reset keeps the entries already written. The quantizer has priority on
+the codebook port, so a load during tracking waits for free cycles, and each quantizer read
+returns either the whole old or the whole new entry. Firmware loads the books before it
+enables tracking, and again after every core reset, because the codebook memory is not
+cleared.
+
+While tracking is enabled, every completed sounding is a slot start. The started slot is
+marked pending, and a pending slot begins its tracking as soon as no slot is being tracked.
+A slot whose sounding completes while another slot (or the slot itself) is being tracked
+therefore waits until that slot's 256th combining write. When several slots are pending, the
+first one after the slot tracked last, in the order 0, 1, 2, 3, 0, begins next. A tracking
+dispatches groups 0 to 255 of its slot in order. Clearing tracking enable clears the pending
+bits, and a slot already being tracked still completes.
+
+A status or feedback request queues a report. With automatic feedback reports enabled, the
+completion of every slot also queues the feedback report of that slot.
+
 Reports
 ~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - report
+     - words
+     - content
+   * - 0x8
+     - status
+     - 3
+     - header, then status words 1 and 2
+   * - 0x9
+     - feedback
+     - 65
+     - header with [25:24] slot, then 64 words: byte ``i`` of word ``w`` is the feedback
+       index of group ``4w + i`` in its bits [5:0], with bits [7:6] zero
+
+Header bits other than the opcode and the slot are zero. Reports leave in the order in which
+they were requested or triggered. A request that arrives in the same cycle as a slot
+completion is queued after that completion's automatic report. The queue holds four reports,
+and an automatic report that finds it full is not sent.
+
+The two status words are taken in one ``clk_core`` cycle, after every packet that arrived
+before the request has been executed. A status report that follows another packet therefore
+shows its effect, which makes a status request a convenient way to wait for a
+configuration.
+
+A feedback report reads the 256 feedback words of the memory and keeps the byte lane of its
+slot. The quantizer has priority on that memory, so when the slot is being tracked each group
+of the report shows the index either from before or from after that group's new write.
 
 Status word
 ~~~~~~~~~~~
 
+.. list-table:: Status word 1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [15:0]
+     - slot time
+     - ``clk_core`` cycles from the edge at which the last completed slot began its tracking
+       to the edge of its 256th combining write, saturating at 65,535
+   * - [19:16]
+     - valid
+     - bit ``s`` is ``slot_valid``: slot ``s`` has completed a tracking since the core reset
+   * - [23:20]
+     - pending
+     - bit ``s``: slot ``s`` has started and waits for its tracking
+   * - [24]
+     - running
+     - a slot is being tracked
+   * - [26:25]
+     - tracked slot
+     - the slot being tracked, or the one tracked last (3 after the core reset)
+   * - [28:27]
+     - completed slot
+     - the last completed slot, whose times this report carries (0 before the first)
+   * - [29]
+     - tracking enable
+     - as written by the control packet
+   * - [30]
+     - automatic reports
+     - as written by the control packet
+   * - [31]
+     - overrun
+     - reads 0 in revision A0
+
+.. list-table:: Status word 2
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [15:0]
+     - longest group
+     - the largest dispatch-to-write time of the groups of the last completed slot, in
+       ``clk_core`` cycles from the job transfer edge to the combining write edge,
+       saturating at 65,535
+   * - [23:16]
+     - errors
+     - packets discarded or cut since the core reset (see Framing), saturating at 255
+   * - [31:24]
+     -
+     - zero
+
+Both times are 0 until the first slot completes after the core reset. In revision A1 the
+overrun bit is set when a slot starts while a slot is being tracked, which is the case in
+which the started slot is queued. It stays set until the core reset, so a report lost to a
+MAC reset cannot clear it.
+
 Resets
 ------
+
+``rst_core_n`` and ``rst_mac_n`` are asynchronous and active low. Each asserts at once and
+is released on the second rising edge of its own clock. The core reset clears the whole
+block apart from the memories. The MAC reset clears the MAC link only, and the core goes on
+working through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``rst_core_n``
+     - ``rst_mac_n``
+   * - both halves of both CDC FIFOs, the open packet, the report queue
+     - cleared
+     - cleared
+   * - report being sent
+     - cut
+     - cut
+   * - slot and control registers, error count
+     - cleared
+     - kept
+   * - slot valid flags, pending bits, tracking in progress, status times
+     - cleared
+     - kept
+   * - tracker, engines, combiner
+     - cleared
+     - kept
+   * - memory contents
+     - kept
+     - kept
+
+A codebook entry whose second word has arrived is written even when a MAC reset follows at
+once. Words still in the receive FIFO are lost, including those of complete packets that the
+decoder had not yet reached. The MAC repeats every packet that it is not sure the block has
+executed, and a status report received after a packet shows that the packet was executed.
+
+Handshake between the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain learns of the other's reset through a two-flop synchronizer. The MAC side
+passes an "alive" flag to the core, which is low from the assertion of ``rst_mac_n`` until
+one ``clk_mac`` edge after its release. The core brings its FIFO halves up one edge after it
+sees that flag high, and passes its own link flag back. The MAC side brings its FIFO halves
+up one edge after it sees the core's link flag high, and only then can ``mac_rx_ready`` and
+``mac_tx_valid`` rise. Either side stops using the FIFOs in the cycle in which it sees the
+other's flag fall, and takes its own halves down at the next edge.
+
+The FIFO pointers cross through three flops, one more than the flags, so that the cleared
+pointers of a side in reset never reach the other side before its flag does.
+
+At the MAC ports this gives the following behaviour:
+
+- ``rst_mac_n`` low: ``mac_rx_ready`` and ``mac_tx_valid`` fall at once.
+- ``rst_core_n`` low: they fall within three ``clk_mac`` edges, the time the synchronizer
+  needs when the first edge is lost to metastability. A word that the MAC transfers in
+  those edges is dropped with the packet that the reset cuts, and report words sent in them
+  belong to the report that the reset cuts.
+- Both ports stay low until both resets have ended and the handshake has completed, at most
+  110 ns (11 ``clk_mac`` cycles) after the later release. A word offered in the first cycle
+  after a reset ends waits for ``mac_rx_ready``.
+
+With ``test_mode`` high the synchronizers are bypassed, and the FIFO halves follow the two
+reset ports directly.
+
+Both sides of the link
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block and the MAC agree on packet boundaries after a reset of either domain because
+both keep to the rules below, which rely only on the first flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - MAC
+     - block
+   * - ``rst_mac_n`` alone
+     - starts its next packet with a header and drops the report it was receiving
+     - drops the open packet, discards words until a header, starts its next report with a
+       header and never continues a cut report
+   * - ``rst_core_n`` alone
+     - may go on with the packet it was sending, and drops a report that a new header cuts
+       before its last word
+     - discards the rest of that packet, since no packet is open after the reset, and
+       counts no error for it
+
+For example, a core reset in the middle of a 17-word codebook load leaves the MAC sending
+the remaining words. The block discards them, executes the next packet from its header,
+and the error count (cleared by the reset) stays 0.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of one domain alone must not end before the other domain has taken its FIFO halves
+down, or the resetting domain could bring its halves up and meet the other side's old
+pointers. The other domain needs up to three of its own edges to see the flag fall (the
+synchronizer's two flops and one edge lost to metastability) and a fourth to take its
+halves down. Each reset is therefore at least four periods of the other domain's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - in periods
+   * - ``rst_core_n``
+     - 40 ns
+     - 4 ``clk_mac`` periods, 6 ``clk_core`` periods
+   * - ``rst_mac_n``
+     - 29.1 ns
+     - 4 ``clk_core`` periods, 3 ``clk_mac`` periods
+
+The resetting domain's own release adds at least two of its edges, which is the margin for
+setup at the flags. When both resets overlap, each still meets its own minimum, and the
+link comes up once the later one has ended.
 
 Shared resources
 ----------------
