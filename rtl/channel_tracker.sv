@@ -24,6 +24,10 @@ module channel_tracker (
   output logic [63:0] t_read_data
 );
 
+  // Registers below that load every cycle run on datapath_clk, which is on only while a read
+  // or an update is in flight.
+  logic datapath_clk;
+
   // engine requests
   logic       engine_valid_1;
   logic       engine_valid_2;
@@ -47,7 +51,7 @@ module channel_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     engine_slot_1 <= t_read_slot;
     engine_group_1 <= t_read_group;
     engine_slot_2 <= engine_slot_1;
@@ -140,15 +144,28 @@ module channel_tracker (
     end
   end
 
+  // datapath clock
+  logic datapath_busy;
+
+  assign datapath_busy = t_read_valid | engine_valid_1 | engine_valid_2 | engine_valid_3
+                       | estimate_read | access_valid | select_valid | update_valid;
+
+  clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (datapath_busy),
+    .test_mode (test_mode),
+    .gated_clk (datapath_clk)
+  );
+
   // The counters move on the read edge, so the sounding flags are taken only then.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (estimate_read) begin
       access_first <= estimate_first;
       access_last <= estimate_last;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     access_data <= estimate_data;
     access_slot <= estimate_slot;
     access_group <= estimate_group;
@@ -168,7 +185,7 @@ module channel_tracker (
   logic [63:0] channel;
   logic [2:0]  shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     channel <= bank_read[select_slot];
     shift <= track_shift[3*select_slot +: 3];
   end
@@ -305,13 +322,13 @@ module channel_tracker (
     );
 
     // Read data goes straight into this flop: the macro leaves too little of the period for logic.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       bank_read[slot] <= read_data;
     end
   end
 
   // engine response
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     t_read_data <= bank_read[engine_slot_3];
   end
 

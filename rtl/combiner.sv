@@ -3,7 +3,8 @@
 // them from the bank registers at T+2 and through the bank select at T+3, multiplies at T+4
 // and T+5, rounds at T+5 and T+6 and enters the output queue at T+7, so it leaves at T+8.
 // Because fft_ready is never high in two adjacent cycles, every stage register holds a tone
-// for two cycles, which lets the multipliers work twice per tone and the stages load without enables.
+// for two cycles, which lets the multipliers work twice per tone and the stages load without
+// enables, on a clock that is gated off while the pipeline is empty.
 module combiner (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,6 +43,19 @@ module combiner (
     end
   end
 
+  // Datapath clock, on while a tone is between the input register and the output queue
+  logic pipeline_busy;
+  logic datapath_clk;
+
+  assign pipeline_busy = |valid[5:0];
+
+  clock_gate u_datapath_gate (
+    .clk       (clk),
+    .enable    (pipeline_busy),
+    .test_mode (test_mode),
+    .gated_clk (datapath_clk)
+  );
+
   // input register
   logic [47:0] samples_0;
   logic [12:0] tag_0;
@@ -58,13 +72,13 @@ module combiner (
   logic tracked_1;
   logic tracked_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (valid[0]) begin
       tracked_1 <= slot_valid[tag_0[12:11]];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     tracked_2 <= tracked_1;
   end
 
@@ -78,7 +92,7 @@ module combiner (
   logic [12:0] tag_4;
   logic [12:0] tag_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     samples_1 <= samples_0;
     samples_2 <= samples_1;
     samples_3 <= samples_2;
@@ -95,6 +109,7 @@ module combiner (
 
   combiner_banks u_banks (
     .clk            (clk),
+    .datapath_clk   (datapath_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .read_valid     (valid[0]),
@@ -117,7 +132,7 @@ module combiner (
   logic [23:0] stream_1;
 
   combiner_multiply u_multiply (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .first_row (valid[3]),
     .matrix    (matrix_3),
     .samples   (samples_3),
@@ -130,13 +145,13 @@ module combiner (
   logic [7:0]  gain_4;
   logic [15:0] scales_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (valid[2]) begin
       gain_3 <= slot_gain[8*tag_2[12:11] +: 8];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     gain_4 <= gain_3;
     scales_4 <= scales_3;
   end
@@ -146,7 +161,7 @@ module combiner (
   (* keep *) logic [15:0] scale_product_0;
   (* keep *) logic [15:0] scale_product_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     scale_product_0 <= scales_4[7:0] * gain_4;
     scale_product_1 <= scales_4[15:8] * gain_4;
   end

@@ -1,6 +1,7 @@
 // Combining-matrix and LLR-scale banks, C0..C3 and L0..L3, with the bank select
 module combiner_banks (
   input  logic        clk,
+  input  logic        datapath_clk,
   input  logic        rst_n,
   input  logic        test_mode,
 
@@ -79,14 +80,14 @@ module combiner_banks (
     );
 
     // Read data goes straight into these flops: the macro leaves too little of the period for logic.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
       matrix_read[slot] <= matrix_data;
       scales_read[slot] <= scales_data;
     end
   end
 
   // bank select
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (select_tracked) begin
       matrix <= matrix_read[select_slot];
       scales <= scales_read[select_slot];
