@@ -1,8 +1,8 @@
 // Channel tracker: read-modify-write of the tracked channel H in T0..T3 for each estimate.
-// An estimate waits in the input register for a cycle in which no engine read and no own
-// write uses its bank, is read, updated two cycles later and queued for its write, which
-// again waits for a cycle without an engine read. Engine reads are registered
-// and always served first, and return their word four cycles after the request.
+// An estimate waits in the input register for a cycle in which no engine read uses its bank,
+// is read, goes through the bank register, the bank select and the tracking step, and is
+// queued for its write, which waits for a cycle without an engine read or an own read.
+// Engine reads are registered, always served first, and answered four cycles after the request.
 module channel_tracker (
   input  logic        clk,
   input  logic        rst_n,
