@@ -1,4 +1,4 @@
-// Vectoring CORDIC, two iterations a cycle, angles in units of pi/2^14
+// Vectoring CORDIC, one iteration a cycle, angles in units of pi/2^14
 module jacobi_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,71 +12,45 @@ module jacobi_cordic (
   logic signed [21:0] x;
   logic signed [21:0] y;
   logic signed [15:0] z;
-  logic [2:0]         pair;
+  logic [3:0]         iteration;
+  logic               active;
 
-  // arctangent of 2^-i for the even and odd iteration of each pair
-  logic signed [15:0] even_angle;
-  logic signed [15:0] odd_angle;
+  assign active = (iteration != 4'd12);
+
+  // arctangent of 2^-i
+  logic signed [15:0] step_angle;
 
   always_comb begin
-    case (pair)
-      3'd0:    begin even_angle = 16'sd4096; odd_angle = 16'sd2418; end
-      3'd1:    begin even_angle = 16'sd1278; odd_angle = 16'sd649;  end
-      3'd2:    begin even_angle = 16'sd326;  odd_angle = 16'sd163;  end
-      3'd3:    begin even_angle = 16'sd81;   odd_angle = 16'sd41;   end
-      3'd4:    begin even_angle = 16'sd20;   odd_angle = 16'sd10;   end
-      default: begin even_angle = 16'sd5;    odd_angle = 16'sd3;    end
+    case (iteration)
+      4'd0:    step_angle = 16'sd4096;
+      4'd1:    step_angle = 16'sd2418;
+      4'd2:    step_angle = 16'sd1278;
+      4'd3:    step_angle = 16'sd649;
+      4'd4:    step_angle = 16'sd326;
+      4'd5:    step_angle = 16'sd163;
+      4'd6:    step_angle = 16'sd81;
+      4'd7:    step_angle = 16'sd41;
+      4'd8:    step_angle = 16'sd20;
+      4'd9:    step_angle = 16'sd10;
+      4'd10:   step_angle = 16'sd5;
+      default: step_angle = 16'sd3;
     endcase
   end
 
-  // first iteration of the pair, shift 2k
-  logic [4:0]         even_shift;
-  logic signed [21:0] x_even;
-  logic signed [21:0] y_even;
-  logic signed [15:0] z_even;
+  // rotate toward the x axis
+  logic signed [21:0] x_shifted;
+  logic signed [21:0] y_shifted;
 
-  assign even_shift = {1'b0, pair, 1'b0};
+  assign x_shifted = x >>> iteration;
+  assign y_shifted = y >>> iteration;
 
-  always_comb begin
-    if (!y[21]) begin
-      x_even = x + (y >>> even_shift);
-      y_even = y - (x >>> even_shift);
-      z_even = z + even_angle;
-    end else begin
-      x_even = x - (y >>> even_shift);
-      y_even = y + (x >>> even_shift);
-      z_even = z - even_angle;
-    end
-  end
-
-  // second iteration, shift 2k+1
-  logic [4:0]         odd_shift;
-  logic signed [21:0] x_odd;
-  logic signed [21:0] y_odd;
-  logic signed [15:0] z_odd;
-
-  assign odd_shift = {1'b0, pair, 1'b1};
-
-  always_comb begin
-    if (!y_even[21]) begin
-      x_odd = x_even + (y_even >>> odd_shift);
-      y_odd = y_even - (x_even >>> odd_shift);
-      z_odd = z_even + odd_angle;
-    end else begin
-      x_odd = x_even - (y_even >>> odd_shift);
-      y_odd = y_even + (x_even >>> odd_shift);
-      z_odd = z_even - odd_angle;
-    end
-  end
-
-  // pair counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair <= 3'd6;
+      iteration <= 4'd12;
     end else if (load) begin
-      pair <= 3'd0;
-    end else if (pair != 3'd6) begin
-      pair <= pair + 3'd1;
+      iteration <= 4'd0;
+    end else if (active) begin
+      iteration <= iteration + 4'd1;
     end
   end
 
@@ -92,10 +66,16 @@ module jacobi_cordic (
         y <= load_y;
         z <= 16'sd0;
       end
-    end else if (pair != 3'd6) begin
-      x <= x_odd;
-      y <= y_odd;
-      z <= z_odd;
+    end else if (active) begin
+      if (!y[21]) begin
+        x <= x + y_shifted;
+        y <= y - x_shifted;
+        z <= z + step_angle;
+      end else begin
+        x <= x - y_shifted;
+        y <= y + x_shifted;
+        z <= z - step_angle;
+      end
     end
   end
 

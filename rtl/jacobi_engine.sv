@@ -1,8 +1,9 @@
 // One group through both Jacobi passes. Pass 1 forms A = H^H H, finds the phase of a12 and
 // the angle 2 theta with the CORDIC and quantizes them to the feedback index. Pass 2 takes the
 // codebook precoder V, forms G = H V and writes W = S^-1 U^H of the left rotation that
-// triangularizes G, with the LLR scales from sigma squared. Four multipliers feed a sum stage
-// and a rounding stage, each product carrying its operation code down the pipeline.
+// triangularizes G, with the LLR scales from sigma squared. A fixed schedule loads the
+// operands of two multipliers, whose products feed one accumulator, and a finishing stage
+// three cycles after each issue rounds, normalizes or stores what the accumulator holds.
 module jacobi_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,32 +37,38 @@ module jacobi_engine (
     RESULT
   } state_t;
 
+  // what the finishing stage does with the accumulator
   typedef enum logic [4:0] {
-    OP_NONE,
-    OP_B_RE,
-    OP_B_IM,
-    OP_A11,
-    OP_A22,
-    OP_GAIN,
-    OP_G11_RE,
-    OP_G11_IM,
-    OP_G21_RE,
-    OP_G21_IM,
-    OP_G12_RE,
-    OP_G12_IM,
-    OP_G22_RE,
-    OP_G22_IM,
-    OP_NORM,
-    OP_DET_RE,
-    OP_DET_IM,
-    OP_POWER,
-    OP_ROW1_A,
-    OP_ROW1_B,
-    OP_SCALE1,
-    OP_INVERSE,
-    OP_ROW2_A,
-    OP_ROW2_B
-  } op_t;
+    KEEP,
+    TO_B_RE,
+    TO_DIFFERENCE,
+    TO_G0,
+    TO_G1,
+    TO_G2,
+    TO_G3,
+    TO_G4,
+    TO_G5,
+    TO_G6,
+    TO_G7,
+    TO_NORM,
+    TO_DET_RE,
+    TO_DET_IM,
+    TO_POWER,
+    TO_W0,
+    TO_W1,
+    TO_W2,
+    TO_W3,
+    TO_W4,
+    TO_W5,
+    TO_W6,
+    TO_W7,
+    TO_SCALE1,
+    TO_INVERSE_RE,
+    TO_INVERSE_IM
+  } target_t;
+
+  localparam logic [5:0] PASS_ONE_LAST = 6'd35;
+  localparam logic [5:0] PASS_TWO_LAST = 6'd50;
 
   state_t state;
   logic [5:0] step;
@@ -90,7 +97,7 @@ module jacobi_engine (
           end
         end
         PASS_ONE: begin
-          if (step == 6'd21) begin
+          if (step == PASS_ONE_LAST) begin
             state <= PRECODER_REQUEST;
           end else begin
             step <= step + 6'd1;
@@ -108,7 +115,7 @@ module jacobi_engine (
           end
         end
         PASS_TWO: begin
-          if (step == 6'd33) begin
+          if (step == PASS_TWO_LAST) begin
             state <= RESULT;
           end else begin
             step <= step + 6'd1;
@@ -150,33 +157,32 @@ module jacobi_engine (
     end
   end
 
-  // datapath registers written by the rounding stage
+  // registers written by the finishing stage
   logic signed [17:0] b_re;
-  logic signed [17:0] b_im;
-  logic signed [17:0] a11;
-  logic signed [17:0] a22;
-  logic signed [21:0] twice_b;
+  logic signed [17:0] difference;
   logic signed [11:0] g [8];
-  logic [23:0]        norm;
-  logic signed [25:0] det_re;
-  logic signed [25:0] det_im;
-  logic [22:0]        power;
+  logic [11:0]        norm_mantissa;
+  logic [4:0]         norm_zeros;
+  logic [4:0]         row_one_shift;
+  logic [23:0]        det_re_size;
+  logic [23:0]        det_im_size;
+  logic               det_re_negative;
+  logic               det_im_negative;
+  logic [11:0]        power_mantissa;
+  logic [3:0]         power_exponent;
   logic signed [11:0] inverse_re;
   logic signed [11:0] inverse_im;
   logic signed [7:0]  w [8];
   logic [7:0]         scale0;
   logic [7:0]         scale1;
 
-  // normalization and reciprocal registers
-  logic [11:0]        norm_mantissa;
-  logic [4:0]         norm_zeros;
-  logic [10:0]        norm_inverse;
+  // registers written by steps
+  logic signed [15:0] phi;
+  logic [5:0]         index;
   logic signed [11:0] d_re;
   logic signed [11:0] d_im;
   logic [4:0]         det_zeros;
-  logic [11:0]        power_mantissa;
-  logic [3:0]         power_exponent;
-  logic [4:0]         row_one_shift;
+  logic [10:0]        norm_inverse;
   logic [4:0]         row_two_shift;
   logic signed [7:0]  scale_shift;
 
@@ -208,383 +214,387 @@ module jacobi_engine (
     .quotient (divide_quotient)
   );
 
-  // issue schedule
-  op_t issue;
+  // Element k of G comes from row k[2] of H and column k[1] of V; k[0] picks the imaginary
+  // part. Pass 2 forms them in the order g11, g21, g12, g22 so that n^2 can start early.
+  logic [2:0] element;
+  logic       half;
+  logic [2:0] h_base;
+  logic [2:0] v_base;
 
   always_comb begin
-    issue = OP_NONE;
+    case (step[3:1])
+      3'd0:    element = 3'd0;
+      3'd1:    element = 3'd1;
+      3'd2:    element = 3'd4;
+      3'd3:    element = 3'd5;
+      3'd4:    element = 3'd2;
+      3'd5:    element = 3'd3;
+      3'd6:    element = 3'd6;
+      default: element = 3'd7;
+    endcase
+    half = step[0];
+    h_base = {element[2], half, 1'b0};
+    v_base = {half, element[1], 1'b0};
+  end
+
+  // issue schedule: operands, signs and the finishing target
+  logic signed [11:0] operand_a [2];
+  logic signed [11:0] operand_b [2];
+  logic [1:0]         issue_negate;
+  logic               issue_clear;
+  logic               issue_gain;
+  target_t            issue_target;
+  logic signed [11:0] reciprocal;
+  logic signed [11:0] inverse;
+
+  assign reciprocal = {1'b0, norm_inverse};
+  assign inverse = {1'b0, divide_quotient};
+
+  always_comb begin
+    operand_a[0] = 12'sd0;
+    operand_b[0] = 12'sd0;
+    operand_a[1] = 12'sd0;
+    operand_b[1] = 12'sd0;
+    issue_negate = 2'b00;
+    issue_clear = 1'b1;
+    issue_gain = 1'b0;
+    issue_target = KEEP;
+
     if (in_pass_one) begin
       case (step)
-        6'd0:    issue = OP_B_RE;
-        6'd1:    issue = OP_B_IM;
-        6'd2:    issue = OP_A11;
-        6'd3:    issue = OP_A22;
-        6'd11:   issue = OP_GAIN;
-        default: issue = OP_NONE;
+        // b.re
+        6'd0: begin
+          operand_a[0] = h[0];
+          operand_b[0] = h[2];
+          operand_a[1] = h[1];
+          operand_b[1] = h[3];
+        end
+        6'd1: begin
+          operand_a[0] = h[4];
+          operand_b[0] = h[6];
+          operand_a[1] = h[5];
+          operand_b[1] = h[7];
+          issue_clear = 1'b0;
+          issue_target = TO_B_RE;
+        end
+
+        // b.im, loaded into the CORDIC from the accumulator
+        6'd2: begin
+          operand_a[0] = h[0];
+          operand_b[0] = h[3];
+          operand_a[1] = h[1];
+          operand_b[1] = h[2];
+          issue_negate = 2'b10;
+        end
+        6'd3: begin
+          operand_a[0] = h[4];
+          operand_b[0] = h[7];
+          operand_a[1] = h[5];
+          operand_b[1] = h[6];
+          issue_negate = 2'b10;
+          issue_clear = 1'b0;
+        end
+
+        // a11 - a22
+        6'd4: begin
+          operand_a[0] = h[0];
+          operand_b[0] = h[0];
+          operand_a[1] = h[1];
+          operand_b[1] = h[1];
+        end
+        6'd5: begin
+          operand_a[0] = h[4];
+          operand_b[0] = h[4];
+          operand_a[1] = h[5];
+          operand_b[1] = h[5];
+          issue_clear = 1'b0;
+        end
+        6'd6: begin
+          operand_a[0] = h[2];
+          operand_b[0] = h[2];
+          operand_a[1] = h[3];
+          operand_b[1] = h[3];
+          issue_negate = 2'b11;
+          issue_clear = 1'b0;
+        end
+        6'd7: begin
+          operand_a[0] = h[6];
+          operand_b[0] = h[6];
+          operand_a[1] = h[7];
+          operand_b[1] = h[7];
+          issue_negate = 2'b11;
+          issue_clear = 1'b0;
+          issue_target = TO_DIFFERENCE;
+        end
+
+        // gain compensation of the magnitude, split at bit 11
+        6'd19: begin
+          operand_a[0] = {1'b0, cordic_magnitude[21:11]};
+          operand_b[0] = 12'sd1244;
+          operand_a[1] = {1'b0, cordic_magnitude[10:0]};
+          operand_b[1] = 12'sd1244;
+          issue_gain = 1'b1;
+        end
+        default: begin
+        end
       endcase
-    end else if (in_pass_two) begin
-      case (step)
-        6'd0:    issue = OP_G11_RE;
-        6'd1:    issue = OP_G11_IM;
-        6'd2:    issue = OP_G21_RE;
-        6'd3:    issue = OP_G21_IM;
-        6'd4:    issue = OP_G12_RE;
-        6'd5:    issue = OP_G12_IM;
-        6'd6:    issue = OP_G22_RE;
-        6'd7:    issue = OP_G22_IM;
-        6'd8:    issue = OP_NORM;
-        6'd10:   issue = OP_DET_RE;
-        6'd11:   issue = OP_DET_IM;
-        6'd15:   issue = OP_POWER;
-        6'd20:   issue = OP_ROW1_A;
-        6'd21:   issue = OP_ROW1_B;
-        6'd22:   issue = OP_SCALE1;
-        6'd26:   issue = OP_INVERSE;
-        6'd29:   issue = OP_ROW2_A;
-        6'd30:   issue = OP_ROW2_B;
-        default: issue = OP_NONE;
-      endcase
+    end
+
+    if (in_pass_two) begin
+      if (step < 6'd16) begin
+        // G = H V, one element in two steps
+        operand_a[0] = h[h_base];
+        operand_a[1] = h[h_base + 3'd1];
+        if (element[0]) begin
+          operand_b[0] = v[v_base + 3'd1];
+          operand_b[1] = v[v_base];
+        end else begin
+          operand_b[0] = v[v_base];
+          operand_b[1] = v[v_base + 3'd1];
+          issue_negate = 2'b10;
+        end
+        issue_clear = ~half;
+        if (half) begin
+          issue_target = target_t'(TO_G0 + element);
+        end
+      end else begin
+        case (step)
+          // n^2
+          6'd16: begin
+            operand_a[0] = g[0];
+            operand_b[0] = g[0];
+            operand_a[1] = g[1];
+            operand_b[1] = g[1];
+          end
+          6'd17: begin
+            operand_a[0] = g[4];
+            operand_b[0] = g[4];
+            operand_a[1] = g[5];
+            operand_b[1] = g[5];
+            issue_clear = 1'b0;
+            issue_target = TO_NORM;
+          end
+
+          // det G, the g22 products last because g22 comes last
+          6'd18: begin
+            operand_a[0] = g[2];
+            operand_b[0] = g[4];
+            operand_a[1] = g[3];
+            operand_b[1] = g[5];
+            issue_negate = 2'b01;
+          end
+          6'd19: begin
+            operand_a[0] = g[0];
+            operand_b[0] = g[6];
+            operand_a[1] = g[1];
+            operand_b[1] = g[7];
+            issue_negate = 2'b10;
+            issue_clear = 1'b0;
+            issue_target = TO_DET_RE;
+          end
+          6'd20: begin
+            operand_a[0] = g[2];
+            operand_b[0] = g[5];
+            operand_a[1] = g[3];
+            operand_b[1] = g[4];
+            issue_negate = 2'b11;
+          end
+          6'd21: begin
+            operand_a[0] = g[0];
+            operand_b[0] = g[7];
+            operand_a[1] = g[1];
+            operand_b[1] = g[6];
+            issue_clear = 1'b0;
+            issue_target = TO_DET_IM;
+          end
+
+          // |D|^2
+          6'd28: begin
+            operand_a[0] = d_re;
+            operand_b[0] = d_re;
+            operand_a[1] = d_im;
+            operand_b[1] = d_im;
+            issue_target = TO_POWER;
+          end
+
+          // row 1
+          6'd29: begin
+            operand_a[0] = g[0];
+            operand_b[0] = reciprocal;
+            issue_target = TO_W0;
+          end
+          6'd30: begin
+            operand_a[0] = g[1];
+            operand_b[0] = reciprocal;
+            issue_negate = 2'b01;
+            issue_target = TO_W1;
+          end
+          6'd31: begin
+            operand_a[0] = g[4];
+            operand_b[0] = reciprocal;
+            issue_target = TO_W2;
+          end
+          6'd32: begin
+            operand_a[0] = g[5];
+            operand_b[0] = reciprocal;
+            issue_negate = 2'b01;
+            issue_target = TO_W3;
+          end
+
+          // scale 1
+          6'd33: begin
+            operand_a[0] = {1'b0, power_mantissa[11:1]};
+            operand_b[0] = reciprocal;
+            issue_target = TO_SCALE1;
+          end
+
+          // 1/det
+          6'd39: begin
+            operand_a[0] = d_re;
+            operand_b[0] = inverse;
+            issue_target = TO_INVERSE_RE;
+          end
+          6'd40: begin
+            operand_a[0] = d_im;
+            operand_b[0] = inverse;
+            issue_negate = 2'b01;
+            issue_target = TO_INVERSE_IM;
+          end
+
+          // row 2
+          6'd44: begin
+            operand_a[0] = g[4];
+            operand_b[0] = inverse_re;
+            operand_a[1] = g[5];
+            operand_b[1] = inverse_im;
+            issue_negate = 2'b01;
+            issue_target = TO_W4;
+          end
+          6'd45: begin
+            operand_a[0] = g[4];
+            operand_b[0] = inverse_im;
+            operand_a[1] = g[5];
+            operand_b[1] = inverse_re;
+            issue_negate = 2'b11;
+            issue_target = TO_W5;
+          end
+          6'd46: begin
+            operand_a[0] = g[0];
+            operand_b[0] = inverse_re;
+            operand_a[1] = g[1];
+            operand_b[1] = inverse_im;
+            issue_negate = 2'b10;
+            issue_target = TO_W6;
+          end
+          6'd47: begin
+            operand_a[0] = g[0];
+            operand_b[0] = inverse_im;
+            operand_a[1] = g[1];
+            operand_b[1] = inverse_re;
+            issue_target = TO_W7;
+          end
+          default: begin
+          end
+        endcase
+      end
     end
   end
 
-  // operand selection
-  logic signed [11:0] operand_a [4];
-  logic signed [11:0] operand_b [4];
-  logic signed [11:0] gain_high;
-  logic signed [11:0] gain_low;
-  logic signed [11:0] reciprocal;
+  // operand stage
+  logic signed [11:0] factor_a [2];
+  logic signed [11:0] factor_b [2];
+  logic [1:0]         multiply_negate;
+  logic               multiply_clear;
+  logic               multiply_gain;
+  target_t            multiply_target;
 
-  assign gain_high = {1'b0, cordic_magnitude[21:11]};
-  assign gain_low = {1'b0, cordic_magnitude[10:0]};
-  assign reciprocal = {1'b0, divide_quotient};
+  always_ff @(posedge clk) begin
+    factor_a[0] <= operand_a[0];
+    factor_b[0] <= operand_b[0];
+    factor_a[1] <= operand_a[1];
+    factor_b[1] <= operand_b[1];
+    multiply_negate <= issue_negate;
+    multiply_clear <= issue_clear;
+    multiply_gain <= issue_gain;
+  end
 
-  // row of H and column of V for an element of G
-  logic [1:0] g_row;
-  logic [1:0] g_column;
-  logic       g_imaginary;
-
-  assign g_row = (issue == OP_G21_RE || issue == OP_G21_IM || issue == OP_G22_RE || issue == OP_G22_IM) ? 2'd1 : 2'd0;
-  assign g_column = (issue == OP_G12_RE || issue == OP_G12_IM || issue == OP_G22_RE || issue == OP_G22_IM) ? 2'd1 : 2'd0;
-  assign g_imaginary = (issue == OP_G11_IM || issue == OP_G21_IM || issue == OP_G12_IM || issue == OP_G22_IM);
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      operand_a[k] = 12'sd0;
-      operand_b[k] = 12'sd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_target <= KEEP;
+    end else begin
+      multiply_target <= issue_target;
     end
-    case (issue)
-      OP_B_RE: begin
-        operand_a[0] = h[0];
-        operand_b[0] = h[2];
-        operand_a[1] = h[1];
-        operand_b[1] = h[3];
-        operand_a[2] = h[4];
-        operand_b[2] = h[6];
-        operand_a[3] = h[5];
-        operand_b[3] = h[7];
-      end
-      OP_B_IM: begin
-        operand_a[0] = h[0];
-        operand_b[0] = h[3];
-        operand_a[1] = h[1];
-        operand_b[1] = h[2];
-        operand_a[2] = h[4];
-        operand_b[2] = h[7];
-        operand_a[3] = h[5];
-        operand_b[3] = h[6];
-      end
-      OP_A11: begin
-        operand_a[0] = h[0];
-        operand_b[0] = h[0];
-        operand_a[1] = h[1];
-        operand_b[1] = h[1];
-        operand_a[2] = h[4];
-        operand_b[2] = h[4];
-        operand_a[3] = h[5];
-        operand_b[3] = h[5];
-      end
-      OP_A22: begin
-        operand_a[0] = h[2];
-        operand_b[0] = h[2];
-        operand_a[1] = h[3];
-        operand_b[1] = h[3];
-        operand_a[2] = h[6];
-        operand_b[2] = h[6];
-        operand_a[3] = h[7];
-        operand_b[3] = h[7];
-      end
-      OP_GAIN: begin
-        operand_a[0] = gain_high;
-        operand_b[0] = 12'sd1244;
-        operand_a[2] = gain_low;
-        operand_b[2] = 12'sd1244;
-      end
-      OP_G11_RE, OP_G11_IM, OP_G21_RE, OP_G21_IM, OP_G12_RE, OP_G12_IM, OP_G22_RE, OP_G22_IM: begin
-        operand_a[0] = h[4*g_row];
-        operand_a[1] = h[4*g_row + 1];
-        operand_a[2] = h[4*g_row + 2];
-        operand_a[3] = h[4*g_row + 3];
-        if (g_imaginary) begin
-          operand_b[0] = v[2*g_column + 1];
-          operand_b[1] = v[2*g_column];
-          operand_b[2] = v[4 + 2*g_column + 1];
-          operand_b[3] = v[4 + 2*g_column];
-        end else begin
-          operand_b[0] = v[2*g_column];
-          operand_b[1] = v[2*g_column + 1];
-          operand_b[2] = v[4 + 2*g_column];
-          operand_b[3] = v[4 + 2*g_column + 1];
-        end
-      end
-      OP_NORM: begin
-        operand_a[0] = g[0];
-        operand_b[0] = g[0];
-        operand_a[1] = g[1];
-        operand_b[1] = g[1];
-        operand_a[2] = g[4];
-        operand_b[2] = g[4];
-        operand_a[3] = g[5];
-        operand_b[3] = g[5];
-      end
-      OP_DET_RE: begin
-        operand_a[0] = g[0];
-        operand_b[0] = g[6];
-        operand_a[1] = g[1];
-        operand_b[1] = g[7];
-        operand_a[2] = g[2];
-        operand_b[2] = g[4];
-        operand_a[3] = g[3];
-        operand_b[3] = g[5];
-      end
-      OP_DET_IM: begin
-        operand_a[0] = g[0];
-        operand_b[0] = g[7];
-        operand_a[1] = g[1];
-        operand_b[1] = g[6];
-        operand_a[2] = g[2];
-        operand_b[2] = g[5];
-        operand_a[3] = g[3];
-        operand_b[3] = g[4];
-      end
-      OP_POWER: begin
-        operand_a[0] = d_re;
-        operand_b[0] = d_re;
-        operand_a[1] = d_im;
-        operand_b[1] = d_im;
-      end
-      OP_ROW1_A: begin
-        operand_a[0] = g[0];
-        operand_b[0] = {1'b0, norm_inverse};
-        operand_a[2] = g[1];
-        operand_b[2] = {1'b0, norm_inverse};
-      end
-      OP_ROW1_B: begin
-        operand_a[0] = g[4];
-        operand_b[0] = {1'b0, norm_inverse};
-        operand_a[2] = g[5];
-        operand_b[2] = {1'b0, norm_inverse};
-      end
-      OP_SCALE1: begin
-        operand_a[0] = {1'b0, power_mantissa[11:1]};
-        operand_b[0] = {1'b0, norm_inverse};
-      end
-      OP_INVERSE: begin
-        operand_a[0] = d_re;
-        operand_b[0] = reciprocal;
-        operand_a[2] = d_im;
-        operand_b[2] = reciprocal;
-      end
-      OP_ROW2_A: begin
-        operand_a[0] = g[4];
-        operand_b[0] = inverse_re;
-        operand_a[1] = g[5];
-        operand_b[1] = inverse_im;
-        operand_a[2] = g[4];
-        operand_b[2] = inverse_im;
-        operand_a[3] = g[5];
-        operand_b[3] = inverse_re;
-      end
-      OP_ROW2_B: begin
-        operand_a[0] = g[0];
-        operand_b[0] = inverse_re;
-        operand_a[1] = g[1];
-        operand_b[1] = inverse_im;
-        operand_a[2] = g[0];
-        operand_b[2] = inverse_im;
-        operand_a[3] = g[1];
-        operand_b[3] = inverse_re;
-      end
-      default: begin
-      end
-    endcase
   end
 
   // multiply stage
-  logic signed [23:0] product [4];
-  op_t                sum_op;
+  logic signed [23:0] product [2];
+  logic [1:0]         sum_negate;
+  logic               sum_clear;
+  logic               sum_gain;
+  target_t            sum_target;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      product[k] <= operand_a[k] * operand_b[k];
+    product[0] <= factor_a[0] * factor_b[0];
+    product[1] <= factor_a[1] * factor_b[1];
+    sum_negate <= multiply_negate;
+    sum_clear <= multiply_clear;
+    sum_gain <= multiply_gain;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_target <= KEEP;
+    end else begin
+      sum_target <= multiply_target;
+    end
+  end
+
+  // accumulate stage
+  logic signed [25:0] accumulator;
+  logic signed [25:0] term [2];
+  logic signed [25:0] twice_b;
+  target_t            finish_target;
+
+  always_comb begin
+    term[0] = sum_negate[0] ? -26'(product[0]) : 26'(product[0]);
+    term[1] = sum_negate[1] ? -26'(product[1]) : 26'(product[1]);
+    twice_b = (26'(product[0]) <<< 1) + ((26'(product[1]) + 26'sd512) >>> 10);
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_gain) begin
+      accumulator <= twice_b;
+    end else if (sum_clear) begin
+      accumulator <= term[0] + term[1];
+    end else begin
+      accumulator <= accumulator + term[0] + term[1];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_op <= OP_NONE;
+      finish_target <= KEEP;
     end else begin
-      sum_op <= issue;
+      finish_target <= sum_target;
     end
   end
 
-  // sum stage: two signed pairs and their total
-  logic [3:0]         negate;
-  logic signed [24:0] pair_next [2];
-  logic signed [24:0] pair [2];
-  logic signed [25:0] total;
-  op_t                round_op;
-
-  always_comb begin
-    case (sum_op)
-      OP_B_IM:   negate = 4'b1010;
-      OP_G11_RE: negate = 4'b1010;
-      OP_G21_RE: negate = 4'b1010;
-      OP_G12_RE: negate = 4'b1010;
-      OP_G22_RE: negate = 4'b1010;
-      OP_DET_RE: negate = 4'b0110;
-      OP_DET_IM: negate = 4'b1100;
-      OP_ROW1_A: negate = 4'b0100;
-      OP_ROW1_B: negate = 4'b0100;
-      OP_INVERSE: negate = 4'b0100;
-      OP_ROW2_A: negate = 4'b1101;
-      OP_ROW2_B: negate = 4'b0010;
-      default:   negate = 4'b0000;
-    endcase
-  end
-
-  logic signed [24:0] term [4];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      term[k] = negate[k] ? -25'(product[k]) : 25'(product[k]);
-    end
-    pair_next[0] = term[0] + term[1];
-    pair_next[1] = term[2] + term[3];
-  end
+  // rounding shift picked one stage early
+  logic [4:0] lane_shift;
+  logic       lane_unsigned;
 
   always_ff @(posedge clk) begin
-    pair[0] <= pair_next[0];
-    pair[1] <= pair_next[1];
-    total <= 26'(pair_next[0]) + 26'(pair_next[1]);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_op <= OP_NONE;
+    lane_unsigned <= (sum_target == TO_SCALE1);
+    if (sum_target == TO_SCALE1) begin
+      lane_shift <= scale_shift[4:0];
+    end else if (sum_target >= TO_W4 && sum_target <= TO_W7) begin
+      lane_shift <= row_two_shift;
     end else begin
-      round_op <= sum_op;
+      lane_shift <= row_one_shift;
     end
   end
 
-  // rounding stage
-  logic signed [7:0]  lane [2];
-  logic [4:0]         lane_shift;
-  logic signed [21:0] g_rounded;
-  logic signed [11:0] g_next;
-  logic [13:0]        scale0_sum;
-  logic signed [24:0] inverse_sum [2];
-  logic [7:0]         scale1_next;
-  logic [22:0]        scale1_sum;
-
-  assign lane_shift = (round_op == OP_ROW2_A || round_op == OP_ROW2_B) ? row_two_shift : row_one_shift;
-
-  jacobi_round u_lane0 (
-    .value  (pair[0]),
-    .shift  (lane_shift),
-    .result (lane[0])
-  );
-
-  jacobi_round u_lane1 (
-    .value  (pair[1]),
-    .shift  (lane_shift),
-    .result (lane[1])
-  );
-
-  always_comb begin
-    g_rounded = 22'(total + 26'sd8) >>> 4;
-    if (g_rounded > 22'sd2047) begin
-      g_next = 12'sd2047;
-    end else if (g_rounded < -22'sd2047) begin
-      g_next = -12'sd2047;
-    end else begin
-      g_next = g_rounded[11:0];
-    end
-
-    scale0_sum = 14'(({2'b00, total[23:0]} + 26'd1024) >> 11);
-    inverse_sum[0] = (pair[0] + 25'sd1024) >>> 11;
-    inverse_sum[1] = (pair[1] + 25'sd1024) >>> 11;
-
-    // Products of a nonzero mantissa and reciprocal are at least 2^20, so shifts up to
-    // 12 always saturate and shifts from 23 on always give zero.
-    scale1_sum = 23'((pair[0][21:0] + (23'd1 << (scale_shift[4:0] - 5'd1))) >> scale_shift[4:0]);
-    if (pair[0] == 25'sd0 || scale_shift > 8'sd22) begin
-      scale1_next = 8'd0;
-    end else if (scale_shift < 8'sd13 || scale1_sum > 23'd255) begin
-      scale1_next = 8'd255;
-    end else begin
-      scale1_next = scale1_sum[7:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    case (round_op)
-      OP_B_RE:   b_re <= total[17:0];
-      OP_B_IM:   b_im <= total[17:0];
-      OP_A11:    a11 <= total[17:0];
-      OP_A22:    a22 <= total[17:0];
-      OP_GAIN:   twice_b <= 22'((pair[0] <<< 1) + ((pair[1] + 25'sd512) >>> 10));
-      OP_G11_RE: g[0] <= g_next;
-      OP_G11_IM: g[1] <= g_next;
-      OP_G12_RE: g[2] <= g_next;
-      OP_G12_IM: g[3] <= g_next;
-      OP_G21_RE: g[4] <= g_next;
-      OP_G21_IM: g[5] <= g_next;
-      OP_G22_RE: g[6] <= g_next;
-      OP_G22_IM: g[7] <= g_next;
-      OP_NORM: begin
-        norm <= total[23:0];
-        scale0 <= (scale0_sum > 14'd255) ? 8'd255 : scale0_sum[7:0];
-      end
-      OP_DET_RE: det_re <= total;
-      OP_DET_IM: det_im <= total;
-      OP_POWER:  power <= total[22:0];
-      OP_ROW1_A: begin
-        w[0] <= lane[0];
-        w[1] <= lane[1];
-      end
-      OP_ROW1_B: begin
-        w[2] <= lane[0];
-        w[3] <= lane[1];
-      end
-      OP_SCALE1: scale1 <= scale1_next;
-      OP_INVERSE: begin
-        inverse_re <= inverse_sum[0][11:0];
-        inverse_im <= inverse_sum[1][11:0];
-      end
-      OP_ROW2_A: begin
-        w[4] <= lane[0];
-        w[5] <= lane[1];
-      end
-      OP_ROW2_B: begin
-        w[6] <= lane[0];
-        w[7] <= lane[1];
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  // leading zeros of the norm, the determinant and its power
+  // finishing stage
   function automatic logic [4:0] leading_zeros(input logic [23:0] value);
     logic [4:0] zeros;
     zeros = 5'd24;
@@ -596,31 +606,138 @@ module jacobi_engine (
     return zeros;
   endfunction
 
-  logic [4:0]  norm_zeros_next;
-  logic [23:0] norm_shifted;
-  logic [23:0] det_re_size;
-  logic [23:0] det_im_size;
-  logic [4:0]  det_zeros_next;
-  logic [23:0] det_re_shifted;
-  logic [23:0] det_im_shifted;
+  logic signed [21:0] g_rounded;
+  logic signed [11:0] g_next;
+  logic [14:0]        scale0_sum;
+  logic [23:0]        size_next;
+  logic signed [25:0] inverse_sum;
+  logic [7:0]         scale1_next;
+  logic [7:0]         lane;
+
+  // one normalizer for n^2 and the two parts of the determinant
+  logic [23:0]        normalize_value;
+  logic [4:0]         normalize_zeros;
+  logic [4:0]         value_zeros;
+  logic [23:0]        normalized;
+  logic               normalize_det_re;
+  logic               normalize_det_im;
+
+  assign normalize_det_re = in_pass_two && step == 6'd26;
+  assign normalize_det_im = in_pass_two && step == 6'd27;
 
   always_comb begin
-    norm_zeros_next = leading_zeros(norm);
-    norm_shifted = norm << norm_zeros_next;
-
-    det_re_size = det_re[25] ? 24'(-det_re) : det_re[23:0];
-    det_im_size = det_im[25] ? 24'(-det_im) : det_im[23:0];
-    det_zeros_next = leading_zeros(det_re_size | det_im_size);
-    det_re_shifted = det_re_size << det_zeros_next;
-    det_im_shifted = det_im_size << det_zeros_next;
+    if (normalize_det_re) begin
+      normalize_value = det_re_size;
+    end else if (normalize_det_im) begin
+      normalize_value = det_im_size;
+    end else begin
+      normalize_value = accumulator[23:0];
+    end
+    value_zeros = leading_zeros(accumulator[23:0]);
+    normalize_zeros = (normalize_det_re || normalize_det_im) ? det_zeros : value_zeros;
+    normalized = normalize_value << normalize_zeros;
   end
 
-  // pass 1 angles and the feedback index
-  logic signed [15:0] phi;
+  always_comb begin
+    g_rounded = 22'((accumulator + 26'sd8) >>> 4);
+    if (g_rounded > 22'sd2047) begin
+      g_next = 12'sd2047;
+    end else if (g_rounded < -22'sd2047) begin
+      g_next = -12'sd2047;
+    end else begin
+      g_next = g_rounded[11:0];
+    end
+
+    scale0_sum = 15'((accumulator[23:0] + 24'd1024) >> 11);
+
+    size_next = accumulator[25] ? 24'(-accumulator) : accumulator[23:0];
+    inverse_sum = (accumulator + 26'sd1024) >>> 11;
+
+    // Products of a nonzero mantissa and reciprocal are at least 2^20, so shifts up to
+    // 12 always saturate and shifts from 23 on always give zero.
+    if (accumulator == 26'sd0 || scale_shift > 8'sd22) begin
+      scale1_next = 8'd0;
+    end else if (scale_shift < 8'sd13) begin
+      scale1_next = 8'd255;
+    end else begin
+      scale1_next = lane;
+    end
+
+  end
+
+  jacobi_round u_lane (
+    .value           (accumulator[24:0]),
+    .shift           (lane_shift),
+    .unsigned_result (lane_unsigned),
+    .result          (lane)
+  );
+
+  always_ff @(posedge clk) begin
+    case (finish_target)
+      TO_B_RE:       b_re <= accumulator[17:0];
+      TO_DIFFERENCE: difference <= accumulator[17:0];
+      TO_G0:         g[0] <= g_next;
+      TO_G1:         g[1] <= g_next;
+      TO_G2:         g[2] <= g_next;
+      TO_G3:         g[3] <= g_next;
+      TO_G4:         g[4] <= g_next;
+      TO_G5:         g[5] <= g_next;
+      TO_G6:         g[6] <= g_next;
+      TO_G7:         g[7] <= g_next;
+      TO_NORM: begin
+        norm_zeros <= value_zeros;
+        norm_mantissa <= normalized[23:12];
+        row_one_shift <= (value_zeros > 5'd21) ? 5'd0 : 5'(5'd21 - value_zeros);
+        scale0 <= (scale0_sum > 15'd255) ? 8'd255 : scale0_sum[7:0];
+      end
+      TO_DET_RE: begin
+        det_re_size <= size_next;
+        det_re_negative <= accumulator[25];
+      end
+      TO_DET_IM: begin
+        det_im_size <= size_next;
+        det_im_negative <= accumulator[25];
+      end
+      TO_POWER: begin
+        // |D|^2 is zero or at least 2^20
+        if (accumulator[22]) begin
+          power_exponent <= 4'd11;
+          power_mantissa <= accumulator[22:11];
+        end else if (accumulator[21]) begin
+          power_exponent <= 4'd10;
+          power_mantissa <= accumulator[21:10];
+        end else begin
+          power_exponent <= 4'd9;
+          power_mantissa <= accumulator[20:9];
+        end
+      end
+      TO_W0:         w[0] <= lane;
+      TO_W1:         w[1] <= lane;
+      TO_W2:         w[2] <= lane;
+      TO_W3:         w[3] <= lane;
+      TO_W4:         w[4] <= lane;
+      TO_W5:         w[5] <= lane;
+      TO_W6:         w[6] <= lane;
+      TO_W7:         w[7] <= lane;
+      TO_SCALE1:     scale1 <= scale1_next;
+      TO_INVERSE_RE: inverse_re <= inverse_sum[11:0];
+      TO_INVERSE_IM: inverse_im <= inverse_sum[11:0];
+      default: begin
+      end
+    endcase
+  end
+
+  // determinant to 12 bits, one exponent for both parts
+  logic [11:0] det_part;
+  logic        det_part_negative;
+
+  assign det_part_negative = normalize_det_re ? det_re_negative : det_im_negative;
+  assign det_part = det_part_negative ? -12'({1'b0, normalized[23:13]}) : 12'({1'b0, normalized[23:13]});
+
+  // feedback index from the two angles
   logic signed [18:0] theta_sum;
   logic [2:0]         theta_index;
   logic [15:0]        phi_sum;
-  logic [5:0]         index;
 
   always_comb begin
     theta_sum = (19'(cordic_angle) <<< 3) - 19'(cordic_angle) + 19'sd8192;
@@ -636,73 +753,52 @@ module jacobi_engine (
 
   assign q_index = index;
 
-  // step actions outside the multiplier pipeline
+  // CORDIC loads and divider starts
   always_comb begin
     cordic_load = 1'b0;
-    cordic_x = 22'sd0;
-    cordic_y = 22'sd0;
-    if (in_pass_one && step == 6'd4) begin
+    cordic_x = 22'(b_re) <<< 2;
+    cordic_y = 22'(accumulator) <<< 2;
+    if (in_pass_one && step == 6'd6) begin
       cordic_load = 1'b1;
-      cordic_x = 22'(b_re) <<< 2;
-      cordic_y = 22'(b_im) <<< 2;
-    end else if (in_pass_one && step == 6'd14) begin
+    end else if (in_pass_one && step == 6'd22) begin
       cordic_load = 1'b1;
-      cordic_x = 22'(a11 - a22) <<< 2;
-      cordic_y = twice_b;
+      cordic_x = 22'(difference) <<< 2;
+      cordic_y = 22'(accumulator);
     end
 
     divide_start = 1'b0;
     divide_divisor = norm_mantissa;
-    if (in_pass_two && step == 6'd12) begin
+    if (in_pass_two && step == 6'd21) begin
       divide_start = 1'b1;
-    end else if (in_pass_two && step == 6'd19) begin
+    end else if (in_pass_two && step == 6'd32) begin
       divide_start = 1'b1;
       divide_divisor = power_mantissa;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_pass_one && step == 6'd11) begin
+    if (in_pass_one && step == 6'd19) begin
       phi <= cordic_angle;
     end
-    if (in_pass_one && step == 6'd21) begin
+    if (in_pass_one && step == PASS_ONE_LAST) begin
       index <= {theta_index, phi_sum[14:12]};
     end
 
-    // n^2 to a 12-bit mantissa
-    if (in_pass_two && step == 6'd11) begin
-      norm_zeros <= norm_zeros_next;
-      norm_mantissa <= norm_shifted[23:12];
-      row_one_shift <= (norm_zeros_next > 5'd21) ? 5'd0 : 5'(5'd21 - norm_zeros_next);
+    if (in_pass_two && step == 6'd25) begin
+      det_zeros <= leading_zeros(det_re_size | det_im_size);
     end
-
-    // determinant to 12 bits, sign and magnitude
-    if (in_pass_two && step == 6'd14) begin
-      det_zeros <= det_zeros_next;
-      d_re <= det_re[25] ? -12'({1'b0, det_re_shifted[23:13]}) : 12'({1'b0, det_re_shifted[23:13]});
-      d_im <= det_im[25] ? -12'({1'b0, det_im_shifted[23:13]}) : 12'({1'b0, det_im_shifted[23:13]});
+    if (normalize_det_re) begin
+      d_re <= det_part;
     end
-
-    // |D|^2 to a 12-bit mantissa; it is zero or at least 2^20
-    if (in_pass_two && step == 6'd18) begin
-      if (power[22]) begin
-        power_exponent <= 4'd11;
-        power_mantissa <= power[22:11];
-      end else if (power[21]) begin
-        power_exponent <= 4'd10;
-        power_mantissa <= power[21:10];
-      end else begin
-        power_exponent <= 4'd9;
-        power_mantissa <= power[20:9];
-      end
+    if (normalize_det_im) begin
+      d_im <= det_part;
     end
-
-    if (in_pass_two && step == 6'd19) begin
+    if (in_pass_two && step == 6'd28) begin
       norm_inverse <= divide_quotient;
     end
 
     // shifts of row 2 and scale 1 from the exponents
-    if (in_pass_two && step == 6'd20) begin
+    if (in_pass_two && step == 6'd32) begin
       if (5'd11 + 5'(power_exponent) > det_zeros) begin
         row_two_shift <= 5'd11 + 5'(power_exponent) - det_zeros;
       end else begin
