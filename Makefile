@@ -8,20 +8,22 @@ SIGNOFF     ?= signoff
 RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export DESIGN KIT SRAMS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS SDC_FILE DONT_USE RTL_FILES
-export $(sort $(foreach s,synth floorplan scan pdn spares global_place place,$($(s)_VARS)))
+export $(sort $(foreach s,$(STAGES),$($(s)_VARS)))
 export ABC_SCRIPT SCAN_CHAINS_CORE SCAN_CHAINS_MAC SPARE_SHARE_TARGET
 
 COMMON_VARS := DESIGN TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS DONT_USE
 OPENROAD    := openroad -no_init -no_splash -threads $(OPENROAD_THREADS) -exit
+OPENROAD_PY := openroad -python -no_splash -exit
 
 # stage order, with each stage's own files
-STAGES := synth floorplan scan pdn spares global_place place
+STAGES := synth floorplan scan pdn spares global_place detail_place place
 synth_FILES        := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
 floorplan_FILES    := flow/common.tcl flow/floorplan.tcl $(SDC_FILE)
 scan_FILES         := flow/common.tcl flow/scan.tcl
 pdn_FILES          := flow/common.tcl flow/pdn.tcl
 spares_FILES       := flow/common.tcl flow/spares.tcl
 global_place_FILES := flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl
+detail_place_FILES := flow/common.tcl flow/detail_place.tcl
 place_FILES        := flow/common.tcl flow/place.tcl
 synth_PREVIOUS        :=
 floorplan_PREVIOUS    := synth
@@ -29,11 +31,12 @@ scan_PREVIOUS         := floorplan
 pdn_PREVIOUS          := scan
 spares_PREVIOUS       := pdn
 global_place_PREVIOUS := spares
-place_PREVIOUS        := global_place
+detail_place_PREVIOUS := global_place
+place_PREVIOUS        := detail_place
 synth_TOOL        = yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl >/dev/null
 OPENROAD_TOOL     = $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: all ci tcl clean scratch-clean check-floorplan early $(STAGES) FORCE
+.PHONY: all ci tcl clean check-floorplan early $(STAGES) FORCE
 all: place
 
 # A stage reruns when the hash of its scripts, its settings and the stage before it changes, not on file dates.
@@ -58,17 +61,20 @@ $(foreach s,$(STAGES),$(eval $(call STAGE_RULES,$(s))))
 
 FORCE:
 
-# floorplan and scan targets on the placed design, and once on a copy that must fail
-check-floorplan: $(BUILD)/place/done
-	$(OPENROAD) -python scripts/check_floorplan.py --odb $(BUILD)/place/placed.odb --config flow/config.mk
-	$(OPENROAD) flow/bad_case.tcl > $(BUILD)/place/bad_case.log 2>&1
-	! $(OPENROAD) -python scripts/check_floorplan.py --def $(BUILD)/place/bad_case.def --config flow/config.mk
-	@echo "the rotated-macro case failed as it must"
+# floorplan and scan targets on the placed design, and on a copy with one SRAM turned, which must fail
+CHECK_FLOORPLAN := $(OPENROAD_PY) scripts/check_floorplan.py --floorplan-report $(BUILD)/floorplan/floorplan.rpt
+check-floorplan: $(BUILD)/detail_place/done
+	$(CHECK_FLOORPLAN) --odb $(BUILD)/detail_place/detail_place.odb
+	sed -E '0,/(RM_IHPSG13_1P_256x64_c2_bm_bist \+ [A-Z]+ \( [0-9-]+ [0-9-]+ \)) [A-Z]+/s//\1 E/' \
+	  $(BUILD)/detail_place/detail_place.def > $(BUILD)/detail_place/turned_macro.def
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/detail_place/turned_macro.def > $(BUILD)/detail_place/turned_macro.log 2>&1
+	grep "FAIL macro .* is R90, only R0 or MX" $(BUILD)/detail_place/turned_macro.log
+	@echo "the copy with a turned SRAM fails as it must"
 
-early: $(BUILD)/place/done
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb
+early: $(BUILD)/detail_place/done
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/detail_place.odb
 
-ci: place early check-floorplan
+ci: early check-floorplan
 
 clean:
 	rm -rf $(BUILD)

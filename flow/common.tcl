@@ -74,14 +74,21 @@ proc connect_supplies {} {
   global_connect
 }
 
-proc report_stage_timing {name} {
+# Setup at the slow corner, hold at the fast one, and the worst paths for the RTL owners.
+proc report_stage_timing {} {
   estimate_parasitics -placement
+  set slow [sta::find_corner slow]
+  set fast [sta::find_corner fast]
   set report [open $::stage_dir/timing.rpt w]
-  foreach corner {slow fast} {
-    puts $report "corner $corner: wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max]"
-  }
+  puts $report "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_corner $slow max]]]"
+  puts $report "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_corner_cmd $slow max]]]"
+  puts $report "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_corner $fast min]]]"
+  puts $report "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_corner_cmd $fast min]]]"
+  puts $report "cell_area_um2 [format %.0f [rsz::design_area]]"
   close $report
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
+  report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end \
+    > $::stage_dir/setup_endpoints.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+    > $::stage_dir/setup_paths.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::stage_dir/hold_paths.rpt
 }

@@ -68,10 +68,14 @@ SPARE_SHARE_TARGET := 3
 spares_VARS   := SPARE_CELLS SPARE_REACH SPARE_SAMPLE
 
 # global placement and scan stitching
-PLACE_DENSITY := 0.62
-global_place_VARS := PLACE_DENSITY SCAN_CHAINS_CORE SCAN_CHAINS_MAC
+PLACE_DENSITY_STEP := 0.10
+global_place_VARS := PLACE_DENSITY_STEP SCAN_CHAINS_CORE SCAN_CHAINS_MAC
 
-# detailed placement and repair
+# detailed placement with electrical repair
+detail_place_VARS :=
+
+# setup repair
 SETUP_MARGIN  := 0.05
 TNS_END_PERCENT := 100
-place_VARS    := SETUP_MARGIN TNS_END_PERCENT
+REPAIR_PASSES := 20
+place_VARS    := SETUP_MARGIN TNS_END_PERCENT REPAIR_PASSES

@@ -62,24 +62,39 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# macros by bank name
-proc find_macro {pattern} {
+# Macros by owning unit and size; a bank's slot is the single digit in its instance name.
+proc find_banks {unit size} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || ![string match "RM_IHPSG13_1P_${size}_*" $master]} continue
+    if {![string match "${unit}.*" [$inst getName]]} continue
+    set slot 0
+    regexp {(?:bank_|\[)(\d)\]?} [$inst getName] -> slot
+    lappend found [list $slot $inst]
   }
-  if {[llength $found] != 1} {
-    error "expected one macro matching $pattern, found [llength $found]"
-  }
-  return [lindex $found 0]
+  return [lmap item [lsort -index 0 -integer $found] {lindex $item 1}]
 }
-foreach unit {t c l} {
-  for {set i 0} {$i < 4} {incr i} {
-    set bank($unit$i) [find_macro "*u_${unit}_bank_$i*u_macro"]
-  }
+proc expect_banks {list count what} {
+  if {[llength $list] != $count} { error "expected $count $what, found [llength $list]" }
 }
-set bank(cb) [find_macro "*u_cb_bank*u_macro"]
-set bank(fb) [find_macro "*u_fb_bank*u_macro"]
+set tracked [find_banks u_channel_tracker 256x64]
+set combining [find_banks u_combiner 256x64]
+set scales [find_banks u_combiner 256x16]
+set codebook [find_banks u_precoder_quantizer 256x64]
+set feedback [find_banks u_precoder_quantizer 256x32]
+expect_banks $tracked 4 "tracked-channel banks"
+expect_banks $combining 4 "combining banks"
+expect_banks $scales 4 "scale banks"
+expect_banks $codebook 1 "codebook bank"
+expect_banks $feedback 1 "feedback bank"
+for {set i 0} {$i < 4} {incr i} {
+  set bank(t$i) [lindex $tracked $i]
+  set bank(c$i) [lindex $combining $i]
+  set bank(l$i) [lindex $scales $i]
+}
+set bank(cb) [lindex $codebook 0]
+set bank(fb) [lindex $feedback 0]
 set macro_count 0
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macro_count } }
 if {$macro_count != 14} { error "expected 14 macros, found $macro_count" }

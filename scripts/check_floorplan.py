@@ -1,0 +1,392 @@
+"""Floorplan and scan targets of sanya_bfrx, on a placed database or DEF and the flow's settings.
+
+Run inside OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py --odb placed.odb
+The flow's settings come from the environment that make exports.
+"""
+import argparse
+import math
+import os
+import sys
+
+import odb
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb")
+parser.add_argument("--def", dest="def_file")
+parser.add_argument("--floorplan-report", help="report of the floorplan stage, for the starting utilization")
+args = parser.parse_args()
+
+failures = []
+notes = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+def um(value):
+    return value / dbu
+
+
+# design
+db = odb.dbDatabase.create()
+if args.odb:
+    odb.read_db(db, args.odb)
+else:
+    odb.read_lef(db, os.environ["TECH_LEF"])
+    for lef in [os.environ["CELL_LEF"]] + os.environ["SRAM_LEFS"].split():
+        odb.read_lef(db, lef)
+    odb.read_def(db.getTech(), args.def_file)
+block = db.getChip().getBlock()
+tech = db.getTech()
+dbu = tech.getDbUnitsPerMicron()
+die = block.getDieArea()
+core = block.getCoreArea()
+die_w, die_h = um(die.dx()), um(die.dy())
+core_w, core_h = um(core.dx()), um(core.dy())
+settings = os.environ
+
+# outline: a rectangle of 1.6 to 1, 53% starting utilization
+if abs(core_w / core_h - 1.6) > 0.01:
+    fail(f"core aspect {core_w / core_h:.3f}, target 1.6")
+if float(settings.get("ASPECT_RATIO", 0)) != 1.6:
+    fail(f"flow setting ASPECT_RATIO {settings.get('ASPECT_RATIO')}, target 1.6")
+if float(settings.get("CORE_UTILIZATION", 0)) != 53:
+    fail(f"flow setting CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}, target 53")
+if args.floorplan_report:
+    figures = dict(line.split(None, 1) for line in open(args.floorplan_report) if line.strip())
+    start = float(figures["utilization_pct"])
+    notes.append(f"starting utilization {start:.2f}%")
+    if abs(start - 53.0) > 0.5:
+        fail(f"starting utilization {start:.2f}%, target 53%")
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in cells)
+macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in macros)
+notes.append(f"core {core_w:.1f} x {core_h:.1f} um, placed utilization {100 * (cell_area + macro_area) / (core_w * core_h):.1f}%")
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box_of(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+# keep-out: 70 x 70 um centred at 40% of the width and 55% of the height
+size = 70 * dbu
+centre_x = die.xMin() + 0.40 * die.dx()
+centre_y = die.yMin() + 0.55 * die.dy()
+keepout = (centre_x - size / 2, centre_y - size / 2, centre_x + size / 2, centre_y + size / 2)
+for name, value, target in (("KEEPOUT_SIZE", settings.get("KEEPOUT_SIZE"), 70),
+                            ("KEEPOUT_X", settings.get("KEEPOUT_X"), 0.40),
+                            ("KEEPOUT_Y", settings.get("KEEPOUT_Y"), 0.55)):
+    if value is None or float(value) != target:
+        fail(f"flow setting {name} {value}, target {target}")
+hard = [box_of(b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
+if not any(all(abs(h[k] - keepout[k]) <= dbu for k in range(4)) for h in hard):
+    fail("no hard placement blockage on the keep-out")
+for layer in ("Metal1", "Metal2", "Metal3", "Metal4"):
+    covered = [box_of(o.getBBox()) for o in block.getObstructions()
+               if o.getBBox().getTechLayer() and o.getBBox().getTechLayer().getName() == layer]
+    if not any(c[0] <= keepout[0] + dbu and c[1] <= keepout[1] + dbu and c[2] >= keepout[2] - dbu
+               and c[3] >= keepout[3] - dbu for c in covered):
+        fail(f"no routing blockage on {layer} over the keep-out")
+for inst in block.getInsts():
+    if inst.isPlaced() and overlaps(box_of(inst.getBBox()), keepout):
+        fail(f"instance {inst.getName()} stands in the keep-out")
+for row in block.getRows():
+    if overlaps(box_of(row.getBBox()), keepout):
+        fail(f"row {row.getName()} crosses the keep-out")
+low_layers = {"Metal1", "Metal2", "Metal3", "Metal4"}
+layer_index = {layer.getName(): layer.getNumber() for layer in tech.getLayers()}
+for net in block.getNets():
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            shape = box_of(sbox)
+            if not overlaps(shape, keepout):
+                continue
+            if sbox.isVia():
+                fail(f"via of {net.getName()} in the keep-out at ({um(shape[0]):.2f}, {um(shape[1]):.2f})")
+            elif sbox.getTechLayer().getName() in low_layers:
+                fail(f"{sbox.getTechLayer().getName()} shape of {net.getName()} in the keep-out")
+
+# pins: FFT and estimator west, demapper east, the rest north with clocks and resets west of CB
+codebook = None
+for inst in macros:
+    if inst.getName().startswith("u_precoder_quantizer") and "256x64" in inst.getMaster().getName():
+        codebook = inst
+
+
+def side_of(bterm):
+    sides = set()
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            if shape.xMin() <= die.xMin():
+                sides.add("west")
+            elif shape.xMax() >= die.xMax():
+                sides.add("east")
+            elif shape.yMax() >= die.yMax():
+                sides.add("north")
+            elif shape.yMin() <= die.yMin():
+                sides.add("south")
+            else:
+                sides.add("inside")
+    return sides
+
+
+supply_pins = 0
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                supply_pins += 1
+                if shape.getTechLayer().getName() != "TopMetal1":
+                    fail(f"supply pin {name} on {shape.getTechLayer().getName()}, target TopMetal1")
+        continue
+    if name.startswith(("fft_", "est_")):
+        want = "west"
+    elif name.startswith("dmp_"):
+        want = "east"
+    else:
+        want = "north"
+    sides = side_of(bterm)
+    if sides != {want}:
+        fail(f"pin {name} on {sorted(sides)}, target {want}")
+    if name in ("clk_core", "clk_mac", "rst_core_n", "rst_mac_n") and codebook is not None:
+        for bpin in bterm.getBPins():
+            for shape in bpin.getBoxes():
+                if shape.xMax() > codebook.getBBox().xMin():
+                    fail(f"pin {name} lies east of the west edge of CB")
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            if layer_index[shape.getTechLayer().getName()] > layer_index["Metal5"]:
+                fail(f"signal pin {name} on {shape.getTechLayer().getName()}")
+if not supply_pins:
+    fail("no block supply pins")
+
+# macros: five rows of R0 or MX, each pin edge facing its band, halos of 20 um or more
+if len(macros) != 14:
+    fail(f"{len(macros)} macros, target 14")
+halo = float(settings.get("MACRO_HALO", 0))
+if halo < 20:
+    fail(f"flow setting MACRO_HALO {halo}, target 20 um or more")
+rows_by_y = {}
+for inst in macros:
+    orient = inst.getOrient()
+    if orient not in ("R0", "MX"):
+        fail(f"macro {inst.getName()} is {orient}, only R0 or MX")
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        fail(f"macro {inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+    box = inst.getBBox()
+    if box.xMin() < core.xMin() or box.xMax() > core.xMax() or box.yMin() < core.yMin() or box.yMax() > core.yMax():
+        fail(f"macro {inst.getName()} leaves the core")
+    if box.xMin() % 5 or box.yMin() % 5:
+        fail(f"macro {inst.getName()} is off the manufacturing grid")
+    rows_by_y.setdefault(box.yMin(), []).append(inst)
+for a in macros:
+    for b in macros:
+        if a.getName() < b.getName() and overlaps(box_of(a.getBBox()), box_of(b.getBBox())):
+            fail(f"macros {a.getName()} and {b.getName()} overlap")
+
+row_keys = sorted(rows_by_y)
+plan = [("A", "MX", "u_combiner", 4), ("B", "R0", "u_combiner", 4), ("C", "MX", "u_channel_tracker", 2),
+        ("D", "R0", "u_channel_tracker", 2), ("E", "R0", "u_precoder_quantizer", 2)]
+if len(row_keys) != 5:
+    fail(f"{len(row_keys)} macro rows, target 5")
+else:
+    for (label, orient, unit, count), y in zip(plan, row_keys):
+        members = rows_by_y[y]
+        if len(members) != count:
+            fail(f"row {label} holds {len(members)} macros, target {count}")
+        for inst in members:
+            if inst.getOrient() != orient:
+                fail(f"row {label} macro {inst.getName()} is {inst.getOrient()}, pins must face {'north' if orient == 'MX' else 'south'}")
+            if not inst.getName().startswith(unit + "."):
+                fail(f"row {label} holds {inst.getName()}, which belongs to another unit")
+    row_a, row_b, row_c, row_d, row_e = (rows_by_y[y] for y in row_keys)
+    if row_keys[0] != core.yMin():
+        fail("row A does not sit on the south edge of the core")
+    if max(i.getBBox().yMax() for i in row_e) != core.yMax():
+        fail("row E does not sit on the north edge of the core")
+    if max(i.getBBox().xMax() for i in row_e) < core.xMax() - dbu:
+        fail("row E does not reach the east edge")
+    back_gap = um(row_keys[2] - max(i.getBBox().yMax() for i in row_b))
+    if back_gap < 0 or back_gap > 10:
+        fail(f"rows B and C stand {back_gap:.1f} um apart, not back to back")
+
+    def gaps(row):
+        spans = sorted((i.getBBox().xMin(), i.getBBox().xMax()) for i in row)
+        return [(spans[k][1], spans[k + 1][0]) for k in range(len(spans) - 1) if spans[k + 1][0] - spans[k][1] > 50 * dbu]
+
+    gap_b, gap_c = gaps(row_b), gaps(row_c)
+    if not gap_b or not gap_c:
+        fail("rows B and C have no route gap")
+    else:
+        shared = min(gap_b[0][1], gap_c[0][1]) - max(gap_b[0][0], gap_c[0][0])
+        if um(shared) < 100:
+            fail(f"route gaps of rows B and C line up over {um(shared):.1f} um, target 100")
+        notes.append(f"route gap of rows B and C {um(shared):.1f} um")
+
+    # Rows never come nearer than the halo to a macro, except on the macro's far side beyond the die.
+    for row in block.getRows():
+        rbox = box_of(row.getBBox())
+        for inst in macros:
+            m = inst.getBBox()
+            grown = (m.xMin() - halo * dbu + 1, m.yMin() - halo * dbu + 1, m.xMax() + halo * dbu - 1, m.yMax() + halo * dbu - 1)
+            if overlaps(rbox, grown):
+                fail(f"row {row.getName()} lies inside the halo of {inst.getName()}")
+                break
+
+# layers: signals up to Metal5, grid on Metal1 followpins, Metal5 and TopMetal1, nothing on TopMetal2
+if settings.get("MAX_ROUTING_LAYER") != "Metal5":
+    fail(f"flow setting MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')}, target Metal5")
+if settings.get("MIN_ROUTING_LAYER") not in ("Metal1", "Metal2"):
+    fail(f"flow setting MIN_ROUTING_LAYER {settings.get('MIN_ROUTING_LAYER')}")
+grid_layers = set()
+for net in block.getNets():
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                top = via.getTopLayer().getName()
+                if top == "TopMetal2":
+                    fail(f"via to TopMetal2 on {net.getName()}")
+            else:
+                grid_layers.add(sbox.getTechLayer().getName())
+if "TopMetal2" in grid_layers:
+    fail("supply shapes on TopMetal2")
+extra = grid_layers - {"Metal1", "Metal5", "TopMetal1"}
+if extra:
+    fail(f"supply straps on {sorted(extra)}, grid is Metal1 followpins, Metal5 and TopMetal1")
+
+# scan: chains 0 to 6 on clk_core, chain 7 on clk_mac, never mixed, every scan register on one chain
+def driver_of(net):
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return ("port", bterm.getName())
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return ("pin", iterm)
+    return (None, None)
+
+
+def clock_root(iterm):
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            break
+        kind, what = driver_of(net)
+        if kind == "port":
+            return what
+        if kind != "pin":
+            break
+        inst = what.getInst()
+        master = inst.getMaster().getName()
+        if "lgcp" in master:
+            net = inst.findITerm("CLK").getNet()
+        elif master.startswith(("sg13g2_buf", "sg13g2_clkbuf")):
+            net = inst.findITerm("A").getNet()
+        else:
+            break
+    return None
+
+
+def loads_through_buffers(net):
+    """Input pins and output ports that a net reaches through buffers."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("sg13g2_buf"):
+            out = inst.findITerm("X").getNet()
+            if out is not None:
+                found += loads_through_buffers(out)
+        else:
+            found.append(("pin", iterm))
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append(("port", bterm.getName()))
+    return found
+
+
+scan_flops = {inst.getName(): inst for inst in block.getInsts() if inst.findITerm("SCD") is not None}
+on_chain = {}
+chain_total = int(settings.get("SCAN_CHAINS_CORE", 0)) + int(settings.get("SCAN_CHAINS_MAC", 0))
+if chain_total != 8:
+    fail(f"flow settings give {chain_total} chains, target 8")
+scan_en = block.findBTerm("scan_en").getNet()
+scan_en_loads = {iterm.getInst().getName() for kind, iterm in loads_through_buffers(scan_en) if kind == "pin"
+                 and iterm.getMTerm().getName() == "SCE"}
+for chain in range(8):
+    want = "clk_mac" if chain == 7 else "clk_core"
+    port = block.findBTerm(f"scan_in[{chain}]")
+    net = port.getNet() if port else None
+    if net is None:
+        fail(f"scan_in[{chain}] drives nothing")
+        continue
+    length = 0
+    last = None
+    roots = set()
+    while True:
+        steps = [(kind, what) for kind, what in loads_through_buffers(net)
+                 if (kind == "pin" and what.getMTerm().getName() == "SCD") or (kind == "port" and what == f"scan_out[{chain}]")]
+        scan_steps = [what for kind, what in steps if kind == "pin"]
+        ends = [what for kind, what in steps if kind == "port"]
+        if len(scan_steps) > 1:
+            fail(f"chain {chain} forks after {length} registers")
+            break
+        if not scan_steps:
+            if not ends:
+                fail(f"chain {chain} stops after {length} registers without reaching scan_out[{chain}]")
+            break
+        inst = scan_steps[0].getInst()
+        if inst.getName() in on_chain:
+            fail(f"{inst.getName()} is on chains {on_chain[inst.getName()]} and {chain}")
+            break
+        on_chain[inst.getName()] = chain
+        roots.add(clock_root(inst.findITerm("CLK")))
+        if inst.getName() not in scan_en_loads:
+            fail(f"{inst.getName()} has its scan enable off scan_en")
+        length += 1
+        last = inst
+        net = inst.findITerm("Q").getNet()
+        if net is None:
+            fail(f"chain {chain} breaks at {inst.getName()}")
+            break
+    if roots != {want}:
+        fail(f"chain {chain} is clocked by {sorted(str(r) for r in roots)}, target {want}")
+    if last is not None:
+        # The last register must not be a synchronizer's first stage: its data comes from the
+        # other clock or a port, and its output feeds one register alone.
+        d_net = last.findITerm("D").getNet()
+        kind, what = driver_of(d_net) if d_net else (None, None)
+        foreign = kind == "port" or (kind == "pin" and what.getInst().findITerm("CLK") is not None
+                                     and clock_root(what.getInst().findITerm("CLK")) != want)
+        loads = [w for k, w in loads_through_buffers(last.findITerm("Q").getNet()) if k == "pin"
+                 and w.getMTerm().getName() == "D"]
+        if foreign and len(loads) == 1:
+            fail(f"chain {chain} ends on the synchronizer first stage {last.getName()}")
+    notes.append(f"chain {chain}: {length} registers on {want}")
+missing = [name for name in scan_flops if name not in on_chain]
+if missing:
+    fail(f"{len(missing)} scan registers on no chain, e.g. {missing[:3]}")
+plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_dfrbp")]
+if plain:
+    fail(f"{len(plain)} registers without scan, e.g. {plain[:3]}")
+spare_flops = [name for name in scan_flops if name.startswith("spare_")]
+if any(on_chain.get(name) == 7 for name in spare_flops):
+    fail("a spare flop sits on the clk_mac chain")
+
+for line in notes:
+    print(line)
+for line in failures[:60]:
+    print("FAIL", line)
+if len(failures) > 60:
+    print(f"FAIL ... and {len(failures) - 60} more")
+print("floorplan check", "failed" if failures else "passed", f"({len(failures)} failures)")
+sys.exit(1 if failures else 0)
