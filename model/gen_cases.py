@@ -478,6 +478,34 @@ def mixed(books, rng):
     case.write()
 
 
+def resets(books, rng):
+    """Slot 0 sounded before a core reset that cuts its tracking, then sounded again after it
+    (the reset clears the tracker's state, so H = E again), and slot 2 after the last reset."""
+    model = Model(books)
+    case = Case("resets", model)
+    case.configure(0, 180, 0, 3)
+    case.configure(1, 20, 1, 1)
+    case.configure(2, 99, 2, 5)
+    case.configure(3, 250, 3, 2)
+    first = [random_channel_word(rng) for _ in range(256)]
+    case.sounding(0, in_order(first))
+    filtered = Model(books)
+    filtered.configure(0, 180, 0, 3)
+    filtered.tracker.channel = [list(row) for row in model.tracker.channel]
+    filtered.tracker.initialized = list(model.tracker.initialized)
+    model.tracker.reset()
+    second = [random_channel_word(rng) for _ in range(256)]
+    case.sounding(0, shuffled(rng, second))
+    case.track(0)
+    for group, word in enumerate(second):
+        filtered.estimate(0, group, word)
+    print("resets: a tracker that kept its state through the reset changes %d of 256 groups"
+          % differing_groups(case.trackings[0], filtered.results(0)))
+    case.sounding(2, in_order([random_channel_word(rng) for _ in range(256)]))
+    case.track(2)
+    case.write()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = random.Random(20261224)
@@ -492,6 +520,7 @@ def main():
     scales(books, rng)
     backpressure(books, rng)
     mixed(books, rng)
+    resets(books, rng)
 
 
 def combine_vectors(rng):
