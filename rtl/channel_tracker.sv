@@ -2,7 +2,7 @@
 // An estimate waits in the input register for a cycle in which no engine read uses its bank,
 // is read, goes through the bank register, the bank select and the tracking step, and is
 // queued for its write, which waits for a cycle without an engine read or an own read.
-// Engine reads are registered, always served first, and answered four cycles after the request.
+// Engine reads are registered, always served first, and answered three cycles after the request.
 module channel_tracker (
   input  logic        clk,
   input  logic        rst_n,
@@ -31,7 +31,6 @@ module channel_tracker (
   // engine requests
   logic       engine_valid_1;
   logic       engine_valid_2;
-  logic       engine_valid_3;
   logic [1:0] engine_slot_1;
   logic [1:0] engine_slot_2;
   logic [1:0] engine_slot_3;
@@ -41,13 +40,11 @@ module channel_tracker (
     if (!rst_n) begin
       engine_valid_1 <= 1'b0;
       engine_valid_2 <= 1'b0;
-      engine_valid_3 <= 1'b0;
       t_read_data_valid <= 1'b0;
     end else begin
       engine_valid_1 <= t_read_valid;
       engine_valid_2 <= engine_valid_1;
-      engine_valid_3 <= engine_valid_2;
-      t_read_data_valid <= engine_valid_3;
+      t_read_data_valid <= engine_valid_2;
     end
   end
 
@@ -80,16 +77,23 @@ module channel_tracker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (estimate_accept) begin
-      estimate_data <= est_data;
-      estimate_slot <= est_tag[9:8];
-      estimate_group <= est_tag[7:0];
-    end
+  logic estimate_clk;
+
+  clock_gate u_estimate_gate (
+    .clk       (clk),
+    .enable    (estimate_accept),
+    .test_mode (test_mode),
+    .gated_clk (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    estimate_data <= est_data;
+    estimate_slot <= est_tag[9:8];
+    estimate_group <= est_tag[7:0];
   end
 
   // sounding counters, advanced in read order, which is the order of acceptance
-  logic [7:0] sounding_count [4];
+  logic [3:0][7:0] sounding_count;
   logic [3:0] initialized;
   logic       estimate_first;
   logic       estimate_last;
@@ -147,7 +151,7 @@ module channel_tracker (
   // datapath clock
   logic datapath_busy;
 
-  assign datapath_busy = t_read_valid | engine_valid_1 | engine_valid_2 | engine_valid_3
+  assign datapath_busy = t_read_valid | engine_valid_1 | engine_valid_2
                        | estimate_read | access_valid | select_valid | update_valid;
 
   clock_gate u_datapath_gate (
@@ -215,13 +219,33 @@ module channel_tracker (
   logic [1:0]         queue_tail;
   logic               write_go;
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      queue_data[queue_tail] <= updated;
-      queue_slot[queue_tail] <= update_slot;
-      queue_group[queue_tail] <= update_group;
-      queue_last[queue_tail] <= update_last;
+  // Each entry loads on its own gated clock instead of through enables.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (update_valid & (queue_tail == 2'(entry))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    logic [63:0] data_held;
+    logic [1:0]  slot_held;
+    logic [7:0]  group_held;
+    logic        last_held;
+
+    always_ff @(posedge entry_clk) begin
+      data_held <= updated;
+      slot_held <= update_slot;
+      group_held <= update_group;
+      last_held <= update_last;
     end
+
+    assign queue_data[entry] = data_held;
+    assign queue_slot[entry] = slot_held;
+    assign queue_group[entry] = group_held;
+    assign queue_last[entry] = last_held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,15 +346,17 @@ module channel_tracker (
     );
 
     // Read data goes straight into this flop: the macro leaves too little of the period for logic.
+    logic [63:0] read_held;
+
     always_ff @(posedge datapath_clk) begin
-      bank_read[slot] <= read_data;
+      read_held <= read_data;
     end
+
+    assign bank_read[slot] = read_held;
   end
 
-  // engine response
-  always_ff @(posedge datapath_clk) begin
-    t_read_data <= bank_read[engine_slot_3];
-  end
+  // engine response, straight from the bank register
+  assign t_read_data = bank_read[engine_slot_3];
 
   // sounding complete once its last estimate is written
   always_ff @(posedge clk or negedge rst_n) begin

@@ -56,15 +56,21 @@ module combiner (
     .gated_clk (datapath_clk)
   );
 
-  // input register
+  // input register, clocked only by a transfer
+  logic        input_clk;
   logic [47:0] samples_0;
   logic [12:0] tag_0;
 
-  always_ff @(posedge clk) begin
-    if (fft_valid & fft_ready) begin
-      samples_0 <= fft_data;
-      tag_0 <= fft_tag;
-    end
+  clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (fft_valid & fft_ready),
+    .test_mode (test_mode),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    samples_0 <= fft_data;
+    tag_0 <= fft_tag;
   end
 
   // Sample slot_valid once, in the read cycle, so that both rows of W and the scales of a
@@ -177,6 +183,7 @@ module combiner (
   ) u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .fft_valid    (fft_valid),
     .fft_ready    (fft_ready),
     .result_valid (valid[6]),

@@ -80,10 +80,16 @@ module combiner_banks (
     );
 
     // Read data goes straight into these flops: the macro leaves too little of the period for logic.
+    logic [63:0] matrix_held;
+    logic [15:0] scales_held;
+
     always_ff @(posedge datapath_clk) begin
-      matrix_read[slot] <= matrix_data;
-      scales_read[slot] <= scales_data;
+      matrix_held <= matrix_data;
+      scales_held <= scales_data;
     end
+
+    assign matrix_read[slot] = matrix_held;
+    assign scales_read[slot] = scales_held;
   end
 
   // bank select

@@ -7,6 +7,7 @@ module combiner_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic             fft_valid,
   output logic             fft_ready,
@@ -86,10 +87,24 @@ module combiner_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= result;
+  // Each entry and the head register load on their own gated clock instead of through enables.
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & (write_pointer == 2'(index))),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= result;
     end
+
+    assign entry[index] = stored;
   end
 
   // head register
@@ -101,12 +116,17 @@ module combiner_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (from_queue) begin
-      dmp_word <= entry[read_pointer];
-    end else if (bypass) begin
-      dmp_word <= result;
-    end
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (from_queue | bypass),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    dmp_word <= from_queue ? entry[read_pointer] : result;
   end
 
 endmodule

@@ -8,7 +8,7 @@ module tracker_element (
 );
 
   logic signed [8:0] difference;
-  assign difference = $signed({estimate[7], estimate}) - $signed({channel[7], channel});
+  assign difference = signed'({estimate[7], estimate}) - signed'({channel[7], channel});
 
   // Rounding by (d + 2^(k-1)) >>> k is done as ((d >>> (k-1)) + 1) >>> 1, which gives the
   // same value and puts an incrementer instead of an adder behind the shifter.
@@ -17,7 +17,7 @@ module tracker_element (
   logic [8:0]        rounded;
 
   assign partial = difference >>> (shift - 3'd1);
-  assign incremented = $signed({partial[8], partial}) + 10'sd1;
+  assign incremented = signed'({partial[8], partial}) + 10'sd1;
   assign rounded = (shift == 3'd0) ? difference : incremented[9:1];
 
   // A rounded step of zero still moves one LSB toward the estimate, which removes the dead zone.
