@@ -221,7 +221,11 @@ module channel_tracker (
 
   // Each entry loads on its own gated clock instead of through enables.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [63:0] data_held;
+    logic [1:0]  slot_held;
+    logic [7:0]  group_held;
+    logic        last_held;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -229,11 +233,6 @@ module channel_tracker (
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
-
-    logic [63:0] data_held;
-    logic [1:0]  slot_held;
-    logic [7:0]  group_held;
-    logic        last_held;
 
     always_ff @(posedge entry_clk) begin
       data_held <= updated;

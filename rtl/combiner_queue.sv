@@ -89,7 +89,8 @@ module combiner_queue #(
 
   // Each entry and the head register load on their own gated clock instead of through enables.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -97,8 +98,6 @@ module combiner_queue #(
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
-
-    logic [WIDTH-1:0] stored;
 
     always_ff @(posedge entry_clk) begin
       stored <= result;
