@@ -387,11 +387,18 @@ angle on a rounding edge.
 Engine timing
 -------------
 
-The engine has one CORDIC at two iterations a cycle, four 12 x 12 multipliers followed by a
-sum stage and a rounding stage, and one divider. A group takes 22 cycles for pass 1 and 34
-for pass 2, plus the T read, the quantizer round trip and the result hand-over. Measured on
-the array's unit bench with a T read latency of 3 and the write port free only in every
-other cycle, the longest dispatch-to-write time of any group was:
+The engine has one CORDIC at one iteration a cycle, two 12 x 12 multipliers that feed one
+accumulator, one rounding lane and one divider. An operand stage, the multipliers and the
+accumulator form a pipeline, and a finishing stage three cycles after each issue rounds,
+normalizes or stores the accumulated value. A group takes 36 cycles for pass 1 and 51 for
+pass 2, plus the T read, the quantizer round trip and the result hand-over, about 98
+cycles with no waits and a T read latency of 3.
+
+We chose two multipliers and a single-iteration CORDIC to keep an engine near 7,400 cells,
+because four multipliers and a two-iteration CORDIC came to 11,500 cells an engine for 67
+cycles a group, which the cycle budget does not need. Measured on the array's unit bench
+with a T read latency of 3 and the write port free only in every other cycle (and then in
+three cycles of four), the longest dispatch-to-write time of any group was:
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +407,14 @@ other cycle, the longest dispatch-to-write time of any group was:
      - longest group (cycles)
      - slot of 256 groups (cycles)
    * - 3
-     - 83
-     - 5,939
+     - 114
+     - 8,605
    * - 4
-     - 86
-     - 4,428
+     - 116
+     - 6,418
    * - 5
-     - 91
-     - 3,594
+     - 120
+     - 5,211
 
 Engine array ports
 ------------------
