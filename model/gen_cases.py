@@ -333,8 +333,10 @@ def tracking(books, rng):
 
     case.scheduled(0, 0, 3, in_order(init_words()))
     case.scheduled(0, 2, 0, shuffled(rng, [random_channel_word(rng) for _ in range(256)]))
+    case.scheduled(0, 3, 5, shuffled(rng, [random_channel_word(rng) for _ in range(256)]))
     case.scheduled(1, 0, 3, filter_sounding(rng, model.tracker.channel[0], 3, dead_zone))
     case.scheduled(1, 2, 0, filter_sounding(rng, model.tracker.channel[2], 0))
+    case.scheduled(1, 3, 5, filter_sounding(rng, model.tracker.channel[3], 5))
     case.scheduled(2, 0, 7, filter_sounding(rng, model.tracker.channel[0], 7, dead_zone))
 
     # k = 4: each dead-zone group gets its estimate eight times back to back (seven for group
@@ -475,6 +477,25 @@ def mixed(books, rng):
     case.track(1)
     print("mixed: the book load changes %d of 256 groups"
           % differing_groups(case.trackings[2], case.trackings[3]))
+
+    # slot 2 tracked while slots 0 and 3 wait: slot 3 begins next, being after slot 2
+    case.sounding(2, in_order([random_channel_word(rng) for _ in range(256)]))
+    case.track(2)
+    case.sounding(0, shuffled(rng, [random_channel_word(rng) for _ in range(256)]))
+    case.sounding(3, filter_sounding(rng, model.tracker.channel[3], 6))
+    case.track(0)
+    case.track(3)
+
+    # slot 1 tracked while slot 0 waits; clearing tracking enable drops slot 0's start, and
+    # a sounding of slot 0 while tracking is off starts nothing, but both still update H
+    case.sounding(1, filter_sounding(rng, model.tracker.channel[1], 3))
+    case.track(1)
+    case.sounding(0, filter_sounding(rng, model.tracker.channel[0], 2))
+    case.sounding(0, filter_sounding(rng, model.tracker.channel[0], 2))
+
+    # tracking on with automatic reports off
+    case.sounding(0, filter_sounding(rng, model.tracker.channel[0], 2))
+    case.track(0)
     case.write()
 
 
