@@ -8,7 +8,7 @@ codebook. It then forms the effective channel G = H V, applies the left rotation
 triangularizes G and writes the combining matrix W = S^-1 U^H and the two LLR scales. This
 document gives that arithmetic bit for bit. The bit-accurate model in the ``model`` folder
 (``group_result`` in the model's entry point) computes exactly these steps, and the engine
-RTL matches it on every input.
+RTL is checked against it bit for bit.
 
 All values are two's complement integers. ``>>`` is an arithmetic shift right (rounding
 toward minus infinity), ``bitlen(x)`` is the number of bits of a non-negative ``x`` without

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-accurate model of one group's tracking: both Jacobi passes, quantizer and codebook read.
-
-python3 model/sanya_model.py accuracy    floating-point figures over random channels
-python3 model/sanya_model.py vectors N   N lines of 'H book index W scales' in hex
-"""
+"""Bit-accurate model of one group's tracking: both Jacobi passes, quantizer and codebook read."""
 
 import cmath
 import math
@@ -187,6 +183,8 @@ def vectors(count, seed=7):
 
 
 if __name__ == "__main__":
+    # 'vectors N' prints N lines of H, book, index, W and scales in hex; anything else
+    # prints the floating-point accuracy figures
     if len(sys.argv) > 1 and sys.argv[1] == "vectors":
         vectors(int(sys.argv[2]) if len(sys.argv) > 2 else 400)
     else:

@@ -40,9 +40,29 @@ module jacobi_cordic (
   // rotate toward the x axis
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
+  logic               clockwise;
+  logic [21:0]        x_next;
+  logic [21:0]        y_next;
 
   assign x_shifted = x >>> iteration;
   assign y_shifted = y >>> iteration;
+  assign clockwise = ~y[21];
+
+  // Both adders are carry-select so that the shifter and the add fit one cycle.
+  function automatic logic [21:0] add_or_subtract(input logic [21:0] a, input logic [21:0] b, input logic subtract);
+    logic [21:0] operand;
+    logic [11:0] low;
+    logic [10:0] high_without_carry;
+    logic [10:0] high_with_carry;
+    operand = subtract ? ~b : b;
+    low = {1'b0, a[10:0]} + {1'b0, operand[10:0]} + {11'd0, subtract};
+    high_without_carry = a[21:11] + operand[21:11];
+    high_with_carry = a[21:11] + operand[21:11] + 11'd1;
+    return {low[11] ? high_with_carry : high_without_carry, low[10:0]};
+  endfunction
+
+  assign x_next = add_or_subtract(x, y_shifted, ~clockwise);
+  assign y_next = add_or_subtract(y, x_shifted, clockwise);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,15 +87,9 @@ module jacobi_cordic (
         z <= 16'sd0;
       end
     end else if (active) begin
-      if (!y[21]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + step_angle;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - step_angle;
-      end
+      x <= x_next;
+      y <= y_next;
+      z <= clockwise ? z + step_angle : z - step_angle;
     end
   end
 

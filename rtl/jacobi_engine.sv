@@ -555,19 +555,20 @@ module jacobi_engine (
   logic signed [25:0] twice_b;
   target_t            finish_target;
 
+  // A negated product enters as its complement plus a carry, so the sum is one adder tree.
   always_comb begin
-    term[0] = sum_negate[0] ? -26'(product[0]) : 26'(product[0]);
-    term[1] = sum_negate[1] ? -26'(product[1]) : 26'(product[1]);
-    twice_b = (26'(product[0]) <<< 1) + ((26'(product[1]) + 26'sd512) >>> 10);
+    term[0] = sum_negate[0] ? ~26'(product[0]) : 26'(product[0]);
+    term[1] = sum_negate[1] ? ~26'(product[1]) : 26'(product[1]);
+    twice_b = (26'(product[0]) <<< 1) + (26'(product[1]) >>> 10) + 26'(product[1][9]);
   end
 
   always_ff @(posedge clk) begin
     if (sum_gain) begin
       accumulator <= twice_b;
     end else if (sum_clear) begin
-      accumulator <= term[0] + term[1];
+      accumulator <= term[0] + term[1] + 26'(sum_negate[0]) + 26'(sum_negate[1]);
     end else begin
-      accumulator <= accumulator + term[0] + term[1];
+      accumulator <= accumulator + term[0] + term[1] + 26'(sum_negate[0]) + 26'(sum_negate[1]);
     end
   end
 
@@ -639,7 +640,7 @@ module jacobi_engine (
   end
 
   always_comb begin
-    g_rounded = 22'((accumulator + 26'sd8) >>> 4);
+    g_rounded = 22'(accumulator >>> 4) + 22'(accumulator[3]);
     if (g_rounded > 22'sd2047) begin
       g_next = 12'sd2047;
     end else if (g_rounded < -22'sd2047) begin
@@ -648,10 +649,10 @@ module jacobi_engine (
       g_next = g_rounded[11:0];
     end
 
-    scale0_sum = 15'((accumulator[23:0] + 24'd1024) >> 11);
+    scale0_sum = 15'(accumulator[23:11]) + 15'(accumulator[10]);
 
     size_next = accumulator[25] ? 24'(-accumulator) : accumulator[23:0];
-    inverse_sum = (accumulator + 26'sd1024) >>> 11;
+    inverse_sum = (accumulator >>> 11) + 26'(accumulator[10]);
 
     // Products of a nonzero mantissa and reciprocal are at least 2^20, so shifts up to
     // 12 always saturate and shifts from 23 on always give zero.

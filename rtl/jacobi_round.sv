@@ -6,22 +6,41 @@ module jacobi_round (
   output logic [7:0]         result
 );
 
-  logic signed [25:0] half;
-  logic signed [25:0] shifted;
-  logic signed [25:0] low;
-  logic signed [25:0] high;
+  // Adding half an LSB before the shift equals adding the last bit shifted out after it,
+  // which needs only an increment on the clamped quotient.
+  logic signed [24:0] quotient;
+  logic               round_up;
+  logic signed [10:0] clamped;
+  logic signed [10:0] rounded;
 
   always_comb begin
-    half = (shift == 5'd0) ? 26'sd0 : (26'sd1 <<< (shift - 5'd1));
-    shifted = (26'(value) + half) >>> shift;
-    low = unsigned_result ? 26'sd0 : -26'sd128;
-    high = unsigned_result ? 26'sd255 : 26'sd127;
-    if (shifted > high) begin
-      result = high[7:0];
-    end else if (shifted < low) begin
-      result = low[7:0];
+    quotient = value >>> shift;
+    round_up = (shift != 5'd0) && value[shift - 5'd1];
+    if (quotient > 25'sd511) begin
+      clamped = 11'sd511;
+    end else if (quotient < -25'sd512) begin
+      clamped = -11'sd512;
     end else begin
-      result = shifted[7:0];
+      clamped = quotient[10:0];
+    end
+    rounded = clamped + 11'(round_up);
+
+    if (unsigned_result) begin
+      if (rounded > 11'sd255) begin
+        result = 8'd255;
+      end else if (rounded < 11'sd0) begin
+        result = 8'd0;
+      end else begin
+        result = rounded[7:0];
+      end
+    end else begin
+      if (rounded > 11'sd127) begin
+        result = 8'h7f;
+      end else if (rounded < -11'sd128) begin
+        result = 8'h80;
+      end else begin
+        result = rounded[7:0];
+      end
     end
   end
 
