@@ -26,7 +26,7 @@ Inputs and outputs
      - meaning
    * - ``h11`` .. ``h22``
      - 8-bit codes, Q1.6
-     - tracked channel, matrix layout of the interface description
+     - tracked channel, matrix layout of the sanya-bfrx interface
    * - ``book``
      - 2 bits
      - codebook of the slot
