@@ -49,7 +49,6 @@ module cdc_fifo #(
   // write half
 
   logic [ADDRESS_BITS:0] read_gray_synced;
-  logic [ADDRESS_BITS:0] read_gray_seen;
   logic [ADDRESS_BITS:0] read_pointer_seen;
   logic                  write_ready_q;
   logic                  write_accept;
@@ -63,15 +62,15 @@ module cdc_fifo #(
     .sync_out (read_gray_synced)
   );
 
+  // third flop, holding the pointer already converted to binary
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      read_gray_seen <= '0;
+      read_pointer_seen <= '0;
     end else begin
-      read_gray_seen <= read_gray_synced;
+      read_pointer_seen <= from_gray(read_gray_synced);
     end
   end
 
-  assign read_pointer_seen  = from_gray(read_gray_seen);
   assign write_ready        = write_ready_q & write_run;
   assign write_accept       = write_push & write_ready;
   assign write_pointer_next = write_pointer + {{ADDRESS_BITS{1'b0}}, write_accept};
@@ -98,7 +97,6 @@ module cdc_fifo #(
   // read half
 
   logic [ADDRESS_BITS:0] write_gray_synced;
-  logic [ADDRESS_BITS:0] write_gray_seen;
   logic [ADDRESS_BITS:0] write_pointer_seen;
   logic                  read_valid_q;
   logic                  read_taken;
@@ -116,13 +114,12 @@ module cdc_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      write_gray_seen <= '0;
+      write_pointer_seen <= '0;
     end else begin
-      write_gray_seen <= write_gray_synced;
+      write_pointer_seen <= from_gray(write_gray_synced);
     end
   end
 
-  assign write_pointer_seen = from_gray(write_gray_seen);
   assign read_valid         = read_valid_q & read_run;
   assign read_taken         = read_take & read_valid;
   assign words_waiting      = (read_pointer != write_pointer_seen) & read_run;

@@ -61,6 +61,11 @@ module config_decoder (
   logic        control_write;
   logic        load_start;
 
+  // The next entry waits until the previous one has left, without looking at cb_load_ready,
+  // to keep the quantizer's ready off the receive FIFO's read path. Entries arrive one per
+  // two words, so this costs nothing while the quantizer takes them at once.
+  assign entry_slot_free = ~cb_load_valid;
+
   assign opcode      = word_data[31:28];
   assign header_slot = word_data[25:24];
 
@@ -69,7 +74,6 @@ module config_decoder (
   assign entry_word      = word_valid & ~word_first & ((state == ENTRY_LOW) | (state == ENTRY_HIGH));
   assign cut             = word_valid & word_first & ((state == ENTRY_LOW) | (state == ENTRY_HIGH));
   assign extra           = word_valid & ~word_first & (state == DONE);
-  assign entry_slot_free = ~cb_load_valid | cb_load_ready;
   assign entry_write     = entry_word & (state == ENTRY_HIGH) & entry_slot_free;
 
   assign config_write  = header_word & (opcode == OPCODE_SLOT);
