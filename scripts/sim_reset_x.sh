@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Four-state reset run in Icarus: scripts/sim_reset_x.sh [rtl] [synth] [NETLIST.v] [selftest]
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/ownchecks/reset_x
+synth_netlist=build/sanya_bfrx/synth/synth.v
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+)
+
+# Compile and run one design; the run passes on its PASS line and a zero exit code.
+simulate() {
+  local name=$1
+  shift
+  local folder=$build/$name
+  mkdir -p "$folder"
+  if ! iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o "$folder/sim.vvp" "${models[@]}" "$@" tb/reset_x_tb.sv \
+      > "$folder/compile.log" 2>&1; then
+    grep -v "sorry: ifnone" "$folder/compile.log" | tail -20
+    echo "RESET-X FAIL $name: does not compile"
+    return 1
+  fi
+  local status=0
+  vvp -n "$folder/sim.vvp" > "$folder/run.log" 2>&1 || status=$?
+  grep -E "^(UNKNOWN|FAIL|RESET-X|ERROR)" "$folder/run.log" | head -30
+  if [ $status -ne 0 ] || ! grep -q "^RESET-X PASS" "$folder/run.log"; then
+    echo "RESET-X FAIL $name (log $folder/run.log)"
+    return 1
+  fi
+  echo "RESET-X PASS $name"
+}
+
+run_rtl() {
+  local folder=$build/rtl/source
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  local files=()
+  for file in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
+    # Icarus 13 has no 'inside', so set membership is rewritten as equalities in a copy.
+    # Both give the same result, unknown bits included.
+    python3 - "$file" "$folder/$(basename "$file")" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+def equalities(match):
+    operand = match.group(1)
+    items = [item.strip() for item in match.group(2).split(",")]
+    return "(" + " | ".join(f"({operand} == {item})" for item in items) + ")"
+text = re.sub(r"\(\s*([A-Za-z_]\w*)\s+inside\s*\{([^{}\[\]]*)\}\s*\)", lambda m: "(" + equalities(m) + ")", text)
+open(sys.argv[2], "w").write(text)
+EOF
+    files+=("$folder/$(basename "$file")")
+  done
+  simulate rtl "${files[@]}"
+}
+
+# Flop outputs get 0.1 ns, so registers behind a clock gate sample the values before the edge.
+run_netlist() {
+  local name=$1
+  local netlist=$2
+  if [ ! -f "$netlist" ]; then
+    echo "RESET-X FAIL $name: no netlist $netlist"
+    return 1
+  fi
+  mkdir -p "$build/$name"
+  python3 scripts/gate_netlist.py clock-to-q "$netlist" "$build/$name/netlist.v" || return 1
+  simulate "$name" "$build/$name/netlist.v"
+}
+
+run_synth() {
+  if [ ! -f "$synth_netlist" ]; then
+    make synth || return 1
+  fi
+  run_netlist synth "$synth_netlist"
+}
+
+# A copy of the netlist with the reset of one control register tied off must fail.
+run_selftest() {
+  local folder=$build/selftest
+  mkdir -p "$folder"
+  if [ ! -f "$synth_netlist" ]; then
+    make synth || return 1
+  fi
+  python3 scripts/gate_netlist.py cut-reset "$synth_netlist" "$folder/cut_reset.v" || return 1
+  if run_netlist selftest_cut_reset "$folder/cut_reset.v"; then
+    echo "RESET-X SELFTEST FAIL: the copy with a cut reset passed"
+    return 1
+  fi
+  echo "RESET-X SELFTEST PASS: the copy with a cut reset fails"
+}
+
+targets=("$@")
+[ ${#targets[@]} -eq 0 ] && targets=(rtl synth)
+failed=0
+for target in "${targets[@]}"; do
+  case $target in
+    rtl) run_rtl || failed=1 ;;
+    synth) run_synth || failed=1 ;;
+    selftest) run_selftest || failed=1 ;;
+    *) run_netlist "$(basename "$target" .v)" "$target" || failed=1 ;;
+  esac
+done
+exit $failed
