@@ -80,7 +80,7 @@ module config_decoder (
   assign control_write = header_word & (opcode == OPCODE_CONTROL);
   assign load_start    = header_word & (opcode == OPCODE_CODEBOOK);
   assign request_push  = header_word & request_allowed & ((opcode == OPCODE_STATUS) | (opcode == OPCODE_FEEDBACK));
-  assign unknown       = header_word & ~(opcode inside {OPCODE_SLOT, OPCODE_CONTROL, OPCODE_CODEBOOK, OPCODE_STATUS, OPCODE_FEEDBACK});
+  assign unknown       = header_word & ((opcode == 4'h0) | (opcode > OPCODE_FEEDBACK));
 
   assign request_feedback = opcode == OPCODE_FEEDBACK;
   assign request_slot     = header_slot;
