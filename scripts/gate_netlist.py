@@ -4,6 +4,7 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 from collections import deque
 
@@ -437,6 +438,26 @@ def trace_chains(netlist, chain_count):
     return chains, problems
 
 
+def clock_root(netlist, net):
+    """The port behind a clock pin, through buffers, inverters and clock gates."""
+    for _ in range(64):
+        if net is None:
+            return None
+        if net[1] is None and netlist.directions.get(net[0]) == "input":
+            return net[0]
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None
+        instance = netlist.instances[drivers[0][0]]
+        if PASS_CELLS.match(instance["cell"]):
+            net = netlist.pin_net(instance, "A")
+        elif re.match(r"^sg13g2_s?lgcp_", instance["cell"]):
+            net = netlist.pin_net(instance, "CLK")
+        else:
+            return None
+    return None
+
+
 def scan_flops(netlist):
     return [instance["name"] for instance in netlist.instances if "SCD" in instance["pins"]]
 
@@ -499,6 +520,33 @@ def pick_control_flop(netlist):
     return None, None
 
 
+# netlist of a placed database, written by OpenROAD
+
+FLOW_BUILD = os.path.join("build", "sanya_bfrx")
+PLACED_STAGES = ["place", "detail_place", "global_place"]
+
+
+def latest_database():
+    """The latest placed database, since chains are stitched in global placement."""
+    for stage in PLACED_STAGES:
+        path = os.path.join(FLOW_BUILD, stage, stage + ".odb")
+        if os.path.isfile(path):
+            return path
+    return None
+
+
+def export_netlist(database, out_path):
+    script = out_path + ".tcl"
+    with open(script, "w") as handle:
+        handle.write(f"read_db {database}\nwrite_verilog {out_path}\n")
+    command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0 or not os.path.isfile(out_path):
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+        return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -510,6 +558,7 @@ def main():
     chains.add_argument("netlist")
     chains.add_argument("--count", type=int, default=8)
     chains.add_argument("--plusargs")
+    chains.add_argument("--clocks", help="clock port of each chain, comma-separated")
     cut_chain = commands.add_parser("cut-chain")
     cut_chain.add_argument("netlist")
     cut_chain.add_argument("output")
@@ -517,7 +566,18 @@ def main():
     cut_reset = commands.add_parser("cut-reset")
     cut_reset.add_argument("netlist")
     cut_reset.add_argument("output")
+    export = commands.add_parser("export")
+    export.add_argument("output")
+    export.add_argument("--database")
     arguments = parser.parse_args()
+
+    if arguments.command == "export":
+        database = arguments.database or latest_database()
+        if database is None:
+            print(f"FAIL no placed database under {FLOW_BUILD}")
+            return 1
+        print(f"netlist of {database}")
+        return 0 if export_netlist(database, arguments.output) else 1
 
     if arguments.command == "clock-to-q":
         netlist = Netlist(arguments.netlist)
@@ -535,6 +595,19 @@ def main():
             print(f"chain {chain['chain']} length {chain['length']} invert {chain['invert']} "
                   f"first {chain['first']} last {chain['last']}")
         print(f"scan registers {len(scan_flops(netlist))}, on chains {len(on_chains)}")
+        if arguments.clocks:
+            by_name = {instance["name"]: instance for instance in netlist.instances}
+            expected = arguments.clocks.split(",")
+            for chain in traced:
+                roots = {}
+                for name in chain["flops"]:
+                    root = clock_root(netlist, netlist.pin_net(by_name[name], "CLK"))
+                    roots.setdefault(root, []).append(name)
+                for root, names in sorted(roots.items(), key=lambda item: str(item[0])):
+                    if root != expected[chain["chain"]]:
+                        problems.append(f"chain {chain['chain']} should run on {expected[chain['chain']]}, "
+                                        f"but {len(names)} registers are clocked from {root or 'no port'}, "
+                                        f"first {names[0]}")
         for name in off_chains[:20]:
             problems.append(f"scan register {name} is on no chain")
         if len(off_chains) > 20:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset run in Icarus: scripts/sim_reset_x.sh [rtl] [synth] [NETLIST.v] [selftest]
+# Four-state reset run in Icarus: scripts/sim_reset_x.sh [rtl] [synth] [placed] [NETLIST.v] [selftest]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -81,6 +81,13 @@ run_synth() {
   run_netlist synth "$synth_netlist"
 }
 
+# the scan-stitched netlist of the latest placed database
+run_placed() {
+  mkdir -p "$build/placed"
+  python3 scripts/gate_netlist.py export "$build/placed/stitched.v" || return 1
+  run_netlist placed "$build/placed/stitched.v"
+}
+
 # A copy of the netlist with the reset of one control register tied off must fail.
 run_selftest() {
   local folder=$build/selftest
@@ -97,12 +104,13 @@ run_selftest() {
 }
 
 targets=("$@")
-[ ${#targets[@]} -eq 0 ] && targets=(rtl synth)
+[ ${#targets[@]} -eq 0 ] && targets=(rtl synth placed)
 failed=0
 for target in "${targets[@]}"; do
   case $target in
     rtl) run_rtl || failed=1 ;;
     synth) run_synth || failed=1 ;;
+    placed) run_placed || failed=1 ;;
     selftest) run_selftest || failed=1 ;;
     *) run_netlist "$(basename "$target" .v)" "$target" || failed=1 ;;
   esac

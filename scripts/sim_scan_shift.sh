@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift run in Icarus on the stitched netlist: scripts/sim_scan_shift.sh [DESIGN.odb|NETLIST.v] [selftest]
+# Scan shift run in Icarus on the stitched netlist: scripts/sim_scan_shift.sh [DATABASE.odb|NETLIST.v] [selftest]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,35 +16,13 @@ models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 )
 
-# The latest placed database, since chains are stitched in global placement.
-latest_database() {
-  for stage in place detail_place global_place; do
-    if [ -f "$flow_build/$stage/$stage.odb" ]; then
-      echo "$flow_build/$stage/$stage.odb"
-      return 0
-    fi
-  done
-  return 1
-}
-
-# netlist of a database, written by OpenROAD
-export_netlist() {
-  local database=$1
-  local netlist=$2
-  local script=$build/export.tcl
-  mkdir -p "$build"
-  printf 'read_db %s\nwrite_verilog %s\n' "$database" "$netlist" > "$script"
-  openroad -no_init -no_splash -threads 1 -exit "$script" > "$build/export.log" 2>&1 || {
-    tail -5 "$build/export.log"
-    return 1
-  }
-}
-
-# Chains traced through the netlist from scan_in[k] to scan_out[k]; writes the plusargs.
+# Chains traced through the netlist from scan_in[k] to scan_out[k], each on its own clock;
+# writes the plusargs.
+chain_clocks=clk_core,clk_core,clk_core,clk_core,clk_core,clk_core,clk_core,clk_mac
 trace() {
   local netlist=$1
   local plusargs=$2
-  python3 scripts/gate_netlist.py chains "$netlist" --plusargs "$plusargs"
+  python3 scripts/gate_netlist.py chains "$netlist" --plusargs "$plusargs" --clocks $chain_clocks
 }
 
 # Flop outputs get 0.1 ns, so registers behind a clock gate or buffer sample the values
@@ -84,12 +62,14 @@ check() {
   simulate "$name" "$netlist" "$folder/plusargs"
 }
 
+# A netlist as given, or written from a database (the latest placed one by default).
 source_netlist() {
   local source=$1
   local netlist=$2
   case $source in
-    *.odb) export_netlist "$source" "$netlist" ;;
-    *) cp "$source" "$netlist" ;;
+    "") python3 scripts/gate_netlist.py export "$netlist" ;;
+    *.odb) python3 scripts/gate_netlist.py export "$netlist" --database "$source" ;;
+    *) cp "$source" "$netlist" && echo "netlist $source" ;;
   esac
 }
 
@@ -99,7 +79,6 @@ run_selftest() {
   local source=$1
   local folder=$build/selftest
   mkdir -p "$folder"
-  echo "source $source"
   source_netlist "$source" "$folder/stitched.v" || return 1
   trace "$folder/stitched.v" "$folder/intact.plusargs" > "$folder/intact_trace.log" || {
     cat "$folder/intact_trace.log"
@@ -132,13 +111,7 @@ for argument in "$@"; do
     *) source=$argument ;;
   esac
 done
-if [ -z "$source" ]; then
-  source=$(latest_database) || {
-    echo "SCAN FAIL: no placed database under $flow_build"
-    exit 1
-  }
-fi
-if [ ! -f "$source" ]; then
+if [ -n "$source" ] && [ ! -f "$source" ]; then
   echo "SCAN FAIL: no file $source"
   exit 1
 fi
@@ -149,7 +122,6 @@ if [ $mode = selftest ]; then
 fi
 
 mkdir -p "$build/stitched"
-echo "source $source"
 source_netlist "$source" "$build/stitched/stitched.v" || exit 1
 report=$flow_build/global_place/scan_chains.rpt
 [ -f "$report" ] && sed 's/^/flow report: /' "$report"
