@@ -39,26 +39,9 @@ simulate() {
 }
 
 run_rtl() {
-  local folder=$build/rtl/source
-  rm -rf "$folder"
-  mkdir -p "$folder"
-  local files=()
-  for file in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
-    # Icarus 13 has no 'inside', so set membership is rewritten as equalities in a copy.
-    # Both give the same result, unknown bits included.
-    python3 - "$file" "$folder/$(basename "$file")" <<'EOF'
-import re, sys
-text = open(sys.argv[1]).read()
-def equalities(match):
-    operand = match.group(1)
-    items = [item.strip() for item in match.group(2).split(",")]
-    return "(" + " | ".join(f"({operand} == {item})" for item in items) + ")"
-text = re.sub(r"\(\s*([A-Za-z_]\w*)\s+inside\s*\{([^{}\[\]]*)\}\s*\)", lambda m: "(" + equalities(m) + ")", text)
-open(sys.argv[2], "w").write(text)
-EOF
-    files+=("$folder/$(basename "$file")")
-  done
-  simulate rtl "${files[@]}"
+  local files
+  files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || return 1
+  simulate rtl $files
 }
 
 # Flop outputs get 0.1 ns, so registers behind a clock gate sample the values before the edge.
