@@ -50,7 +50,6 @@ module cdc_fifo #(
 
   logic [ADDRESS_BITS:0] read_gray_synced;
   logic [ADDRESS_BITS:0] read_pointer_seen;
-  logic                  write_ready_q;
   logic                  write_accept;
 
   sync_2ff #(
@@ -71,20 +70,18 @@ module cdc_fifo #(
     end
   end
 
-  assign write_ready        = write_ready_q & write_run;
+  assign write_free         = (ADDRESS_BITS + 1)'(DEPTH) - (write_pointer - read_pointer_seen);
+  assign write_ready        = (write_free != '0) & write_run;
   assign write_accept       = write_push & write_ready;
   assign write_pointer_next = write_pointer + {{ADDRESS_BITS{1'b0}}, write_accept};
-  assign write_free         = (ADDRESS_BITS + 1)'(DEPTH) - (write_pointer - read_pointer_seen);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
       write_gray    <= '0;
-      write_ready_q <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       write_gray    <= to_gray(write_pointer_next);
-      write_ready_q <= (write_pointer_next - read_pointer_seen) != (ADDRESS_BITS + 1)'(DEPTH);
     end
   end
 
