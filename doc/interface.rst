@@ -513,8 +513,8 @@ working through it.
      - kept
      - kept
 
-A codebook entry whose second word has arrived is written even when a MAC reset follows at
-once. Words still in the receive FIFO are lost, including those of complete packets that the
+A codebook entry whose second word the decoder has taken is written even when a MAC reset
+follows at once. Words still in the receive FIFO are lost, including those of complete packets that the
 decoder had not yet reached. The MAC repeats every packet that it is not sure the block has
 executed, and a status report received after a packet shows that the packet was executed.
 
@@ -540,7 +540,7 @@ At the MAC ports this gives the following behaviour:
   those edges is dropped with the packet that the reset cuts, and report words sent in them
   belong to the report that the reset cuts.
 - Both ports stay low until both resets have ended and the handshake has completed, at most
-  110 ns (11 ``clk_mac`` cycles) after the later release. A word offered in the first cycle
+  100 ns (10 ``clk_mac`` cycles) after the later release. A word offered in the first cycle
   after a reset ends waits for ``mac_rx_ready``.
 
 With ``test_mode`` high the synchronizers are bypassed, and the FIFO halves follow the two
