@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset run in Icarus: scripts/sim_reset_x.sh [rtl] [synth] [placed] [NETLIST.v] [selftest]
+# Four-state reset run in Icarus: scripts/sim_reset_x.sh [rtl] [synth] [placed|DATABASE.odb] [NETLIST.v] [selftest]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -30,7 +30,8 @@ simulate() {
   fi
   local status=0
   vvp -n "$folder/sim.vvp" > "$folder/run.log" 2>&1 || status=$?
-  grep -E "^(UNKNOWN|FAIL|RESET-X|ERROR)" "$folder/run.log" | head -30
+  grep -E "^(UNKNOWN|FAIL|ERROR)" "$folder/run.log" | grep -v "^UNKNOWN total" | head -20
+  grep -E "^(UNKNOWN total|RESET-X)" "$folder/run.log"
   if [ $status -ne 0 ] || ! grep -q "^RESET-X PASS" "$folder/run.log"; then
     echo "RESET-X FAIL $name (log $folder/run.log)"
     return 1
@@ -64,10 +65,15 @@ run_synth() {
   run_netlist synth "$synth_netlist"
 }
 
-# the scan-stitched netlist of the latest placed database
+# the scan-stitched netlist of a placed database, the latest one by default
 run_placed() {
+  local database=${1:-}
   mkdir -p "$build/placed"
-  python3 scripts/gate_netlist.py export "$build/placed/stitched.v" || return 1
+  if [ -n "$database" ]; then
+    python3 scripts/gate_netlist.py export "$build/placed/stitched.v" --database "$database" || return 1
+  else
+    python3 scripts/gate_netlist.py export "$build/placed/stitched.v" || return 1
+  fi
   run_netlist placed "$build/placed/stitched.v"
 }
 
@@ -94,6 +100,7 @@ for target in "${targets[@]}"; do
     rtl) run_rtl || failed=1 ;;
     synth) run_synth || failed=1 ;;
     placed) run_placed || failed=1 ;;
+    *.odb) run_placed "$target" || failed=1 ;;
     selftest) run_selftest || failed=1 ;;
     *) run_netlist "$(basename "$target" .v)" "$target" || failed=1 ;;
   esac
