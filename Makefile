@@ -8,7 +8,6 @@ SIGNOFF     ?= signoff
 RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 export DESIGN KIT SRAMS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS SDC_FILE DONT_USE RTL_FILES
-export $(sort $(foreach s,$(STAGES),$($(s)_VARS)))
 export ABC_SCRIPT SCAN_CHAINS_CORE SCAN_CHAINS_MAC SPARE_SHARE_TARGET
 
 COMMON_VARS := DESIGN TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS DONT_USE
@@ -17,6 +16,8 @@ OPENROAD_PY := openroad -python -no_splash -exit
 
 # stage order, with each stage's own files
 STAGES := synth floorplan scan pdn spares global_place detail_place place
+export $(sort $(foreach s,$(STAGES),$($(s)_VARS)))
+
 synth_FILES        := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
 floorplan_FILES    := flow/common.tcl flow/floorplan.tcl $(SDC_FILE)
 scan_FILES         := flow/common.tcl flow/scan.tcl
@@ -68,7 +69,7 @@ check-floorplan: $(BUILD)/detail_place/done
 	sed -E '0,/(RM_IHPSG13_1P_256x64_c2_bm_bist \+ [A-Z]+ \( [0-9-]+ [0-9-]+ \)) [A-Z]+/s//\1 E/' \
 	  $(BUILD)/detail_place/detail_place.def > $(BUILD)/detail_place/turned_macro.def
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/detail_place/turned_macro.def > $(BUILD)/detail_place/turned_macro.log 2>&1
-	grep "FAIL macro .* is R90, only R0 or MX" $(BUILD)/detail_place/turned_macro.log
+	grep "FAIL macro .* only R0 or MX" $(BUILD)/detail_place/turned_macro.log
 	@echo "the copy with a turned SRAM fails as it must"
 
 early: $(BUILD)/detail_place/done

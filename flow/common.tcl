@@ -74,17 +74,23 @@ proc connect_supplies {} {
   global_connect
 }
 
+proc corner_slack {corner side} {
+  return [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]]
+}
+
+proc corner_tns {corner side} {
+  return [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]]
+}
+
 # Setup at the slow corner, hold at the fast one, and the worst paths for the RTL owners.
 proc report_stage_timing {} {
   estimate_parasitics -placement
-  set slow [sta::find_corner slow]
-  set fast [sta::find_corner fast]
   set report [open $::stage_dir/timing.rpt w]
-  puts $report "setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_corner $slow max]]]"
-  puts $report "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_corner_cmd $slow max]]]"
-  puts $report "hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_corner $fast min]]]"
-  puts $report "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_corner_cmd $fast min]]]"
-  puts $report "cell_area_um2 [format %.0f [rsz::design_area]]"
+  puts $report "setup_wns_ns [corner_slack slow max]"
+  puts $report "setup_tns_ns [corner_tns slow max]"
+  puts $report "hold_wns_ns [corner_slack fast min]"
+  puts $report "hold_tns_ns [corner_tns fast min]"
+  puts $report "design_area_um2 [format %.0f [expr {[rsz::design_area] * 1e12}]]"
   close $report
   report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end \
     > $::stage_dir/setup_endpoints.rpt

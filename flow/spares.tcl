@@ -73,6 +73,8 @@ proc find_spot {x y} {
 }
 
 set groups {}
+set buckets {}
+set bucket_size [expr {$reach * $dbu}]
 proc add_group {spot} {
   global rows block masters taken groups clock_net reset_net group_width
   lassign $spot index x_low
@@ -104,7 +106,10 @@ proc add_group {spot} {
     }
   }
   dict lappend taken $index [list $x_low [expr {$x_low + $group_width}]]
-  lappend groups [list [expr {$x_low + $group_width / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set centre [list [expr {$x_low + $group_width / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  lappend groups $centre
+  global buckets bucket_size
+  dict lappend buckets [expr {int(floor([lindex $centre 0] / $bucket_size))}],[expr {int(floor([lindex $centre 1] / $bucket_size))}] $centre
 }
 
 # Staggered grid, a little inside the reach so that the sampling cannot hide a gap. A grid point
@@ -134,9 +139,6 @@ proc standing_samples {} {
   set step [expr {$sample * $dbu}]
   foreach row $rows {
     lassign $row x0 x1 y0 y1
-    set row_height [expr {$y1 - $y0}]
-    set every [expr {max(1, int(round($step / double($row_height))))}]
-    if {(($y0 - [[[ord::get_db_block] getCoreArea] yMin]) / $row_height) % $every} continue
     for {set x $x0} {$x <= $x1} {set x [expr {$x + $step}]} {
       lappend points [list $x [expr {($y0 + $y1) / 2.0}]]
     }
@@ -144,13 +146,21 @@ proc standing_samples {} {
   }
   return $points
 }
+# Groups are kept in buckets of the reach, so a sample looks at its own bucket and the eight around it.
 proc nearest_group {point} {
-  global groups
+  global buckets bucket_size
   lassign $point px py
+  set bx [expr {int(floor($px / $bucket_size))}]
+  set by [expr {int(floor($py / $bucket_size))}]
   set best 1e30
-  foreach group $groups {
-    set distance [expr {hypot([lindex $group 0] - $px, [lindex $group 1] - $py)}]
-    if {$distance < $best} { set best $distance }
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      if {![dict exists $buckets [expr {$bx + $i}],[expr {$by + $j}]]} continue
+      foreach group [dict get $buckets [expr {$bx + $i}],[expr {$by + $j}]] {
+        set distance [expr {hypot([lindex $group 0] - $px, [lindex $group 1] - $py)}]
+        if {$distance < $best} { set best $distance }
+      }
+    }
   }
   return $best
 }

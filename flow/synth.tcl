@@ -12,9 +12,10 @@ foreach lib $kit_libs { read_liberty -lib $lib }
 read_slang --top $::env(DESIGN) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
-# coarse synthesis, flat
-synth -flatten -top $::env(DESIGN) -run :fine
-synth -top $::env(DESIGN) -run fine:
+# Coarse synthesis, flat. Multipliers become Booth arrays and adders get a Sklansky carry tree,
+# since the ripple carry that the plain mapping leaves is many gates deep at the slow corner.
+synth -flatten -booth -top $::env(DESIGN) -run :fine
+synth -top $::env(DESIGN) -extra-map +/choices/sklansky.v -run fine:
 opt -purge
 
 # Flop names follow the RTL registers, which keeps the equivalence proof short.

@@ -382,6 +382,48 @@ spare_flops = [name for name in scan_flops if name.startswith("spare_")]
 if any(on_chain.get(name) == 7 for name in spare_flops):
     fail("a spare flop sits on the clk_mac chain")
 
+# spare groups: every place where a cell can stand within 60 um of a complete group
+kinds = set(settings.get("SPARE_CELLS", "").split())
+groups = {}
+for inst in block.getInsts():
+    name = inst.getName()
+    if name.startswith("spare_"):
+        number = name.split("_")[1]
+        groups.setdefault(number, {})[inst.getMaster().getName()] = inst
+complete = []
+for number, members in groups.items():
+    if set(members) == kinds:
+        boxes = [m.getBBox() for m in members.values()]
+        complete.append((sum((b.xMin() + b.xMax()) / 2 for b in boxes) / len(boxes),
+                         sum((b.yMin() + b.yMax()) / 2 for b in boxes) / len(boxes)))
+    else:
+        fail(f"spare group {number} is incomplete")
+reach = 60 * dbu
+buckets = {}
+for gx, gy in complete:
+    buckets.setdefault((int(gx // reach), int(gy // reach)), []).append((gx, gy))
+worst = 0.0
+worst_at = None
+step = 5 * dbu
+for row in block.getRows():
+    box = row.getBBox()
+    y = (box.yMin() + box.yMax()) / 2
+    x = box.xMin()
+    while x <= box.xMax():
+        bx, by = int(x // reach), int(y // reach)
+        nearest = min((math.hypot(gx - x, gy - y) for i in (-1, 0, 1) for j in (-1, 0, 1)
+                       for gx, gy in buckets.get((bx + i, by + j), [])), default=float("inf"))
+        if nearest > worst:
+            worst, worst_at = nearest, (x, y)
+        x += step
+if worst > reach:
+    where = f"({um(worst_at[0]):.1f}, {um(worst_at[1]):.1f})"
+    fail(f"a cell place at {where} is {um(worst) if worst != float('inf') else worst:.1f} um from the nearest complete spare group, target 60")
+spare_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for g in groups.values() for i in g.values())
+share = 100 * spare_area / cell_area if cell_area else 0
+notes.append(f"spare groups {len(complete)}, farthest cell place {um(worst):.1f} um, share {share:.2f}% of cell area"
+             + (" (target 3%, a miss)" if share > 3 else ""))
+
 for line in notes:
     print(line)
 for line in failures[:60]:
