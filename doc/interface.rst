@@ -534,11 +534,9 @@ pointers of a side in reset never reach the other side before its flag does.
 
 At the MAC ports this gives the following behaviour:
 
-- ``rst_mac_n`` low: ``mac_rx_ready`` and ``mac_tx_valid`` fall at once.
-- ``rst_core_n`` low: they fall within three ``clk_mac`` edges, the time the synchronizer
-  needs when the first edge is lost to metastability. A word that the MAC transfers in
-  those edges is dropped with the packet that the reset cuts, and report words sent in them
-  belong to the report that the reset cuts.
+- ``rst_mac_n`` or ``rst_core_n`` low: ``mac_rx_ready`` and ``mac_tx_valid`` fall at once,
+  because the MAC side's reset synchronizer takes both reset ports. No word is accepted
+  while the core is in reset.
 - Both ports stay low until both resets have ended and the handshake has completed, at most
   100 ns (10 ``clk_mac`` cycles) after the later release. A word offered in the first cycle
   after a reset ends waits for ``mac_rx_ready``.
@@ -575,11 +573,13 @@ and the error count (cleared by the reset) stays 0.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset of one domain alone must not end before the other domain has taken its FIFO halves
-down, or the resetting domain could bring its halves up and meet the other side's old
-pointers. The other domain needs up to three of its own edges to see the flag fall (the
-synchronizer's two flops and one edge lost to metastability) and a fourth to take its
-halves down. Each reset is therefore at least four periods of the other domain's clock:
+A MAC reset alone must not end before the core has taken its FIFO halves down, or the MAC
+side could come up and meet the core side's old pointers. The core needs up to three of its
+own edges to see the flag fall (the synchronizer's two flops and one edge lost to
+metastability) and a fourth to take its halves down, so ``rst_mac_n`` lasts at least four
+``clk_core`` periods. The core reset reaches the MAC side directly, but we hold it to the
+same rule (four ``clk_mac`` periods) so that the MAC side's flags and pointers have settled
+before either side is released:
 
 .. list-table::
    :header-rows: 1

@@ -47,9 +47,6 @@ module config_sequencer (
   input  logic [31:0] fb_read_data
 );
 
-  // rst_core_n is left unread: the core reset is used as core_rst_n, and the MAC side
-  // learns of it through the link handshake, never from the raw port.
-
   logic mac_link_rst_n;
   logic mac_run;
   logic core_link_rst_n;
@@ -58,6 +55,7 @@ module config_sequencer (
   link_reset u_link_reset (
     .clk_core        (clk_core),
     .clk_mac         (clk_mac),
+    .rst_core_n      (rst_core_n),
     .core_rst_n      (core_rst_n),
     .rst_mac_n       (rst_mac_n),
     .test_mode       (test_mode),

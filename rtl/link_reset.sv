@@ -6,6 +6,7 @@
 module link_reset (
   input  logic clk_core,
   input  logic clk_mac,
+  input  logic rst_core_n,
   input  logic core_rst_n,
   input  logic rst_mac_n,
   input  logic test_mode,
@@ -25,9 +26,14 @@ module link_reset (
 
   // MAC side
 
+  // Either reset port takes the MAC side down at once, so that mac_rx_ready and
+  // mac_tx_valid fall in the cycle a core reset asserts. Release waits for the handshake.
+  logic mac_port_rst_n;
+  assign mac_port_rst_n = rst_mac_n & rst_core_n;
+
   reset_sync u_mac_reset (
     .clk         (clk_mac),
-    .async_rst_n (rst_mac_n),
+    .async_rst_n (mac_port_rst_n),
     .test_mode   (test_mode),
     .rst_n       (mac_rst_n)
   );
