@@ -3,7 +3,7 @@
 // take its SVD, the quantizer feeds back a codebook index and returns the quantized
 // precoder, and the combiner applies the resulting combining matrix and LLR scales.
 module sanya_bfrx #(
-  parameter int NUM_ENGINES = 4
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_mac,
