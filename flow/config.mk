@@ -71,8 +71,13 @@ spares_VARS   := SPARE_CELLS SPARE_REACH SPARE_SAMPLE
 PLACE_DENSITY_STEP := 0.10
 global_place_VARS := PLACE_DENSITY_STEP SCAN_CHAINS_CORE SCAN_CHAINS_MAC
 
-# detailed placement with electrical repair
-detail_place_VARS :=
+# detailed placement with electrical repair, and buffer trees on the nets with the most loads
+TREE_MIN_LOADS := 256
+TREE_FANOUT   := 8
+TREE_LEAF_BUFFER := sg13g2_buf_4
+TREE_UPPER_BUFFER := sg13g2_buf_8
+TREE_PORTS    := test_mode scan_en rst_core_n rst_mac_n
+detail_place_VARS := TREE_PORTS TREE_MIN_LOADS TREE_FANOUT TREE_LEAF_BUFFER TREE_UPPER_BUFFER
 
 # setup repair
 SETUP_MARGIN  := 0.05

@@ -11,6 +11,7 @@ foreach inst [$block getInsts] {
 }
 
 buffer_ports
+source flow/fanout_tree.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement
