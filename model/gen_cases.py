@@ -121,6 +121,43 @@ def near_singular(rng):
             return word
 
 
+def boundary_channels(rng, count):
+    """Channels whose 7 x 2theta or phi lies within a few LSB above or below a decision
+    boundary of the quantizer, alternating between the four cases."""
+    words = []
+    while len(words) < count:
+        word = word_of_matrix(channel(rng, rng.uniform(0.3, 1.9), rng.uniform(0.0, 0.3)))
+        phi, two_theta = jacobi.pass_one(jacobi.unpack(word))
+        theta_edge = (7 * two_theta + 8192) % 16384
+        phi_edge = (phi + 2048) % 4096
+        case = len(words) % 4
+        if case == 0 and theta_edge < 8 and 0 < two_theta < 16384:
+            words.append(word)
+        elif case == 1 and theta_edge >= 16384 - 8 and 0 < two_theta < 16384:
+            words.append(word)
+        elif case == 2 and phi_edge < 4:
+            words.append(word)
+        elif case == 3 and phi_edge >= 4096 - 4:
+            words.append(word)
+    return words
+
+
+def determinant_channels(rng, count):
+    """Near-singular channels spread over the sizes of the effective determinant's real and
+    imaginary parts with book 0, one per pair of bit lengths."""
+    found = {}
+    for _ in range(30000):
+        word = near_singular(rng)
+        trace = {}
+        sanya_model.group_result(word, 0, CODEBOOK, trace)
+        key = (abs(trace["det_re"]).bit_length(), abs(trace["det_im"]).bit_length())
+        if key not in found:
+            found[key] = word
+        if len(found) >= count:
+            break
+    return [found[key] for key in sorted(found)][:count]
+
+
 def random_channel_word(rng):
     kind = rng.random()
     if kind < 0.10:
@@ -255,11 +292,16 @@ def workload(books, rng):
         right = complex_matrix(books[64 * 3 + index])
         unit_channels.append(channel(rng, 1.0, 0.5, right))
 
+    edges = boundary_channels(rng, 64) + determinant_channels(rng, 64)
     for slot in range(4):
         if slot == 3:
             words = [word_of_matrix(matrix) for matrix in unit_channels]
         else:
             words = [random_channel_word(rng) for _ in range(256)]
+        if slot == 0:
+            words[:64] = edges[64:]
+        if slot == 1:
+            words[:64] = edges[:64]
         entries = in_order(words) if slot == 0 else shuffled(rng, words)
         case.sounding(slot, entries)
         case.track(slot)
