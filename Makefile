@@ -62,7 +62,8 @@ $(foreach s,$(STAGES),$(eval $(call STAGE_RULES,$(s))))
 
 FORCE:
 
-# floorplan and scan targets on the placed design, and on a copy with one SRAM turned, which must fail
+# floorplan and scan targets on the placed design, and on two copies that must fail: one SRAM turned,
+# and one spare group removed
 CHECK_FLOORPLAN := $(OPENROAD_PY) scripts/check_floorplan.py --floorplan-report $(BUILD)/floorplan/floorplan.rpt
 check-floorplan: $(BUILD)/detail_place/done
 	$(CHECK_FLOORPLAN) --odb $(BUILD)/detail_place/detail_place.odb
@@ -71,6 +72,10 @@ check-floorplan: $(BUILD)/detail_place/done
 	! $(CHECK_FLOORPLAN) --def $(BUILD)/detail_place/turned_macro.def > $(BUILD)/detail_place/turned_macro.log 2>&1
 	grep "FAIL macro .* only R0 or MX" $(BUILD)/detail_place/turned_macro.log
 	@echo "the copy with a turned SRAM fails as it must"
+	BUILD=$(BUILD) $(OPENROAD) flow/drop_spare_group.tcl > $(BUILD)/detail_place/dropped_spare.log 2>&1
+	! $(CHECK_FLOORPLAN) --def $(BUILD)/detail_place/dropped_spare.def > $(BUILD)/detail_place/dropped_spare_check.log 2>&1
+	grep "from the nearest complete spare group" $(BUILD)/detail_place/dropped_spare_check.log
+	@echo "the copy without one spare group fails as it must"
 
 early: $(BUILD)/detail_place/done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/detail_place.odb

@@ -65,6 +65,19 @@ proc check_supplies {} {
   if {$open} { error "$open supply pins are unconnected" }
 }
 
+# Spare cells keep their size and place through repair. The spare flops are let go again before
+# the database is saved, since a dont_touch flop stops the clock tree builder.
+proc hold_spares {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {$hold || ![string match *sdfrbpq* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    } else {
+      $inst setDoNotTouch 0
+    }
+  }
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VDD -pin_pattern {^VDD!$}

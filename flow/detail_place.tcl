@@ -3,15 +3,9 @@ source flow/common.tcl
 load_stage global_place
 set block [ord::get_db_block]
 
-# Spare gates keep their size and place. The spare flops stay free for the clock tree.
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *sdfrbpq* [[$inst getMaster] getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 buffer_ports
 source flow/fanout_tree.tcl
+hold_spares 1
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -23,5 +17,6 @@ check_supplies
 check_constraints
 report_stage_timing
 
+hold_spares 0
 save_stage detail_place
 write_def $stage_dir/detail_place.def

@@ -1,6 +1,7 @@
 # Setup repair on the legal placement
 source flow/common.tcl
 load_stage detail_place
+hold_spares 1
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
@@ -14,5 +15,6 @@ check_supplies
 check_constraints
 report_stage_timing
 
+hold_spares 0
 save_stage placed
 write_def $stage_dir/placed.def
