@@ -71,7 +71,9 @@
       "+test=scales +seed=4",
       "+test=backpressure +seed=5",
       "+test=mixed +seed=6",
-      "+test=resets +seed=7"
+      "+test=resets +seed=7",
+      "+test=resets +seed=8",
+      "+test=backpressure +seed=9"
     ]
   },
   "spec": "doc/spec.rst",
