@@ -73,7 +73,7 @@ CORDIC vectoring
 
 Both angles come from the same vectoring CORDIC. Its x and y registers are 22 bits wide
 and its angle register z is 16 bits wide, in units of ``pi / 2^14`` (so ``pi`` is 16384).
-It runs twelve iterations, two in each clock cycle. For an input ``(x, y)``:
+It runs twelve iterations, one in each clock cycle. For an input ``(x, y)``:
 
 .. code-block:: text
 

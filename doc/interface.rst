@@ -600,3 +600,53 @@ link comes up once the later one has ended.
 
 Shared resources
 ----------------
+
+Each memory has one port, so the block settles every meeting of two users on it as below.
+The outcome never depends on anything the ports can't see, and no request is ever lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - users
+     - priority
+     - outcome when they meet
+   * - C_s and L_s (combining and scale banks of slot ``s``)
+     - tone read, engine result write
+     - tone read
+     - A tone accepted at edge T reads both banks of its slot together at edge T+1. A result
+       for slot ``s`` is written to both banks at one edge, in any cycle in which no tone
+       reads slot ``s``. A tone uses the pair written at any edge up to T and never a mix,
+       and since ``fft_ready`` is never high twice in a row, a result waits at most one cycle
+       for tones. Each engine holds its result in a one-entry buffer, and the buffers are
+       granted round-robin.
+   * - T_s (tracked channel of slot ``s``)
+     - engine read, estimate update
+     - engine read
+     - An engine read is always taken and answered three cycles later. The tracker reads
+       and writes only in cycles free of engine reads, holding ``est_ready`` low while it
+       waits. An engine gets the whole H of the last update written before its read, old or
+       new, never a mix. Estimates are applied in the order they were accepted.
+   * - same group, two estimates
+     - estimate updates
+     - order of acceptance
+     - ``est_ready`` stays low while an accepted estimate's group still has an update in
+       flight, so the second update reads what the first wrote.
+   * - CB (codebooks)
+     - quantizer read, codebook load
+     - quantizer read
+     - A load entry is written only in a cycle without a quantizer read, so each read returns
+       the whole old or the whole new entry. Which one is free: firmware loads codebooks
+       before it enables tracking.
+   * - FB (feedback indices)
+     - quantizer write, report read
+     - quantizer write
+     - A quantizer write touches only its slot's byte lane, and a report reads the whole
+       word but sends only its slot's lane. A report read during tracking of the same slot
+       returns the old or the new index of each group, group by group.
+   * - slot start
+     - completed soundings
+     - running slot first
+     - A slot whose sounding completes while another slot's jobs are still running is marked
+       pending (one bit a slot) and starts after the running slot's 256th result. Pending
+       slots start in round-robin order from the slot after the last one started.
