@@ -172,10 +172,14 @@ module config_decoder (
       tracking_enable <= 1'b0;
       auto_feedback   <= 1'b0;
     end else begin
-      if (config_write) begin
-        track_shift[3*header_slot +: 3] <= word_data[2:0];
-        slot_book[2*header_slot +: 2]   <= word_data[9:8];
-        slot_gain[8*header_slot +: 8]   <= word_data[23:16];
+      // Each slot's fields are written through a constant part-select. Yosys turns a
+      // variable one into a shift by a negative amount, which Verilator reads wrongly.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (config_write && (header_slot == 2'(slot))) begin
+          track_shift[3*slot +: 3] <= word_data[2:0];
+          slot_book[2*slot +: 2]   <= word_data[9:8];
+          slot_gain[8*slot +: 8]   <= word_data[23:16];
+        end
       end
       if (control_write) begin
         tracking_enable <= word_data[0];
