@@ -1,4 +1,4 @@
-// Vectoring CORDIC, one iteration a cycle, angles in units of pi/2^14
+// Vectoring CORDIC: a pre-rotation cycle, then one iteration a cycle, angles in units of pi/2^14
 module jacobi_cordic (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,10 +12,39 @@ module jacobi_cordic (
   logic signed [21:0] x;
   logic signed [21:0] y;
   logic signed [15:0] z;
+  logic               rotating;
   logic [3:0]         iteration;
   logic               active;
 
   assign active = (iteration != 4'd12);
+
+  // Each shifter has its own copy of the iteration count, so that no count bit drives both
+  // 22-bit shifters and the arctangent table through one buffer tree.
+  logic [3:0] x_shift;
+  logic [3:0] y_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotating <= 1'b0;
+      iteration <= 4'd12;
+      x_shift <= 4'd12;
+      y_shift <= 4'd12;
+    end else if (load) begin
+      rotating <= 1'b1;
+      iteration <= 4'd12;
+      x_shift <= 4'd12;
+      y_shift <= 4'd12;
+    end else if (rotating) begin
+      rotating <= 1'b0;
+      iteration <= 4'd0;
+      x_shift <= 4'd0;
+      y_shift <= 4'd0;
+    end else if (active) begin
+      iteration <= iteration + 4'd1;
+      x_shift <= x_shift + 4'd1;
+      y_shift <= y_shift + 4'd1;
+    end
+  end
 
   // arctangent of 2^-i
   logic signed [15:0] step_angle;
@@ -37,58 +66,39 @@ module jacobi_cordic (
     endcase
   end
 
-  // rotate toward the x axis
+  // Rotate toward the x axis. Both directions are added side by side and the sign of y picks
+  // one at the end, so the sign's wide fanout does not wait for the shifters.
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
   logic               clockwise;
-  logic [21:0]        x_next;
-  logic [21:0]        y_next;
+  logic signed [21:0] x_clockwise;
+  logic signed [21:0] x_counterclockwise;
+  logic signed [21:0] y_clockwise;
+  logic signed [21:0] y_counterclockwise;
 
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  assign x_shifted = x >>> x_shift;
+  assign y_shifted = y >>> y_shift;
   assign clockwise = ~y[21];
+  assign x_clockwise = x + y_shifted;
+  assign x_counterclockwise = x - y_shifted;
+  assign y_clockwise = y - x_shifted;
+  assign y_counterclockwise = y + x_shifted;
 
-  // Both adders are carry-select so that the shifter and the add fit one cycle.
-  function automatic logic [21:0] add_or_subtract(input logic [21:0] a, input logic [21:0] b, input logic subtract);
-    logic [21:0] operand;
-    logic [11:0] low;
-    logic [10:0] high_without_carry;
-    logic [10:0] high_with_carry;
-    operand = subtract ? ~b : b;
-    low = {1'b0, a[10:0]} + {1'b0, operand[10:0]} + {11'd0, subtract};
-    high_without_carry = a[21:11] + operand[21:11];
-    high_with_carry = a[21:11] + operand[21:11] + 11'd1;
-    return {low[11] ? high_with_carry : high_without_carry, low[10:0]};
-  endfunction
-
-  assign x_next = add_or_subtract(x, y_shifted, ~clockwise);
-  assign y_next = add_or_subtract(y, x_shifted, clockwise);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      iteration <= 4'd12;
-    end else if (load) begin
-      iteration <= 4'd0;
-    end else if (active) begin
-      iteration <= iteration + 4'd1;
-    end
-  end
-
-  // pre-rotation by pi into the right half plane, then the iterations
+  // load, pre-rotation by pi into the right half plane, then the iterations
   always_ff @(posedge clk) begin
     if (load) begin
-      if (load_x[21]) begin
-        x <= -load_x;
-        y <= -load_y;
+      x <= load_x;
+      y <= load_y;
+      z <= 16'sd0;
+    end else if (rotating) begin
+      if (x[21]) begin
+        x <= -x;
+        y <= -y;
         z <= 16'sd16384;
-      end else begin
-        x <= load_x;
-        y <= load_y;
-        z <= 16'sd0;
       end
     end else if (active) begin
-      x <= x_next;
-      y <= y_next;
+      x <= clockwise ? x_clockwise : x_counterclockwise;
+      y <= clockwise ? y_clockwise : y_counterclockwise;
       z <= clockwise ? z + step_angle : z - step_angle;
     end
   end

@@ -1,9 +1,10 @@
 // One group through both Jacobi passes. Pass 1 forms A = H^H H, finds the phase of a12 and
 // the angle 2 theta with the CORDIC and quantizes them to the feedback index. Pass 2 takes the
 // codebook precoder V, forms G = H V and writes W = S^-1 U^H of the left rotation that
-// triangularizes G, with the LLR scales from sigma squared. A fixed schedule loads the
-// operands of two multipliers, whose products feed one accumulator, and a finishing stage
-// three cycles after each issue rounds, normalizes or stores what the accumulator holds.
+// triangularizes G, with the LLR scales from sigma squared. A fixed schedule, decoded one cycle
+// ahead into registers, loads the operands of two multipliers, whose partial products are summed
+// and then accumulated, and a finishing stage four cycles after each issue rounds, normalizes or
+// stores what the accumulator holds.
 module jacobi_engine (
   input  logic        clk,
   input  logic        rst_n,
@@ -67,78 +68,130 @@ module jacobi_engine (
     TO_INVERSE_IM
   } target_t;
 
-  localparam logic [5:0] PASS_ONE_LAST = 6'd35;
-  localparam logic [5:0] PASS_TWO_LAST = 6'd50;
+  // multiplier operands
+  typedef enum logic [5:0] {
+    ZERO,
+    H0,
+    H1,
+    H2,
+    H3,
+    H4,
+    H5,
+    H6,
+    H7,
+    V0,
+    V1,
+    V2,
+    V3,
+    V4,
+    V5,
+    V6,
+    V7,
+    G0,
+    G1,
+    G2,
+    G3,
+    G4,
+    G5,
+    G6,
+    G7,
+    RECIPROCAL,
+    INVERSE,
+    INVERSE_RE,
+    INVERSE_IM,
+    DET_RE,
+    DET_IM,
+    POWER_HALF,
+    MAGNITUDE_HIGH,
+    MAGNITUDE_LOW,
+    GAIN,
+    TWICE_GAIN,
+    ONE,
+    ROUNDING
+  } source_t;
 
-  state_t state;
+  // how the accumulator takes the products
+  typedef enum logic [1:0] {
+    CLEAR,
+    ADD,
+    SHIFT
+  } mode_t;
+
+  localparam logic [5:0] PASS_ONE_LAST = 6'd40;
+  localparam logic [5:0] PASS_TWO_LAST = 6'd56;
+
+  state_t     state;
+  state_t     state_next;
   logic [5:0] step;
+  logic [5:0] step_next;
 
   // sequencer
+  always_comb begin
+    state_next = state;
+    step_next = step;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = CHANNEL_REQUEST;
+        end
+      end
+      CHANNEL_REQUEST: begin
+        if (t_grant) begin
+          state_next = CHANNEL_WAIT;
+        end
+      end
+      CHANNEL_WAIT: begin
+        if (t_data_valid) begin
+          state_next = PASS_ONE;
+          step_next = 6'd0;
+        end
+      end
+      PASS_ONE: begin
+        if (step == PASS_ONE_LAST) begin
+          state_next = PRECODER_REQUEST;
+        end else begin
+          step_next = step + 6'd1;
+        end
+      end
+      PRECODER_REQUEST: begin
+        if (q_grant) begin
+          state_next = PRECODER_WAIT;
+        end
+      end
+      PRECODER_WAIT: begin
+        if (q_response_valid) begin
+          state_next = PASS_TWO;
+          step_next = 6'd0;
+        end
+      end
+      PASS_TWO: begin
+        if (step == PASS_TWO_LAST) begin
+          state_next = RESULT;
+        end else begin
+          step_next = step + 6'd1;
+        end
+      end
+      default: begin
+        if (result_ready) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 6'd0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= CHANNEL_REQUEST;
-          end
-        end
-        CHANNEL_REQUEST: begin
-          if (t_grant) begin
-            state <= CHANNEL_WAIT;
-          end
-        end
-        CHANNEL_WAIT: begin
-          if (t_data_valid) begin
-            state <= PASS_ONE;
-            step <= 6'd0;
-          end
-        end
-        PASS_ONE: begin
-          if (step == PASS_ONE_LAST) begin
-            state <= PRECODER_REQUEST;
-          end else begin
-            step <= step + 6'd1;
-          end
-        end
-        PRECODER_REQUEST: begin
-          if (q_grant) begin
-            state <= PRECODER_WAIT;
-          end
-        end
-        PRECODER_WAIT: begin
-          if (q_response_valid) begin
-            state <= PASS_TWO;
-            step <= 6'd0;
-          end
-        end
-        PASS_TWO: begin
-          if (step == PASS_TWO_LAST) begin
-            state <= RESULT;
-          end else begin
-            step <= step + 6'd1;
-          end
-        end
-        default: begin
-          if (result_ready) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state <= state_next;
+      step <= step_next;
     end
   end
 
   assign t_request = (state == CHANNEL_REQUEST);
   assign q_request = (state == PRECODER_REQUEST);
   assign result_valid = (state == RESULT);
-
-  logic in_pass_one;
-  logic in_pass_two;
-
-  assign in_pass_one = (state == PASS_ONE);
-  assign in_pass_two = (state == PASS_TWO);
 
   // channel and precoder words, eight codes each in matrix order
   logic signed [7:0] h [8];
@@ -161,7 +214,7 @@ module jacobi_engine (
   logic signed [17:0] b_re;
   logic signed [17:0] difference;
   logic signed [11:0] g [8];
-  logic [11:0]        norm_mantissa;
+  logic [23:0]        norm_value;
   logic [4:0]         norm_zeros;
   logic [4:0]         row_one_shift;
   logic [23:0]        det_re_size;
@@ -175,12 +228,15 @@ module jacobi_engine (
   logic signed [7:0]  w [8];
   logic [7:0]         scale0;
   logic [7:0]         scale1;
+  logic               scale1_empty;
+  logic               scale1_full;
 
   // registers written by steps
   logic signed [15:0] phi;
   logic [5:0]         index;
-  logic signed [11:0] d_re;
-  logic signed [11:0] d_im;
+  logic [11:0]        norm_mantissa;
+  logic [10:0]        det_re_mantissa;
+  logic [10:0]        det_im_mantissa;
   logic [4:0]         det_zeros;
   logic [10:0]        norm_inverse;
   logic [4:0]         row_two_shift;
@@ -214,15 +270,22 @@ module jacobi_engine (
     .quotient (divide_quotient)
   );
 
-  // Element k of G comes from row k[2] of H and column k[1] of V; k[0] picks the imaginary
-  // part. Pass 2 forms them in the order g11, g21, g12, g22 so that n^2 can start early.
+  // The schedule is decoded from the step that comes next, so that every operand select,
+  // sign and strobe leaves a register at the start of its own step.
+  logic       upcoming_one;
+  logic       upcoming_two;
   logic [2:0] element;
   logic       half;
   logic [2:0] h_base;
   logic [2:0] v_base;
 
+  assign upcoming_one = (state_next == PASS_ONE);
+  assign upcoming_two = (state_next == PASS_TWO);
+
+  // Element k of G comes from row k[2] of H and column k[1] of V; k[0] picks the imaginary
+  // part. Pass 2 forms them in the order g11, g21, g12, g22 so that n^2 can start early.
   always_comb begin
-    case (step[3:1])
+    case (step_next[3:1])
       3'd0:    element = 3'd0;
       3'd1:    element = 3'd1;
       3'd2:    element = 3'd4;
@@ -232,265 +295,268 @@ module jacobi_engine (
       3'd6:    element = 3'd6;
       default: element = 3'd7;
     endcase
-    half = step[0];
+    half = step_next[0];
     h_base = {element[2], half, 1'b0};
     v_base = {half, element[1], 1'b0};
   end
 
-  // issue schedule: operands, signs and the finishing target
-  logic signed [11:0] operand_a [2];
-  logic signed [11:0] operand_b [2];
-  logic [1:0]         issue_negate;
-  logic               issue_clear;
-  logic               issue_gain;
-  target_t            issue_target;
-  logic signed [11:0] reciprocal;
-  logic signed [11:0] inverse;
-
-  assign reciprocal = {1'b0, norm_inverse};
-  assign inverse = {1'b0, divide_quotient};
+  // issue schedule: operand sources, signs, accumulator mode and the finishing target
+  source_t   issue_a [2];
+  source_t   issue_b [2];
+  logic [1:0] issue_negate;
+  mode_t     issue_mode;
+  target_t   issue_target;
 
   always_comb begin
-    operand_a[0] = 12'sd0;
-    operand_b[0] = 12'sd0;
-    operand_a[1] = 12'sd0;
-    operand_b[1] = 12'sd0;
+    issue_a[0] = ZERO;
+    issue_b[0] = ZERO;
+    issue_a[1] = ZERO;
+    issue_b[1] = ZERO;
     issue_negate = 2'b00;
-    issue_clear = 1'b1;
-    issue_gain = 1'b0;
+    issue_mode = CLEAR;
     issue_target = KEEP;
 
-    if (in_pass_one) begin
-      case (step)
+    if (upcoming_one) begin
+      case (step_next)
         // b.re
         6'd0: begin
-          operand_a[0] = h[0];
-          operand_b[0] = h[2];
-          operand_a[1] = h[1];
-          operand_b[1] = h[3];
+          issue_a[0] = H0;
+          issue_b[0] = H2;
+          issue_a[1] = H1;
+          issue_b[1] = H3;
         end
         6'd1: begin
-          operand_a[0] = h[4];
-          operand_b[0] = h[6];
-          operand_a[1] = h[5];
-          operand_b[1] = h[7];
-          issue_clear = 1'b0;
+          issue_a[0] = H4;
+          issue_b[0] = H6;
+          issue_a[1] = H5;
+          issue_b[1] = H7;
+          issue_mode = ADD;
           issue_target = TO_B_RE;
         end
 
         // b.im, loaded into the CORDIC from the accumulator
         6'd2: begin
-          operand_a[0] = h[0];
-          operand_b[0] = h[3];
-          operand_a[1] = h[1];
-          operand_b[1] = h[2];
+          issue_a[0] = H0;
+          issue_b[0] = H3;
+          issue_a[1] = H1;
+          issue_b[1] = H2;
           issue_negate = 2'b10;
         end
         6'd3: begin
-          operand_a[0] = h[4];
-          operand_b[0] = h[7];
-          operand_a[1] = h[5];
-          operand_b[1] = h[6];
+          issue_a[0] = H4;
+          issue_b[0] = H7;
+          issue_a[1] = H5;
+          issue_b[1] = H6;
           issue_negate = 2'b10;
-          issue_clear = 1'b0;
+          issue_mode = ADD;
         end
 
         // a11 - a22
         6'd4: begin
-          operand_a[0] = h[0];
-          operand_b[0] = h[0];
-          operand_a[1] = h[1];
-          operand_b[1] = h[1];
+          issue_a[0] = H0;
+          issue_b[0] = H0;
+          issue_a[1] = H1;
+          issue_b[1] = H1;
         end
         6'd5: begin
-          operand_a[0] = h[4];
-          operand_b[0] = h[4];
-          operand_a[1] = h[5];
-          operand_b[1] = h[5];
-          issue_clear = 1'b0;
+          issue_a[0] = H4;
+          issue_b[0] = H4;
+          issue_a[1] = H5;
+          issue_b[1] = H5;
+          issue_mode = ADD;
         end
         6'd6: begin
-          operand_a[0] = h[2];
-          operand_b[0] = h[2];
-          operand_a[1] = h[3];
-          operand_b[1] = h[3];
+          issue_a[0] = H2;
+          issue_b[0] = H2;
+          issue_a[1] = H3;
+          issue_b[1] = H3;
           issue_negate = 2'b11;
-          issue_clear = 1'b0;
+          issue_mode = ADD;
         end
         6'd7: begin
-          operand_a[0] = h[6];
-          operand_b[0] = h[6];
-          operand_a[1] = h[7];
-          operand_b[1] = h[7];
+          issue_a[0] = H6;
+          issue_b[0] = H6;
+          issue_a[1] = H7;
+          issue_b[1] = H7;
           issue_negate = 2'b11;
-          issue_clear = 1'b0;
+          issue_mode = ADD;
           issue_target = TO_DIFFERENCE;
         end
 
-        // gain compensation of the magnitude, split at bit 11
-        6'd19: begin
-          operand_a[0] = {1'b0, cordic_magnitude[21:11]};
-          operand_b[0] = 12'sd1244;
-          operand_a[1] = {1'b0, cordic_magnitude[10:0]};
-          operand_b[1] = 12'sd1244;
-          issue_gain = 1'b1;
+        // Gain compensation of the magnitude, split at bit 11. The low part is rounded at
+        // bit 10 first, and the accumulator shifts it down while it adds the high part.
+        6'd21: begin
+          issue_a[0] = MAGNITUDE_LOW;
+          issue_b[0] = GAIN;
+          issue_a[1] = ONE;
+          issue_b[1] = ROUNDING;
+        end
+        6'd22: begin
+          issue_a[0] = MAGNITUDE_HIGH;
+          issue_b[0] = TWICE_GAIN;
+          issue_mode = SHIFT;
         end
         default: begin
         end
       endcase
     end
 
-    if (in_pass_two) begin
-      if (step < 6'd16) begin
+    if (upcoming_two) begin
+      if (step_next < 6'd16) begin
         // G = H V, one element in two steps
-        operand_a[0] = h[h_base];
-        operand_a[1] = h[h_base + 3'd1];
+        issue_a[0] = source_t'(H0 + h_base);
+        issue_a[1] = source_t'(H1 + h_base);
         if (element[0]) begin
-          operand_b[0] = v[v_base + 3'd1];
-          operand_b[1] = v[v_base];
+          issue_b[0] = source_t'(V1 + v_base);
+          issue_b[1] = source_t'(V0 + v_base);
         end else begin
-          operand_b[0] = v[v_base];
-          operand_b[1] = v[v_base + 3'd1];
+          issue_b[0] = source_t'(V0 + v_base);
+          issue_b[1] = source_t'(V1 + v_base);
           issue_negate = 2'b10;
         end
-        issue_clear = ~half;
         if (half) begin
+          issue_mode = ADD;
           issue_target = target_t'(TO_G0 + element);
         end
       end else begin
-        case (step)
+        case (step_next)
           // n^2
           6'd16: begin
-            operand_a[0] = g[0];
-            operand_b[0] = g[0];
-            operand_a[1] = g[1];
-            operand_b[1] = g[1];
+            issue_a[0] = G0;
+            issue_b[0] = G0;
+            issue_a[1] = G1;
+            issue_b[1] = G1;
           end
           6'd17: begin
-            operand_a[0] = g[4];
-            operand_b[0] = g[4];
-            operand_a[1] = g[5];
-            operand_b[1] = g[5];
-            issue_clear = 1'b0;
+            issue_a[0] = G4;
+            issue_b[0] = G4;
+            issue_a[1] = G5;
+            issue_b[1] = G5;
+            issue_mode = ADD;
             issue_target = TO_NORM;
           end
 
-          // det G, the g22 products last because g22 comes last
+          // det G, the g22 products last because g22 comes last. Step 19 adds nothing and
+          // only waits for g22.
           6'd18: begin
-            operand_a[0] = g[2];
-            operand_b[0] = g[4];
-            operand_a[1] = g[3];
-            operand_b[1] = g[5];
+            issue_a[0] = G2;
+            issue_b[0] = G4;
+            issue_a[1] = G3;
+            issue_b[1] = G5;
             issue_negate = 2'b01;
           end
           6'd19: begin
-            operand_a[0] = g[0];
-            operand_b[0] = g[6];
-            operand_a[1] = g[1];
-            operand_b[1] = g[7];
-            issue_negate = 2'b10;
-            issue_clear = 1'b0;
-            issue_target = TO_DET_RE;
+            issue_mode = ADD;
           end
           6'd20: begin
-            operand_a[0] = g[2];
-            operand_b[0] = g[5];
-            operand_a[1] = g[3];
-            operand_b[1] = g[4];
-            issue_negate = 2'b11;
+            issue_a[0] = G0;
+            issue_b[0] = G6;
+            issue_a[1] = G1;
+            issue_b[1] = G7;
+            issue_negate = 2'b10;
+            issue_mode = ADD;
+            issue_target = TO_DET_RE;
           end
           6'd21: begin
-            operand_a[0] = g[0];
-            operand_b[0] = g[7];
-            operand_a[1] = g[1];
-            operand_b[1] = g[6];
-            issue_clear = 1'b0;
+            issue_a[0] = G2;
+            issue_b[0] = G5;
+            issue_a[1] = G3;
+            issue_b[1] = G4;
+            issue_negate = 2'b11;
+          end
+          6'd22: begin
+            issue_a[0] = G0;
+            issue_b[0] = G7;
+            issue_a[1] = G1;
+            issue_b[1] = G6;
+            issue_mode = ADD;
             issue_target = TO_DET_IM;
           end
 
-          // |D|^2
-          6'd28: begin
-            operand_a[0] = d_re;
-            operand_b[0] = d_re;
-            operand_a[1] = d_im;
-            operand_b[1] = d_im;
+          // |D|^2 from the magnitudes, since the signs drop out
+          6'd30: begin
+            issue_a[0] = DET_RE;
+            issue_b[0] = DET_RE;
+            issue_a[1] = DET_IM;
+            issue_b[1] = DET_IM;
             issue_target = TO_POWER;
           end
 
           // row 1
-          6'd29: begin
-            operand_a[0] = g[0];
-            operand_b[0] = reciprocal;
+          6'd31: begin
+            issue_a[0] = G0;
+            issue_b[0] = RECIPROCAL;
             issue_target = TO_W0;
           end
-          6'd30: begin
-            operand_a[0] = g[1];
-            operand_b[0] = reciprocal;
+          6'd32: begin
+            issue_a[0] = G1;
+            issue_b[0] = RECIPROCAL;
             issue_negate = 2'b01;
             issue_target = TO_W1;
           end
-          6'd31: begin
-            operand_a[0] = g[4];
-            operand_b[0] = reciprocal;
+          6'd33: begin
+            issue_a[0] = G4;
+            issue_b[0] = RECIPROCAL;
             issue_target = TO_W2;
           end
-          6'd32: begin
-            operand_a[0] = g[5];
-            operand_b[0] = reciprocal;
+          6'd34: begin
+            issue_a[0] = G5;
+            issue_b[0] = RECIPROCAL;
             issue_negate = 2'b01;
             issue_target = TO_W3;
           end
 
           // scale 1
-          6'd33: begin
-            operand_a[0] = {1'b0, power_mantissa[11:1]};
-            operand_b[0] = reciprocal;
+          6'd35: begin
+            issue_a[0] = POWER_HALF;
+            issue_b[0] = RECIPROCAL;
             issue_target = TO_SCALE1;
           end
 
-          // 1/det
-          6'd39: begin
-            operand_a[0] = d_re;
-            operand_b[0] = inverse;
+          // 1/det, with the sign of each part of D applied as a negation
+          6'd42: begin
+            issue_a[0] = DET_RE;
+            issue_b[0] = INVERSE;
+            issue_negate = {1'b0, det_re_negative};
             issue_target = TO_INVERSE_RE;
           end
-          6'd40: begin
-            operand_a[0] = d_im;
-            operand_b[0] = inverse;
-            issue_negate = 2'b01;
+          6'd43: begin
+            issue_a[0] = DET_IM;
+            issue_b[0] = INVERSE;
+            issue_negate = {1'b0, ~det_im_negative};
             issue_target = TO_INVERSE_IM;
           end
 
           // row 2
-          6'd44: begin
-            operand_a[0] = g[4];
-            operand_b[0] = inverse_re;
-            operand_a[1] = g[5];
-            operand_b[1] = inverse_im;
+          6'd48: begin
+            issue_a[0] = G4;
+            issue_b[0] = INVERSE_RE;
+            issue_a[1] = G5;
+            issue_b[1] = INVERSE_IM;
             issue_negate = 2'b01;
             issue_target = TO_W4;
           end
-          6'd45: begin
-            operand_a[0] = g[4];
-            operand_b[0] = inverse_im;
-            operand_a[1] = g[5];
-            operand_b[1] = inverse_re;
+          6'd49: begin
+            issue_a[0] = G4;
+            issue_b[0] = INVERSE_IM;
+            issue_a[1] = G5;
+            issue_b[1] = INVERSE_RE;
             issue_negate = 2'b11;
             issue_target = TO_W5;
           end
-          6'd46: begin
-            operand_a[0] = g[0];
-            operand_b[0] = inverse_re;
-            operand_a[1] = g[1];
-            operand_b[1] = inverse_im;
+          6'd50: begin
+            issue_a[0] = G0;
+            issue_b[0] = INVERSE_RE;
+            issue_a[1] = G1;
+            issue_b[1] = INVERSE_IM;
             issue_negate = 2'b10;
             issue_target = TO_W6;
           end
-          6'd47: begin
-            operand_a[0] = g[0];
-            operand_b[0] = inverse_im;
-            operand_a[1] = g[1];
-            operand_b[1] = inverse_re;
+          6'd51: begin
+            issue_a[0] = G0;
+            issue_b[0] = INVERSE_IM;
+            issue_a[1] = G1;
+            issue_b[1] = INVERSE_RE;
             issue_target = TO_W7;
           end
           default: begin
@@ -500,76 +566,270 @@ module jacobi_engine (
     end
   end
 
-  // operand stage
+  // strobes of the steps outside the multiplier pipeline
+  logic upcoming_load_first;
+  logic upcoming_load_second;
+  logic upcoming_phi;
+  logic upcoming_index;
+  logic upcoming_normalize_norm;
+  logic upcoming_divide_first;
+  logic upcoming_det_zeros;
+  logic upcoming_normalize_det_re;
+  logic upcoming_normalize_det_im;
+  logic upcoming_norm_inverse;
+  logic upcoming_divide_second;
+
+  assign upcoming_load_first = upcoming_one && step_next == 6'd7;
+  assign upcoming_phi = upcoming_one && step_next == 6'd21;
+  assign upcoming_load_second = upcoming_one && step_next == 6'd26;
+  assign upcoming_index = upcoming_one && step_next == PASS_ONE_LAST;
+  assign upcoming_normalize_norm = upcoming_two && step_next == 6'd22;
+  assign upcoming_divide_first = upcoming_two && step_next == 6'd23;
+  assign upcoming_det_zeros = upcoming_two && step_next == 6'd27;
+  assign upcoming_normalize_det_re = upcoming_two && step_next == 6'd28;
+  assign upcoming_normalize_det_im = upcoming_two && step_next == 6'd29;
+  assign upcoming_norm_inverse = upcoming_two && step_next == 6'd30;
+  assign upcoming_divide_second = upcoming_two && step_next == 6'd35;
+
+  // schedule registers
+  source_t    select_a [2];
+  source_t    select_b [2];
+  logic [1:0] select_negate;
+  mode_t      select_mode;
+  target_t    select_target;
+  logic       load_first;
+  logic       load_second;
+  logic       capture_phi;
+  logic       capture_index;
+  logic       normalize_norm;
+  logic       divide_first;
+  logic       capture_det_zeros;
+  logic       normalize_det_re;
+  logic       normalize_det_im;
+  logic       capture_norm_inverse;
+  logic       divide_second;
+
+  always_ff @(posedge clk) begin
+    select_a[0] <= issue_a[0];
+    select_b[0] <= issue_b[0];
+    select_a[1] <= issue_a[1];
+    select_b[1] <= issue_b[1];
+    select_negate <= issue_negate;
+    select_mode <= issue_mode;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_target <= KEEP;
+      load_first <= 1'b0;
+      load_second <= 1'b0;
+      capture_phi <= 1'b0;
+      capture_index <= 1'b0;
+      normalize_norm <= 1'b0;
+      divide_first <= 1'b0;
+      capture_det_zeros <= 1'b0;
+      normalize_det_re <= 1'b0;
+      normalize_det_im <= 1'b0;
+      capture_norm_inverse <= 1'b0;
+      divide_second <= 1'b0;
+    end else begin
+      select_target <= issue_target;
+      load_first <= upcoming_load_first;
+      load_second <= upcoming_load_second;
+      capture_phi <= upcoming_phi;
+      capture_index <= upcoming_index;
+      normalize_norm <= upcoming_normalize_norm;
+      divide_first <= upcoming_divide_first;
+      capture_det_zeros <= upcoming_det_zeros;
+      normalize_det_re <= upcoming_normalize_det_re;
+      normalize_det_im <= upcoming_normalize_det_im;
+      capture_norm_inverse <= upcoming_norm_inverse;
+      divide_second <= upcoming_divide_second;
+    end
+  end
+
+  // operand selection
+  logic signed [11:0] operand_a [2];
+  logic signed [12:0] operand_b [2];
+  logic signed [11:0] det_re_operand;
+  logic signed [11:0] det_im_operand;
+  logic signed [11:0] reciprocal;
+  logic signed [11:0] inverse;
+
+  assign det_re_operand = {1'b0, det_re_mantissa};
+  assign det_im_operand = {1'b0, det_im_mantissa};
+  assign reciprocal = {1'b0, norm_inverse};
+  assign inverse = {1'b0, divide_quotient};
+
+  always_comb begin
+    case (select_a[0])
+      H0:             operand_a[0] = h[0];
+      H2:             operand_a[0] = h[2];
+      H4:             operand_a[0] = h[4];
+      H6:             operand_a[0] = h[6];
+      G0:             operand_a[0] = g[0];
+      G1:             operand_a[0] = g[1];
+      G2:             operand_a[0] = g[2];
+      G4:             operand_a[0] = g[4];
+      G5:             operand_a[0] = g[5];
+      DET_RE:         operand_a[0] = det_re_operand;
+      DET_IM:         operand_a[0] = det_im_operand;
+      POWER_HALF:     operand_a[0] = {1'b0, power_mantissa[11:1]};
+      MAGNITUDE_HIGH: operand_a[0] = {1'b0, cordic_magnitude[21:11]};
+      MAGNITUDE_LOW:  operand_a[0] = {1'b0, cordic_magnitude[10:0]};
+      default:        operand_a[0] = 12'sd0;
+    endcase
+
+    case (select_a[1])
+      H1:      operand_a[1] = h[1];
+      H3:      operand_a[1] = h[3];
+      H5:      operand_a[1] = h[5];
+      H7:      operand_a[1] = h[7];
+      G1:      operand_a[1] = g[1];
+      G3:      operand_a[1] = g[3];
+      G5:      operand_a[1] = g[5];
+      DET_IM:  operand_a[1] = det_im_operand;
+      ONE:     operand_a[1] = 12'sd1;
+      default: operand_a[1] = 12'sd0;
+    endcase
+
+    case (select_b[0])
+      H0:         operand_b[0] = h[0];
+      H2:         operand_b[0] = h[2];
+      H3:         operand_b[0] = h[3];
+      H4:         operand_b[0] = h[4];
+      H6:         operand_b[0] = h[6];
+      H7:         operand_b[0] = h[7];
+      V0:         operand_b[0] = v[0];
+      V1:         operand_b[0] = v[1];
+      V2:         operand_b[0] = v[2];
+      V3:         operand_b[0] = v[3];
+      V4:         operand_b[0] = v[4];
+      V5:         operand_b[0] = v[5];
+      V6:         operand_b[0] = v[6];
+      V7:         operand_b[0] = v[7];
+      G0:         operand_b[0] = g[0];
+      G4:         operand_b[0] = g[4];
+      G5:         operand_b[0] = g[5];
+      G6:         operand_b[0] = g[6];
+      G7:         operand_b[0] = g[7];
+      RECIPROCAL: operand_b[0] = reciprocal;
+      INVERSE:    operand_b[0] = inverse;
+      INVERSE_RE: operand_b[0] = inverse_re;
+      INVERSE_IM: operand_b[0] = inverse_im;
+      DET_RE:     operand_b[0] = det_re_operand;
+      GAIN:       operand_b[0] = 13'sd1244;
+      TWICE_GAIN: operand_b[0] = 13'sd2488;
+      default:    operand_b[0] = 13'sd0;
+    endcase
+
+    case (select_b[1])
+      H1:         operand_b[1] = h[1];
+      H2:         operand_b[1] = h[2];
+      H3:         operand_b[1] = h[3];
+      H5:         operand_b[1] = h[5];
+      H6:         operand_b[1] = h[6];
+      H7:         operand_b[1] = h[7];
+      V0:         operand_b[1] = v[0];
+      V1:         operand_b[1] = v[1];
+      V2:         operand_b[1] = v[2];
+      V3:         operand_b[1] = v[3];
+      V4:         operand_b[1] = v[4];
+      V5:         operand_b[1] = v[5];
+      V6:         operand_b[1] = v[6];
+      V7:         operand_b[1] = v[7];
+      G1:         operand_b[1] = g[1];
+      G4:         operand_b[1] = g[4];
+      G5:         operand_b[1] = g[5];
+      G6:         operand_b[1] = g[6];
+      G7:         operand_b[1] = g[7];
+      INVERSE_RE: operand_b[1] = inverse_re;
+      INVERSE_IM: operand_b[1] = inverse_im;
+      DET_IM:     operand_b[1] = det_im_operand;
+      ROUNDING:   operand_b[1] = 13'sd512;
+      default:    operand_b[1] = 13'sd0;
+    endcase
+  end
+
+  // Operand stage. A negated product is formed by negating its second factor, which is one
+  // bit wider so that -2048 can be negated.
   logic signed [11:0] factor_a [2];
-  logic signed [11:0] factor_b [2];
-  logic [1:0]         multiply_negate;
-  logic               multiply_clear;
-  logic               multiply_gain;
+  logic signed [12:0] factor_b [2];
+  mode_t              multiply_mode;
   target_t            multiply_target;
 
   always_ff @(posedge clk) begin
-    factor_a[0] <= operand_a[0];
-    factor_b[0] <= operand_b[0];
-    factor_a[1] <= operand_a[1];
-    factor_b[1] <= operand_b[1];
-    multiply_negate <= issue_negate;
-    multiply_clear <= issue_clear;
-    multiply_gain <= issue_gain;
+    for (int k = 0; k < 2; k++) begin
+      factor_a[k] <= operand_a[k];
+      factor_b[k] <= select_negate[k] ? -operand_b[k] : operand_b[k];
+    end
+    multiply_mode <= select_mode;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_target <= KEEP;
     end else begin
-      multiply_target <= issue_target;
+      multiply_target <= select_target;
     end
   end
 
-  // multiply stage
-  logic signed [23:0] product [2];
-  logic [1:0]         sum_negate;
-  logic               sum_clear;
-  logic               sum_gain;
+  // multiply stage, each product as two partial products on the halves of its second factor
+  logic signed [18:0] product_high [2];
+  logic signed [18:0] product_low [2];
+  mode_t              partial_mode;
+  target_t            partial_target;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      product_high[k] <= factor_a[k] * $signed(factor_b[k][12:6]);
+      product_low[k] <= factor_a[k] * $signed({1'b0, factor_b[k][5:0]});
+    end
+    partial_mode <= multiply_mode;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_target <= KEEP;
+    end else begin
+      partial_target <= multiply_target;
+    end
+  end
+
+  // both products from their four partial products
+  logic signed [25:0] product_sum;
+  mode_t              sum_mode;
   target_t            sum_target;
 
   always_ff @(posedge clk) begin
-    product[0] <= factor_a[0] * factor_b[0];
-    product[1] <= factor_a[1] * factor_b[1];
-    sum_negate <= multiply_negate;
-    sum_clear <= multiply_clear;
-    sum_gain <= multiply_gain;
+    product_sum <= (26'(product_high[0]) <<< 6) + 26'(product_low[0])
+                 + (26'(product_high[1]) <<< 6) + 26'(product_low[1]);
+    sum_mode <= partial_mode;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_target <= KEEP;
     end else begin
-      sum_target <= multiply_target;
+      sum_target <= partial_target;
     end
   end
 
   // accumulate stage
   logic signed [25:0] accumulator;
-  logic signed [25:0] term [2];
-  logic signed [25:0] twice_b;
+  logic signed [25:0] base;
   target_t            finish_target;
 
-  // A negated product enters as its complement plus a carry, so the sum is one adder tree.
   always_comb begin
-    term[0] = sum_negate[0] ? ~26'(product[0]) : 26'(product[0]);
-    term[1] = sum_negate[1] ? ~26'(product[1]) : 26'(product[1]);
-    twice_b = (26'(product[0]) <<< 1) + (26'(product[1]) >>> 10) + 26'(product[1][9]);
+    case (sum_mode)
+      ADD:     base = accumulator;
+      SHIFT:   base = accumulator >>> 10;
+      default: base = 26'sd0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (sum_gain) begin
-      accumulator <= twice_b;
-    end else if (sum_clear) begin
-      accumulator <= term[0] + term[1] + 26'(sum_negate[0]) + 26'(sum_negate[1]);
-    end else begin
-      accumulator <= accumulator + term[0] + term[1] + 26'(sum_negate[0]) + 26'(sum_negate[1]);
-    end
+    accumulator <= base + product_sum;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -607,71 +867,53 @@ module jacobi_engine (
     return zeros;
   endfunction
 
-  logic signed [21:0] g_rounded;
+  // The saturation limits of G are compared on the accumulator itself, beside the increment.
+  logic               g_high;
+  logic               g_low;
   logic signed [11:0] g_next;
-  logic [14:0]        scale0_sum;
+  logic               scale0_full;
   logic [23:0]        size_next;
-  logic signed [25:0] inverse_sum;
-  logic [7:0]         scale1_next;
-  logic [7:0]         lane;
-
-  // one normalizer for n^2 and the two parts of the determinant
-  logic [23:0]        normalize_value;
-  logic [4:0]         normalize_zeros;
+  logic [11:0]        inverse_next;
   logic [4:0]         value_zeros;
-  logic [23:0]        normalized;
-  logic               normalize_det_re;
-  logic               normalize_det_im;
-
-  assign normalize_det_re = in_pass_two && step == 6'd26;
-  assign normalize_det_im = in_pass_two && step == 6'd27;
 
   always_comb begin
-    if (normalize_det_re) begin
-      normalize_value = det_re_size;
-    end else if (normalize_det_im) begin
-      normalize_value = det_im_size;
-    end else begin
-      normalize_value = accumulator[23:0];
-    end
-    value_zeros = leading_zeros(accumulator[23:0]);
-    normalize_zeros = (normalize_det_re || normalize_det_im) ? det_zeros : value_zeros;
-    normalized = normalize_value << normalize_zeros;
-  end
-
-  always_comb begin
-    g_rounded = 22'(accumulator >>> 4) + 22'(accumulator[3]);
-    if (g_rounded > 22'sd2047) begin
+    g_high = (accumulator > 26'sd32759);
+    g_low = (accumulator < -26'sd32760);
+    if (g_high) begin
       g_next = 12'sd2047;
-    end else if (g_rounded < -22'sd2047) begin
+    end else if (g_low) begin
       g_next = -12'sd2047;
     end else begin
-      g_next = g_rounded[11:0];
+      g_next = accumulator[15:4] + 12'(accumulator[3]);
     end
 
-    scale0_sum = 15'(accumulator[23:11]) + 15'(accumulator[10]);
-
+    scale0_full = (accumulator[23:10] >= 14'd511);
     size_next = accumulator[25] ? 24'(-accumulator) : accumulator[23:0];
-    inverse_sum = (accumulator >>> 11) + 26'(accumulator[10]);
-
-    // Products of a nonzero mantissa and reciprocal are at least 2^20, so shifts up to
-    // 12 always saturate and shifts from 23 on always give zero.
-    if (accumulator == 26'sd0 || scale_shift > 8'sd22) begin
-      scale1_next = 8'd0;
-    end else if (scale_shift < 8'sd13) begin
-      scale1_next = 8'd255;
-    end else begin
-      scale1_next = lane;
-    end
-
+    inverse_next = accumulator[22:11] + 12'(accumulator[10]);
+    value_zeros = leading_zeros(accumulator[23:0]);
   end
 
+  // The rounding lane is two stages deep, so the W and scale 1 targets land one cycle later.
+  logic [7:0] lane;
+  target_t    lane_target;
+
   jacobi_round u_lane (
+    .clk             (clk),
     .value           (accumulator[24:0]),
     .shift           (lane_shift),
     .unsigned_result (lane_unsigned),
     .result          (lane)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_target <= KEEP;
+    end else if (finish_target >= TO_W0 && finish_target <= TO_SCALE1) begin
+      lane_target <= finish_target;
+    end else begin
+      lane_target <= KEEP;
+    end
+  end
 
   always_ff @(posedge clk) begin
     case (finish_target)
@@ -686,10 +928,10 @@ module jacobi_engine (
       TO_G6:         g[6] <= g_next;
       TO_G7:         g[7] <= g_next;
       TO_NORM: begin
+        norm_value <= accumulator[23:0];
         norm_zeros <= value_zeros;
-        norm_mantissa <= normalized[23:12];
         row_one_shift <= (value_zeros > 5'd21) ? 5'd0 : 5'(5'd21 - value_zeros);
-        scale0 <= (scale0_sum > 15'd255) ? 8'd255 : scale0_sum[7:0];
+        scale0 <= scale0_full ? 8'd255 : accumulator[18:11] + 8'(accumulator[10]);
       end
       TO_DET_RE: begin
         det_re_size <= size_next;
@@ -712,28 +954,49 @@ module jacobi_engine (
           power_mantissa <= accumulator[20:9];
         end
       end
-      TO_W0:         w[0] <= lane;
-      TO_W1:         w[1] <= lane;
-      TO_W2:         w[2] <= lane;
-      TO_W3:         w[3] <= lane;
-      TO_W4:         w[4] <= lane;
-      TO_W5:         w[5] <= lane;
-      TO_W6:         w[6] <= lane;
-      TO_W7:         w[7] <= lane;
-      TO_SCALE1:     scale1 <= scale1_next;
-      TO_INVERSE_RE: inverse_re <= inverse_sum[11:0];
-      TO_INVERSE_IM: inverse_im <= inverse_sum[11:0];
+      TO_SCALE1: begin
+        // Products of a nonzero mantissa and reciprocal are at least 2^20, so shifts up to
+        // 12 always saturate and shifts from 23 on always give zero.
+        scale1_empty <= (accumulator == 26'sd0 || scale_shift > 8'sd22);
+        scale1_full <= (scale_shift < 8'sd13);
+      end
+      TO_INVERSE_RE: inverse_re <= inverse_next;
+      TO_INVERSE_IM: inverse_im <= inverse_next;
+      default: begin
+      end
+    endcase
+
+    case (lane_target)
+      TO_W0:     w[0] <= lane;
+      TO_W1:     w[1] <= lane;
+      TO_W2:     w[2] <= lane;
+      TO_W3:     w[3] <= lane;
+      TO_W4:     w[4] <= lane;
+      TO_W5:     w[5] <= lane;
+      TO_W6:     w[6] <= lane;
+      TO_W7:     w[7] <= lane;
+      TO_SCALE1: scale1 <= scale1_empty ? 8'd0 : (scale1_full ? 8'd255 : lane);
       default: begin
       end
     endcase
   end
 
-  // determinant to 12 bits, one exponent for both parts
-  logic [11:0] det_part;
-  logic        det_part_negative;
+  // one normalizer for n^2 and the two parts of the determinant
+  logic [23:0] normalize_value;
+  logic [4:0]  normalize_zeros;
+  logic [23:0] normalized;
 
-  assign det_part_negative = normalize_det_re ? det_re_negative : det_im_negative;
-  assign det_part = det_part_negative ? -12'({1'b0, normalized[23:13]}) : 12'({1'b0, normalized[23:13]});
+  always_comb begin
+    if (normalize_det_re) begin
+      normalize_value = det_re_size;
+    end else if (normalize_det_im) begin
+      normalize_value = det_im_size;
+    end else begin
+      normalize_value = norm_value;
+    end
+    normalize_zeros = normalize_norm ? norm_zeros : det_zeros;
+    normalized = normalize_value << normalize_zeros;
+  end
 
   // feedback index from the two angles
   logic signed [18:0] theta_sum;
@@ -755,51 +1018,38 @@ module jacobi_engine (
   assign q_index = index;
 
   // CORDIC loads and divider starts
-  always_comb begin
-    cordic_load = 1'b0;
-    cordic_x = 22'(b_re) <<< 2;
-    cordic_y = 22'(accumulator) <<< 2;
-    if (in_pass_one && step == 6'd6) begin
-      cordic_load = 1'b1;
-    end else if (in_pass_one && step == 6'd22) begin
-      cordic_load = 1'b1;
-      cordic_x = 22'(difference) <<< 2;
-      cordic_y = 22'(accumulator);
-    end
-
-    divide_start = 1'b0;
-    divide_divisor = norm_mantissa;
-    if (in_pass_two && step == 6'd21) begin
-      divide_start = 1'b1;
-    end else if (in_pass_two && step == 6'd32) begin
-      divide_start = 1'b1;
-      divide_divisor = power_mantissa;
-    end
-  end
+  assign cordic_load = load_first | load_second;
+  assign cordic_x = load_second ? (22'(difference) <<< 2) : (22'(b_re) <<< 2);
+  assign cordic_y = load_second ? 22'(accumulator) : (22'(accumulator) <<< 2);
+  assign divide_start = divide_first | divide_second;
+  assign divide_divisor = divide_second ? power_mantissa : norm_mantissa;
 
   always_ff @(posedge clk) begin
-    if (in_pass_one && step == 6'd19) begin
+    if (capture_phi) begin
       phi <= cordic_angle;
     end
-    if (in_pass_one && step == PASS_ONE_LAST) begin
+    if (capture_index) begin
       index <= {theta_index, phi_sum[14:12]};
     end
 
-    if (in_pass_two && step == 6'd25) begin
+    if (normalize_norm) begin
+      norm_mantissa <= normalized[23:12];
+    end
+    if (capture_det_zeros) begin
       det_zeros <= leading_zeros(det_re_size | det_im_size);
     end
     if (normalize_det_re) begin
-      d_re <= det_part;
+      det_re_mantissa <= normalized[23:13];
     end
     if (normalize_det_im) begin
-      d_im <= det_part;
+      det_im_mantissa <= normalized[23:13];
     end
-    if (in_pass_two && step == 6'd28) begin
+    if (capture_norm_inverse) begin
       norm_inverse <= divide_quotient;
     end
 
     // shifts of row 2 and scale 1 from the exponents
-    if (in_pass_two && step == 6'd32) begin
+    if (divide_second) begin
       if (5'd11 + 5'(power_exponent) > det_zeros) begin
         row_two_shift <= 5'd11 + 5'(power_exponent) - det_zeros;
       end else begin

@@ -1,5 +1,7 @@
-// Round half up, arithmetic shift right and saturation to a Q2.5 code or an unsigned byte
+// Round half up, arithmetic shift right and saturation to a Q2.5 code or an unsigned byte, in
+// two stages: the shift and the clamp to 11 bits, then the rounding increment and saturation
 module jacobi_round (
+  input  logic               clk,
   input  logic signed [24:0] value,
   input  logic [4:0]         shift,
   input  logic               unsigned_result,
@@ -11,7 +13,6 @@ module jacobi_round (
   logic signed [24:0] quotient;
   logic               round_up;
   logic signed [10:0] clamped;
-  logic signed [10:0] rounded;
 
   always_comb begin
     quotient = value >>> shift;
@@ -23,9 +24,26 @@ module jacobi_round (
     end else begin
       clamped = quotient[10:0];
     end
-    rounded = clamped + 11'(round_up);
+  end
 
-    if (unsigned_result) begin
+  // shift stage
+  logic signed [10:0] held_clamped;
+  logic               held_round_up;
+  logic               held_unsigned;
+
+  always_ff @(posedge clk) begin
+    held_clamped <= clamped;
+    held_round_up <= round_up;
+    held_unsigned <= unsigned_result;
+  end
+
+  // rounding and saturation stage
+  logic signed [10:0] rounded;
+
+  always_comb begin
+    rounded = held_clamped + 11'(held_round_up);
+
+    if (held_unsigned) begin
       if (rounded > 11'sd255) begin
         result = 8'd255;
       end else if (rounded < 11'sd0) begin
