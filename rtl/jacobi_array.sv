@@ -255,35 +255,63 @@ module jacobi_array #(
     end
   end
 
-  // result buffers and the write port
-  logic [2:0] write_select;
-  logic       write_transfer;
+  // Result buffers and the write port. The valid, slot and group of the buffer in turn are
+  // kept in registers of their own, loaded with the values the buffers and the pointer take at
+  // the same edge, because the combiner's bank enables follow them within the cycle.
+  logic [2:0]   write_select;
+  logic         write_transfer;
+  logic [N-1:0] buffer_load;
+  logic [N-1:0] buffer_full_next;
+  logic [2:0]   write_select_next;
+  logic [1:0]   head_slot_next;
+  logic [7:0]   head_group_next;
 
-  assign w_write_valid = buffer_full[write_select];
-  assign w_write_slot = buffer_slot[write_select];
-  assign w_write_group = buffer_group[write_select];
   assign w_write_matrix = buffer_matrix[write_select];
   assign w_write_scales = buffer_scales[write_select];
   assign write_transfer = w_write_valid & w_write_ready;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      buffer_load[e] = result_valid[e] & result_ready[e];
+      if (buffer_load[e]) begin
+        buffer_full_next[e] = 1'b1;
+      end else if (write_transfer && write_select == 3'(e)) begin
+        buffer_full_next[e] = 1'b0;
+      end else begin
+        buffer_full_next[e] = buffer_full[e];
+      end
+    end
+    if (!w_write_valid || write_transfer) begin
+      write_select_next = next_in_turn(buffer_full, following(write_select));
+    end else begin
+      write_select_next = write_select;
+    end
+    if (buffer_load[write_select_next]) begin
+      head_slot_next = engine_slot[write_select_next];
+      head_group_next = engine_group[write_select_next];
+    end else begin
+      head_slot_next = buffer_slot[write_select_next];
+      head_group_next = buffer_group[write_select_next];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= '0;
       write_select <= 3'd0;
+      w_write_valid <= 1'b0;
       result_done <= 1'b0;
     end else begin
-      for (int e = 0; e < N; e++) begin
-        if (result_valid[e] && result_ready[e]) begin
-          buffer_full[e] <= 1'b1;
-        end else if (write_transfer && write_select == 3'(e)) begin
-          buffer_full[e] <= 1'b0;
-        end
-      end
-      if (!w_write_valid || write_transfer) begin
-        write_select <= next_in_turn(buffer_full, following(write_select));
-      end
+      buffer_full <= buffer_full_next;
+      write_select <= write_select_next;
+      w_write_valid <= buffer_full_next[write_select_next];
       result_done <= write_transfer;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    w_write_slot <= head_slot_next;
+    w_write_group <= head_group_next;
   end
 
   always_ff @(posedge clk) begin

@@ -193,17 +193,19 @@ module jacobi_engine (
   assign q_request = (state == PRECODER_REQUEST);
   assign result_valid = (state == RESULT);
 
-  // channel and precoder words, eight codes each in matrix order
+  // Channel and precoder words, eight codes each in matrix order. Both are taken in every
+  // cycle of their wait state, which ends with the valid word, so the late valid inputs
+  // drive no register enables.
   logic signed [7:0] h [8];
   logic signed [7:0] v [8];
 
   always_ff @(posedge clk) begin
-    if (state == CHANNEL_WAIT && t_data_valid) begin
+    if (state == CHANNEL_WAIT) begin
       for (int k = 0; k < 8; k++) begin
         h[k] <= t_data[8*k +: 8];
       end
     end
-    if (state == PRECODER_WAIT && q_response_valid) begin
+    if (state == PRECODER_WAIT) begin
       for (int k = 0; k < 8; k++) begin
         v[k] <= q_response_matrix[8*k +: 8];
       end

@@ -69,9 +69,20 @@ module precoder_quantizer (
     end
   end
 
-  // bank access, quantizer first
-  assign cb_load_ready = running & ~request_valid;
-  assign fb_read_ready = running & ~request_valid;
+  // Bank access, quantizer first. The ready outputs come from a flop of their own, set when
+  // no request is accepted, so that the decoder's timing does not start at request_valid.
+  logic bank_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_free <= 1'b0;
+    end else begin
+      bank_free <= ~(quantize_valid & quantize_ready);
+    end
+  end
+
+  assign cb_load_ready = bank_free;
+  assign fb_read_ready = bank_free;
 
   logic        cb_enable;
   logic        cb_write;
