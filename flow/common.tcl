@@ -65,15 +65,13 @@ proc check_supplies {} {
   if {$open} { error "$open supply pins are unconnected" }
 }
 
-# Spare cells keep their size and place through repair. The spare flops are let go again before
-# the database is saved, since a dont_touch flop stops the clock tree builder.
-proc hold_spares {hold} {
+# Spare gates keep their size through repair. The spare flops stay free: a dont_touch flop stops
+# the clock tree builder and the buffering of the scan net into it. Each flop ends its group, so
+# an upsized flop grows into movable cells only.
+proc hold_spares {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]]} continue
-    if {$hold || ![string match *sdfrbpq* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]] && ![string match *sdfrbpq* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
-    } else {
-      $inst setDoNotTouch 0
     }
   }
 }

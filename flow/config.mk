@@ -61,11 +61,12 @@ M5_MACRO_PITCH := 20.0
 pdn_VARS      := FOLLOWPIN_WIDTH TM1_WIDTH TM1_PITCH M5_MACRO_WIDTH M5_MACRO_PITCH
 
 # spare groups
-SPARE_CELLS   := sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1 sg13g2_inv_1
+SPARE_CELLS   := sg13g2_tielo sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_or2_1 sg13g2_inv_1 sg13g2_sdfrbpq_1
 SPARE_REACH   := 60
 SPARE_SAMPLE  := 10
+SPARE_END_ROOM := 4
 SPARE_SHARE_TARGET := 3
-spares_VARS   := SPARE_CELLS SPARE_REACH SPARE_SAMPLE
+spares_VARS   := SPARE_CELLS SPARE_REACH SPARE_SAMPLE SPARE_END_ROOM
 
 # global placement and scan stitching
 PLACE_DENSITY_STEP := 0.10

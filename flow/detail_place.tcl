@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 buffer_ports
 source flow/fanout_tree.tcl
-hold_spares 1
+hold_spares
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -17,6 +17,5 @@ check_supplies
 check_constraints
 report_stage_timing
 
-hold_spares 0
 save_stage detail_place
 write_def $stage_dir/detail_place.def

@@ -1,7 +1,7 @@
 # Setup repair on the legal placement
 source flow/common.tcl
 load_stage detail_place
-hold_spares 1
+hold_spares
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
@@ -15,6 +15,5 @@ check_supplies
 check_constraints
 report_stage_timing
 
-hold_spares 0
 save_stage placed
 write_def $stage_dir/placed.def

@@ -40,7 +40,7 @@ proc free_run {row_index x_low} {
   global taken group_width
   if {![dict exists $taken $row_index]} { return 1 }
   foreach used [dict get $taken $row_index] {
-    if {$x_low < [lindex $used 1] && [lindex $used 0] < $x_low + $group_width} { return 0 }
+    if {$x_low < [lindex $used 1] && [lindex $used 0] < $x_low + $group_width + $::env(SPARE_END_ROOM) * [lindex $::rows 0 5]} { return 0 }
   }
   return 1
 }
@@ -51,6 +51,7 @@ proc find_spot {x y} {
   set index 0
   foreach row $rows {
     lassign $row x0 x1 y0 y1 orient site_width
+    set x1 [expr {$x1 - $::env(SPARE_END_ROOM) * $site_width}]
     set row_centre [expr {($y0 + $y1) / 2.0}]
     set dy [expr {abs($row_centre - $y)}]
     if {$dy < $best_distance && $x1 - $x0 >= $group_width} {
@@ -78,7 +79,7 @@ set bucket_size [expr {$reach * $dbu}]
 proc add_group {spot} {
   global rows block masters taken groups clock_net reset_net group_width
   lassign $spot index x_low
-  lassign [lindex $rows $index] x0 x1 y0 y1 orient
+  lassign [lindex $rows $index] x0 x1 y0 y1 orient site_width
   set number [llength $groups]
   set tie_net [odb::dbNet_create $block spare_${number}_tie]
   set x $x_low
@@ -105,7 +106,7 @@ proc add_group {spot} {
       }
     }
   }
-  dict lappend taken $index [list $x_low [expr {$x_low + $group_width}]]
+  dict lappend taken $index [list $x_low [expr {$x_low + $group_width + $::env(SPARE_END_ROOM) * $site_width}]]
   set centre [list [expr {$x_low + $group_width / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   lappend groups $centre
   global buckets bucket_size
