@@ -66,27 +66,45 @@ module jacobi_cordic (
     endcase
   end
 
-  // Rotate toward the x axis. Both directions are added side by side and the sign of y picks
-  // one at the end, so the sign's wide fanout does not wait for the shifters.
+  // Rotate toward the x axis. Both adders are carry-select so that the shifter and the add
+  // fit one cycle.
   logic signed [21:0] x_shifted;
   logic signed [21:0] y_shifted;
   logic               clockwise;
-  logic signed [21:0] x_clockwise;
-  logic signed [21:0] x_counterclockwise;
-  logic signed [21:0] y_clockwise;
-  logic signed [21:0] y_counterclockwise;
+  logic [21:0]        x_next;
+  logic [21:0]        y_next;
 
   assign x_shifted = x >>> x_shift;
   assign y_shifted = y >>> y_shift;
   assign clockwise = ~y[21];
-  assign x_clockwise = x + y_shifted;
-  assign x_counterclockwise = x - y_shifted;
-  assign y_clockwise = y - x_shifted;
-  assign y_counterclockwise = y + x_shifted;
 
-  // load, pre-rotation by pi into the right half plane, then the iterations
+  function automatic logic [21:0] add_or_subtract(input logic [21:0] a, input logic [21:0] b, input logic subtract);
+    logic [21:0] operand;
+    logic [11:0] low;
+    logic [10:0] high_without_carry;
+    logic [10:0] high_with_carry;
+    operand = subtract ? ~b : b;
+    low = {1'b0, a[10:0]} + {1'b0, operand[10:0]} + {11'd0, subtract};
+    high_without_carry = a[21:11] + operand[21:11];
+    high_with_carry = a[21:11] + operand[21:11] + 11'd1;
+    return {low[11] ? high_with_carry : high_without_carry, low[10:0]};
+  endfunction
+
+  assign x_next = add_or_subtract(x, y_shifted, ~clockwise);
+  assign y_next = add_or_subtract(y, x_shifted, clockwise);
+
+  // The iterations are tested first so that the adders feed the last multiplexer in front of
+  // the registers. A load never comes while the iterations run.
+  logic iterating;
+
+  assign iterating = active & ~rotating;
+
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (iterating) begin
+      x <= x_next;
+      y <= y_next;
+      z <= clockwise ? z + step_angle : z - step_angle;
+    end else if (load) begin
       x <= load_x;
       y <= load_y;
       z <= 16'sd0;
@@ -96,10 +114,6 @@ module jacobi_cordic (
         y <= -y;
         z <= 16'sd16384;
       end
-    end else if (active) begin
-      x <= clockwise ? x_clockwise : x_counterclockwise;
-      y <= clockwise ? y_clockwise : y_counterclockwise;
-      z <= clockwise ? z + step_angle : z - step_angle;
     end
   end
 

@@ -599,7 +599,6 @@ module jacobi_engine (
   logic [1:0] select_negate;
   mode_t      select_mode;
   target_t    select_target;
-  logic       load_first;
   logic       load_second;
   logic       capture_phi;
   logic       capture_index;
@@ -623,7 +622,7 @@ module jacobi_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_target <= KEEP;
-      load_first <= 1'b0;
+      cordic_load <= 1'b0;
       load_second <= 1'b0;
       capture_phi <= 1'b0;
       capture_index <= 1'b0;
@@ -636,7 +635,7 @@ module jacobi_engine (
       divide_second <= 1'b0;
     end else begin
       select_target <= issue_target;
-      load_first <= upcoming_load_first;
+      cordic_load <= upcoming_load_first | upcoming_load_second;
       load_second <= upcoming_load_second;
       capture_phi <= upcoming_phi;
       capture_index <= upcoming_index;
@@ -1020,7 +1019,6 @@ module jacobi_engine (
   assign q_index = index;
 
   // CORDIC loads and divider starts
-  assign cordic_load = load_first | load_second;
   assign cordic_x = load_second ? (22'(difference) <<< 2) : (22'(b_re) <<< 2);
   assign cordic_y = load_second ? 22'(accumulator) : (22'(accumulator) <<< 2);
   assign divide_start = divide_first | divide_second;
