@@ -388,17 +388,32 @@ Engine timing
 -------------
 
 The engine has one CORDIC at one iteration a cycle, two 12 x 12 multipliers that feed one
-accumulator, one rounding lane and one divider. An operand stage, the multipliers and the
-accumulator form a pipeline, and a finishing stage three cycles after each issue rounds,
-normalizes or stores the accumulated value. A group takes 36 cycles for pass 1 and 51 for
-pass 2, plus the T read, the quantizer round trip and the result hand-over, about 98
-cycles with no waits and a T read latency of 3.
+accumulator, one rounding lane and one divider. The step counter's next value is decoded into
+registers, so every operand select, sign and strobe leaves a flop at the start of its step.
+An issue then passes four register stages: the operands, the partial products (each product
+as two on the halves of its second factor), the sum of both products, and the accumulator. The
+finishing stage, four cycles after the issue, rounds, normalizes or stores the accumulated
+value. The rounding lane takes one more cycle, with the shift and the clamp to 11 bits in the
+first and the rounding increment and saturation in the second, so the W and scale 1 targets
+land five cycles after their issue.
 
-We chose two multipliers and a single-iteration CORDIC to keep an engine near 7,400 cells,
+A few steps are arranged around these latencies. A negated product is formed by negating its
+second factor, which is 13 bits wide so that -2048 can be negated, and the signs of D enter
+1/det the same way, so the normalizer keeps only the magnitudes of D. The gain compensation
+takes two issues: the low part of the magnitude with the rounding constant 512, then the high
+part times 2488 while the accumulator shifts the first sum down by 10 bits. Each vectoring
+spends one cycle on the pre-rotation before its twelve iterations. The divider finds both
+quotient bits of a step from four trial differences formed side by side.
+
+A group takes 41 cycles for pass 1 and 57 for pass 2. With the T read answered three cycles
+after its grant and the quantizer two cycles after its grant, a group takes 107 cycles from
+start to the result transfer when no port waits.
+
+We chose two multipliers and a single-iteration CORDIC to keep an engine near 8,200 cells,
 because four multipliers and a two-iteration CORDIC came to 11,500 cells an engine for 67
-cycles a group, which the cycle budget does not need. Measured on the array's unit bench
-with a T read latency of 3 and the write port free only in every other cycle (and then in
-three cycles of four), the longest dispatch-to-write time of any group was:
+cycles a group, which the cycle budget does not need. Measured on the array's unit bench with
+a T read latency of 3 and the write port free only in every other cycle (and then in three
+cycles of four), the longest dispatch-to-write time of any group was:
 
 .. list-table::
    :header-rows: 1
@@ -407,14 +422,44 @@ three cycles of four), the longest dispatch-to-write time of any group was:
      - longest group (cycles)
      - slot of 256 groups (cycles)
    * - 3
-     - 114
-     - 8,605
+     - 127
+     - 9,552
    * - 4
-     - 116
-     - 6,418
+     - 129
+     - 7,116
    * - 5
-     - 120
-     - 5,211
+     - 130
+     - 5,782
+
+The top-level workload at three engines reports ``group_cycles`` 115 and ``slot_cycles``
+9,550, within the bounds of 200 and 12,800.
+
+The register-to-register paths were measured on the engine alone, synthesized with the flow's
+synthesis script and timed at the slow corner with 0.22 ns of uncertainty and a 5% late
+derate. The synthesized netlist is timed as it is, and again after its buffers are removed and
+the fanout is repaired on a trial placement, where the buffer trees are still of the smallest
+size. The last figure comes from timing repair on that placement with a target of 5.5 ns. The
+earlier engine, which decoded its schedule in the step itself and finished three cycles after
+each issue, is given for comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - longest path
+     - earlier engine (ns)
+     - this engine (ns)
+   * - synthesized netlist
+     - 7.2
+     - 5.8
+   * - after buffer removal and fanout repair
+     - 9.9
+     - 7.2
+   * - same, after timing repair on the trial placement
+     - 6.5
+     - 5.8
+
+The longest paths left are the partial products of the multipliers, which start at operand
+registers with a wide fanout, and one CORDIC iteration (22-bit shifter and carry-select add).
 
 Engine array ports
 ------------------
