@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 set centres {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_} [$inst getName]] -> number]} continue
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> number]} continue
   set box [$inst getBBox]
   dict lappend centres $number [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -24,7 +24,10 @@ dict for {number points} $centres {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match "spare_${best_number}_*" [$inst getName]]} { odb::dbInst_destroy $inst }
+  if {[string match "spare_${best_number}_*" [$inst getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
 }
 puts "removed spare group $best_number"
 write_def $::env(BUILD)/detail_place/dropped_spare.def
