@@ -2,6 +2,7 @@
 
 DESIGN        := sanya_bfrx
 PLATFORM      := ihp-sg13g2
+PDK_ROOT      ?= /opt/pdk
 KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OPENROAD_THREADS := 8
 
