@@ -1,0 +1,89 @@
+# Back end of sanya_bfrx: clock tree, routing, ECO, fill, GDS and the full sign-off
+
+# clock tree
+CTS_ROOT_BUFFER      := sg13g2_buf_16
+CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_DIAMETER := 60
+CTS_BUFFER_DISTANCE  := 100
+CTS_REPAIR_PASSES    := 10
+HOLD_MARGIN          := 0.04
+cts_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+            CTS_REPAIR_PASSES HOLD_MARGIN SETUP_MARGIN TNS_END_PERCENT
+
+# global route and antenna repair
+SIGNAL_LAYERS        := Metal2-Metal5
+LAYER_ADJUSTMENTS    := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+GLOBAL_ROUTE_ARGS    :=
+ANTENNA_CELL         := sg13g2_antennanp
+ANTENNA_MARGIN       := 30
+ANTENNA_ITERATIONS   := 5
+global_route_VARS := SIGNAL_LAYERS LAYER_ADJUSTMENTS GLOBAL_ROUTE_ARGS ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ITERATIONS
+
+# detailed route
+ROUTE_BOTTOM_LAYER   := Metal2
+ROUTE_TOP_LAYER      := Metal5
+ROUTE_END_ITERATION  := 64
+detail_route_VARS := ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER ROUTE_END_ITERATION
+
+# ECO on the routed database
+ECO_PASSES           := 10
+eco_VARS := ECO_PASSES HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_BOTTOM_LAYER \
+            ROUTE_TOP_LAYER ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN ANTENNA_ITERATIONS
+
+# fill, final database and GDS
+FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+LAYER_MAP            := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS             := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS             := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS
+
+BACKEND_STAGES := cts global_route detail_route eco
+export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
+
+cts_FILES           := flow/common.tcl flow/cts.tcl $(SDC_FILE)
+global_route_FILES  := flow/common.tcl flow/global_route.tcl
+detail_route_FILES  := flow/common.tcl flow/detail_route.tcl
+eco_FILES           := flow/common.tcl flow/eco.tcl
+final_FILES         := flow/common.tcl flow/finish.tcl flow/gds.py
+cts_PREVIOUS          := place
+global_route_PREVIOUS := cts
+detail_route_PREVIOUS := global_route
+eco_PREVIOUS          := detail_route
+final_PREVIOUS        := eco
+
+.PHONY: $(BACKEND_STAGES) final signoff
+$(foreach s,$(BACKEND_STAGES),$(eval $(call STAGE_RULES,$(s))))
+
+# The final stage runs two tools: OpenROAD for fill and the database, KLayout for the GDS.
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/eco/inputs.sha
+	@mkdir -p $(BUILD)/final
+	@{ sha256sum $(final_FILES); \
+	   echo '$(foreach v,$(COMMON_VARS) $(final_VARS),$(v)=$($(v)))'; \
+	   cat $(BUILD)/eco/inputs.sha; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/eco/done
+	@echo "== final"
+	@rm -f $@
+	@STAGE_DIR=$(BUILD)/final BUILD=$(BUILD) $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/finish.log; exit 1; }
+	@$(PYTHON) flow/check_log.py $(BUILD)/final/finish.log
+	@cd $(BUILD)/final && klayout -b -zz -r $(CURDIR)/flow/gds.py -rd design=$(DESIGN) \
+	  -rd def_path=final.def -rd gds_path=final.gds > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	@touch $@
+
+final: $(BUILD)/final/done
+
+# Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and the
+# project's own scan, reset and floorplan checks on the final database.
+FINAL_ODB := $(BUILD)/final/final.odb
+signoff: $(BUILD)/final/done
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	scripts/sim_scan_shift.sh $(FINAL_ODB) || status=1; \
+	scripts/sim_scan_shift.sh $(FINAL_ODB) selftest || status=1; \
+	scripts/sim_reset_x.sh $(FINAL_ODB) || status=1; \
+	scripts/sim_reset_x.sh selftest || status=1; \
+	$(CHECK_FLOORPLAN) --odb $(FINAL_ODB) || status=1; \
+	exit $$status

@@ -1,0 +1,68 @@
+# Timing ECO on the routed database: repair, legalize the new cells, reroute what changed
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/backend.tcl
+load_stage detail_route
+hold_spares
+apply_route_settings
+extract_routed_parasitics
+set block [ord::get_db_block]
+
+# Each net is known by its pins and where they stand, so that a net touched by the repair or
+# by legalization loses its wires and is routed again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+set before [net_pins]
+set old_cells [dict create]
+foreach inst [$block getInsts] { dict set old_cells [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+
+# Only new and resized cells move: the rest are locked through legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set after [net_pins]
+set rerouted 0
+dict for {name items} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+detailed_route -output_drc $stage_dir/route_drc.rpt \
+  -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+check_antennas -report_file $stage_dir/antenna.rpt
+
+connect_supplies
+check_supplies
+save_stage eco
+extract_routed_parasitics
+report_backend_timing
