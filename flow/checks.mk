@@ -1,0 +1,17 @@
+# The project's own simulation checks: four-state reset run and scan shift, each with its self-test
+
+.PHONY: sim-reset-x sim-reset-x-selftest sim-scan-shift sim-scan-shift-selftest
+
+sim-reset-x: $(BUILD)/synth/done $(BUILD)/final/done
+	scripts/sim_reset_x.sh rtl synth $(BUILD)/final/final.odb
+
+sim-reset-x-selftest: $(BUILD)/synth/done
+	scripts/sim_reset_x.sh selftest
+
+sim-scan-shift: $(BUILD)/final/done
+	scripts/sim_scan_shift.sh $(BUILD)/final/final.odb
+
+# A cut chain that fails proves nothing while the intact netlist fails too, so the intact
+# shift runs first.
+sim-scan-shift-selftest: sim-scan-shift
+	scripts/sim_scan_shift.sh $(BUILD)/final/final.odb selftest
