@@ -90,3 +90,5 @@ tcl:
 	@mkdir -p $(BUILD)/tcl
 	STAGE_DIR=$(BUILD)/tcl BUILD=$(BUILD) $(OPENROAD) $(SCRIPT)
 include flow/backend.mk
+include flow/handoff.mk
+include flow/checks.mk
