@@ -81,15 +81,21 @@ T is the edge at which a tone is accepted. With the demapper ready, the tone lea
    * - T+2
      - SRAM read; DOUT is registered beside each bank
    * - T+3
-     - bank select and transport to the datapath
-   * - T+4, T+5
-     - combining multiply on eight 12x8 multipliers, each used twice per tone
+     - bank select and transport to the datapath, top row of W into the row register
+   * - T+4
+     - bottom row of W into the row register, and the top row's terms from the eight 12x8
+       multipliers (each used twice per tone), with the real and imaginary terms of each
+       branch summed for the lower (unsigned) and upper (signed) weight nibble apart; LLR
+       scale partial products (8x4)
+   * - T+5
+     - top-row sums with the rounding constant (stream 0) and the bottom row's terms; scale
+       products registered at full 16-bit width
    * - T+6
-     - sums, rounding and saturation; scale products registered at full 16-bit width
+     - bottom-row sums (stream 1)
    * - T+7
-     - output select
+     - saturation and scale byte select into the output register, ``dmp_valid`` rises
    * - T+8
-     - output register, ``dmp_valid``
+     - output transfer
 
 The SRAM's clock-to-output is 5.2 ns of the 7.27 ns period at the slow corner (5.15 to 5.29 ns
 in the Liberty tables, depending on load and input slew). That leaves about 1.8 ns, less

@@ -1,10 +1,12 @@
 // Combiner with LLR scaling.
-// A tone accepted at edge T reads the W and scale words of its slot and group at T+1, takes
-// them from the bank registers at T+2 and through the bank select at T+3, multiplies at T+4
-// and T+5, rounds at T+5 and T+6 and enters the output queue at T+7, so it leaves at T+8.
-// Because fft_ready is never high in two adjacent cycles, every stage register holds a tone
-// for two cycles, which lets the multipliers work twice per tone and the stages load without
-// enables, on a clock that is gated off while the pipeline is empty.
+// A tone accepted at edge T reads its W and scale words at T+1 and takes them into the bank
+// registers at T+2. The bank select loads the top row of W at T+3 and the bottom row at T+4,
+// the multipliers register the terms of each row one edge later and the sums follow at T+5
+// and T+6, so the tone enters the output queue through saturation and the scale byte select
+// at T+7 and leaves at T+8. Because fft_ready is never high in two adjacent cycles, every
+// stage register holds a tone for two cycles, which lets the multipliers work twice per tone
+// and the stages load without enables, on a clock that is gated off while the pipeline is
+// empty.
 module combiner (
   input  logic        clk,
   input  logic        rst_n,
@@ -76,16 +78,11 @@ module combiner (
   // Sample slot_valid once, in the read cycle, so that both rows of W and the scales of a
   // tone come from the same decision.
   logic tracked_1;
-  logic tracked_2;
 
   always_ff @(posedge datapath_clk) begin
     if (valid[0]) begin
       tracked_1 <= slot_valid[tag_0[12:11]];
     end
-  end
-
-  always_ff @(posedge datapath_clk) begin
-    tracked_2 <= tracked_1;
   end
 
   // samples and tag to the datapath
@@ -110,7 +107,7 @@ module combiner (
   end
 
   // banks
-  logic [63:0] matrix_3;
+  logic [31:0] row_3;
   logic [15:0] scales_3;
 
   combiner_banks u_banks (
@@ -127,29 +124,31 @@ module combiner (
     .w_write_group  (w_write_group),
     .w_write_matrix (w_write_matrix),
     .w_write_scales (w_write_scales),
-    .select_slot    (tag_2[12:11]),
-    .select_tracked (tracked_2),
-    .matrix         (matrix_3),
+    .select_slot    (tag_1[12:11]),
+    .select_tracked (tracked_1),
+    .select_bottom  (valid[2]),
+    .row            (row_3),
     .scales         (scales_3)
   );
 
   // combining multiply
-  logic [23:0] stream_0;
-  logic [23:0] stream_1;
+  logic [33:0] stream_0;
+  logic [33:0] stream_1;
 
   combiner_multiply u_multiply (
-    .clk       (datapath_clk),
-    .first_row (valid[3]),
-    .matrix    (matrix_3),
-    .samples   (samples_3),
-    .stream_0  (stream_0),
-    .stream_1  (stream_1)
+    .clk      (datapath_clk),
+    .row      (row_3),
+    .samples  (samples_3),
+    .stream_0 (stream_0),
+    .stream_1 (stream_1)
   );
 
-  // LLR scale products
+  // LLR scale products, each from two 8x4 partial products
   logic [7:0]  gain_3;
-  logic [7:0]  gain_4;
-  logic [15:0] scales_4;
+  logic [11:0] scale_lower_0;
+  logic [11:0] scale_lower_1;
+  logic [11:0] scale_upper_0;
+  logic [11:0] scale_upper_1;
 
   always_ff @(posedge datapath_clk) begin
     if (valid[2]) begin
@@ -158,8 +157,10 @@ module combiner (
   end
 
   always_ff @(posedge datapath_clk) begin
-    gain_4 <= gain_3;
-    scales_4 <= scales_3;
+    scale_lower_0 <= scales_3[7:0] * gain_3[3:0];
+    scale_lower_1 <= scales_3[15:8] * gain_3[3:0];
+    scale_upper_0 <= scales_3[7:0] * gain_3[7:4];
+    scale_upper_1 <= scales_3[15:8] * gain_3[7:4];
   end
 
   // Bit 15 of both products is unread in A0 but must survive synthesis, because revision A1
@@ -168,15 +169,39 @@ module combiner (
   (* keep *) logic [15:0] scale_product_1;
 
   always_ff @(posedge datapath_clk) begin
-    scale_product_0 <= scales_4[7:0] * gain_4;
-    scale_product_1 <= scales_4[15:8] * gain_4;
+    scale_product_0 <= {scale_upper_0, 4'd0} + 16'(scale_lower_0);
+    scale_product_1 <= {scale_upper_1, 4'd0} + 16'(scale_lower_1);
   end
+
+  // saturation of the rounded sums
+  logic [11:0] result_re [2];
+  logic [11:0] result_im [2];
+
+  combiner_saturate u_saturate_re_0 (
+    .value  (stream_0[16:0]),
+    .result (result_re[0])
+  );
+
+  combiner_saturate u_saturate_im_0 (
+    .value  (stream_0[33:17]),
+    .result (result_im[0])
+  );
+
+  combiner_saturate u_saturate_re_1 (
+    .value  (stream_1[16:0]),
+    .result (result_re[1])
+  );
+
+  combiner_saturate u_saturate_im_1 (
+    .value  (stream_1[33:17]),
+    .result (result_im[1])
+  );
 
   // output queue
   logic [76:0] result;
   logic [76:0] dmp_word;
 
-  assign result = {tag_5, scale_product_1[14:7], scale_product_0[14:7], stream_1, stream_0};
+  assign result = {tag_5, scale_product_1[14:7], scale_product_0[14:7], result_im[1], result_re[1], result_im[0], result_re[0]};
 
   combiner_queue #(
     .WIDTH (77)

@@ -18,11 +18,10 @@ module combiner_banks (
 
   input  logic [1:0]  select_slot,
   input  logic        select_tracked,
-  output logic [63:0] matrix,
+  input  logic        select_bottom,
+  output logic [31:0] row,
   output logic [15:0] scales
 );
-
-  localparam logic [63:0] IDENTITY = 64'h0020_0000_0000_0020;
 
   // write grant
   logic active;
@@ -92,15 +91,43 @@ module combiner_banks (
     assign scales_read[slot] = scales_held;
   end
 
-  // bank select
+  // Bank and row selects, one-hot and registered a cycle ahead, so that the select stage holds
+  // only the AND-OR in front of the row register. DOUT holds until the next read of its bank,
+  // so the bank registers load the tone's words again one edge later and the bottom row is
+  // taken from them then. An untracked slot selects no bank and gets the identity row.
+  logic [3:0] top_select;
+  logic [3:0] bottom_select;
+  logic [3:0] scales_select;
+  logic       identity_top;
+  logic       identity_bottom;
+
   always_ff @(posedge datapath_clk) begin
-    if (select_tracked) begin
-      matrix <= matrix_read[select_slot];
-      scales <= scales_read[select_slot];
-    end else begin
-      matrix <= IDENTITY;
-      scales <= 16'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      top_select[slot] <= select_tracked & (select_slot == 2'(slot)) & ~select_bottom;
+      bottom_select[slot] <= select_tracked & (select_slot == 2'(slot)) & select_bottom;
+      scales_select[slot] <= select_tracked & (select_slot == 2'(slot));
     end
+    identity_top <= ~select_tracked & ~select_bottom;
+    identity_bottom <= ~select_tracked & select_bottom;
+  end
+
+  // row and scale select
+  logic [31:0] row_selected;
+  logic [15:0] scales_selected;
+
+  always_comb begin
+    row_selected = {10'd0, identity_bottom, 15'd0, identity_top, 5'd0};
+    scales_selected = 16'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      row_selected = row_selected | ({32{top_select[slot]}} & matrix_read[slot][31:0]);
+      row_selected = row_selected | ({32{bottom_select[slot]}} & matrix_read[slot][63:32]);
+      scales_selected = scales_selected | ({16{scales_select[slot]}} & scales_read[slot]);
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    row <= row_selected;
+    scales <= scales_selected;
   end
 
 endmodule

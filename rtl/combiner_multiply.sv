@@ -1,76 +1,65 @@
-// Combining multiply on eight shared 12x8 multipliers, with rounding and saturation.
-// The matrix and samples hold for two cycles: the first computes stream 0 from the top row
-// of W, the second stream 1 from the bottom row. The sum register therefore holds stream 0
-// after the first product cycle and stream 1 after the second, and a copy keeps stream 0.
+// Combining multiply and sums on shared multipliers, one row of W per cycle.
+// The samples hold for two cycles while the row register brings the top row of W and then the
+// bottom row, so every multiplier works twice per tone. Each weight is split into
+// its unsigned lower and signed upper nibble, and the first stage registers the real and
+// imaginary terms of each branch for both halves. The second stage adds them with the rounding
+// constant, so the sum register holds stream 0 after the first row and stream 1 after the
+// second, and a copy keeps stream 0.
 module combiner_multiply (
   input  logic        clk,
-  input  logic        first_row,
-  input  logic [63:0] matrix,
+  input  logic [31:0] row,
   input  logic [47:0] samples,
-  output logic [23:0] stream_0,
-  output logic [23:0] stream_1
+  output logic [33:0] stream_0,
+  output logic [33:0] stream_1
 );
 
-  // row select
-  logic signed [7:0] weight [4];
+  // terms of each branch, lower and upper weight nibbles apart
+  logic signed [16:0] real_lower [2];
+  logic signed [16:0] real_upper [2];
+  logic signed [16:0] imaginary_lower [2];
+  logic signed [16:0] imaginary_upper [2];
 
-  for (genvar index = 0; index < 4; index++) begin : g_weight
-    assign weight[index] = first_row ? matrix[8*index +: 8] : matrix[32 + 8*index +: 8];
+  for (genvar branch = 0; branch < 2; branch++) begin : g_branch
+    // nibble products, indexed by the real or imaginary part of weight and sample
+    logic signed [16:0] lower_product [2][2];
+    logic signed [16:0] upper_product [2][2];
+
+    for (genvar part = 0; part < 2; part++) begin : g_weight_part
+      for (genvar operand = 0; operand < 2; operand++) begin : g_sample_part
+        logic        [7:0]  bits;
+        logic signed [16:0] value;
+        logic signed [16:0] gated [8];
+
+        assign bits = row[8*(2*branch + part) +: 8];
+        assign value = 17'($signed(samples[12*(2*branch + operand) +: 12]));
+
+        for (genvar position = 0; position < 8; position++) begin : g_bit
+          assign gated[position] = bits[position] ? value <<< (position % 4) : 17'sd0;
+        end
+
+        // The upper nibble is signed, so its top bit counts negative.
+        assign lower_product[part][operand] = gated[0] + gated[1] + gated[2] + gated[3];
+        assign upper_product[part][operand] = gated[4] + gated[5] + gated[6] - gated[7];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      real_lower[branch] <= lower_product[0][0] - lower_product[1][1];
+      real_upper[branch] <= upper_product[0][0] - upper_product[1][1];
+      imaginary_lower[branch] <= lower_product[0][1] + lower_product[1][0];
+      imaginary_upper[branch] <= upper_product[0][1] + upper_product[1][0];
+    end
   end
 
-  logic signed [11:0] branch_0_re;
-  logic signed [11:0] branch_0_im;
-  logic signed [11:0] branch_1_re;
-  logic signed [11:0] branch_1_im;
-
-  assign branch_0_re = samples[11:0];
-  assign branch_0_im = samples[23:12];
-  assign branch_1_re = samples[35:24];
-  assign branch_1_im = samples[47:36];
-
-  // products
-  logic signed [19:0] product [8];
-
-  always_ff @(posedge clk) begin
-    product[0] <= weight[0] * branch_0_re;
-    product[1] <= weight[1] * branch_0_im;
-    product[2] <= weight[0] * branch_0_im;
-    product[3] <= weight[1] * branch_0_re;
-    product[4] <= weight[2] * branch_1_re;
-    product[5] <= weight[3] * branch_1_im;
-    product[6] <= weight[2] * branch_1_im;
-    product[7] <= weight[3] * branch_1_re;
-  end
-
-  // sums at full width
+  // sums at full width with the rounding constant
   logic signed [21:0] sum_re;
   logic signed [21:0] sum_im;
 
-  assign sum_re = 22'(product[0]) - 22'(product[1]) + 22'(product[4]) - 22'(product[5]) + 22'sd16;
-  assign sum_im = 22'(product[2]) + 22'(product[3]) + 22'(product[6]) + 22'(product[7]) + 22'sd16;
-
-  logic signed [16:0] rounded_re;
-  logic signed [16:0] rounded_im;
-
-  assign rounded_re = sum_re[21:5];
-  assign rounded_im = sum_im[21:5];
-
-  // saturation to 12 bits
-  logic [11:0] result_re;
-  logic [11:0] result_im;
-
-  combiner_saturate u_saturate_re (
-    .value  (rounded_re),
-    .result (result_re)
-  );
-
-  combiner_saturate u_saturate_im (
-    .value  (rounded_im),
-    .result (result_im)
-  );
+  assign sum_re = 22'(real_lower[0]) + 22'(real_lower[1]) + 22'(real_upper[0]) * 22'sd16 + 22'(real_upper[1]) * 22'sd16 + 22'sd16;
+  assign sum_im = 22'(imaginary_lower[0]) + 22'(imaginary_lower[1]) + 22'(imaginary_upper[0]) * 22'sd16 + 22'(imaginary_upper[1]) * 22'sd16 + 22'sd16;
 
   always_ff @(posedge clk) begin
-    stream_1 <= {result_im, result_re};
+    stream_1 <= {sum_im[21:5], sum_re[21:5]};
     stream_0 <= stream_1;
   end
 
