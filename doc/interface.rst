@@ -224,7 +224,9 @@ combiner takes at most one tone every two cycles, and a 2,048-tone symbol offere
 passes in at most 4,104 cycles from first input transfer to last output transfer.
 
 When ``dmp_ready`` is low, tones queue inside. ``fft_ready`` falls as soon as the tones in
-flight could overflow the output queue, and no tone is ever lost or reordered.
+flight could overflow the output queue, and no tone is ever lost or reordered. After
+back-pressure a tone accepted at edge T again leaves at edge T+8 exactly, provided the tone
+accepted before it has left by edge T+7 and ``dmp_ready`` is high at T+8.
 
 Channel tracking
 ----------------
@@ -485,8 +487,9 @@ Resets
 
 ``rst_core_n`` and ``rst_mac_n`` are asynchronous and active low. Each asserts at once and
 is released on the second rising edge of its own clock. The core reset clears the whole
-block apart from the memories. The MAC reset clears the MAC link only, and the core goes on
-working through it.
+block apart from the memories, and ``fft_ready`` and ``est_ready`` rise within eight
+``clk_core`` cycles of its release. The MAC reset clears the MAC link only, and the core goes
+on working through it.
 
 .. list-table::
    :header-rows: 1
