@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench's case files in tests/cases from the bit-accurate model."""
 
+import argparse
 import cmath
 import math
 import os
@@ -603,6 +604,10 @@ def resets(books, rng):
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", nargs="?", default=CASES, help="where to write the case files (tests/cases)")
+    CASES = parser.parse_args().folder
     os.makedirs(CASES, exist_ok=True)
     rng = random.Random(20261224)
     books = codebook_model.books()
