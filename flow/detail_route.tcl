@@ -6,7 +6,6 @@ load_stage global_route
 apply_route_settings
 
 detailed_route -output_drc $stage_dir/route_drc.rpt \
-  -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
 

@@ -57,7 +57,6 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
 detailed_route -output_drc $stage_dir/route_drc.rpt \
-  -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
 

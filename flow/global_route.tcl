@@ -11,11 +11,23 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 -congestion
   -verbose
 
 # diodes, placed legally and routed again
+proc count_diodes {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_CELL)} { incr count }
+  }
+  return $count
+}
+set diodes [count_diodes]
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 \
-  -congestion_report_file $stage_dir/congestion_diodes.rpt -verbose
+set diodes [expr {[count_diodes] - $diodes}]
+puts "diodes inserted: $diodes"
+if {$diodes} {
+  detailed_placement
+  check_placement -verbose
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 \
+    -congestion_report_file $stage_dir/congestion_diodes.rpt -verbose
+}
 check_antennas -report_file $stage_dir/antenna.rpt
 
 connect_supplies
