@@ -330,6 +330,8 @@ def workload(books, rng):
     errors.sort()
     print("workload: unit-gain tones of slot 3, error against the sent symbol: median %.3f, 95%% %.3f, max %.3f"
           % (errors[len(errors) // 2], errors[int(len(errors) * 0.95)], errors[-1]))
+    # W = U^H without S^-1 would leave stream 1 at half its amplitude, an error of 0.5.
+    assert errors[-1] < 0.1, "combined tones of slot 3 are not at unit gain"
     case.write()
 
 
