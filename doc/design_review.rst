@@ -21,13 +21,17 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - The engine issues a group every 140 cycles or less with port waits counted
        (86 x 140 = 12,040).
-     - ``test=workload`` prints ``slot_cycles`` at the chosen engine count
+     - ``test=workload`` prints ``slot_cycles`` at three engines (9,550) and fails above
+       12,800. The status checks of every run hold each completed slot to 12,800 cycles and
+       its longest group to 200.
    * - R2
      - With the tracker first on the T port, a new sounding of the slot being tracked holds
        its T bank for 512 cycles and an engine waiting for H takes about 660 cycles.
      - serious
      - Engines first on the T port, round-robin. The tracker waits and holds ``est_ready`` low.
-     - ``test=retrack``
+     - ``test=retrack,seed=2`` streams the next sounding of slot 0 while slot 0 is tracked,
+       holds the longest group to 200 cycles, and checks W, scales and index of every group
+       against the old-H or the new-H result.
    * - R3
      - Engines started one cycle apart finish together. With tones of the same slot
        streaming, the C/L port is free every other cycle, so waits reach four cycles and a
@@ -35,57 +39,70 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - A one-entry result buffer per engine, granted round-robin; an engine with a full
        buffer stalls. The waits are counted in the group budget.
-     - ``test=retrack``
+     - ``test=retrack,seed=2`` tracks slot 0 twice with slot-0 tones at full rate, checks every
+       tone against the model, then one tone of every group. ``test=resets,seed=7`` and
+       ``test=resets,seed=8`` cut such a tracking with a core reset.
    * - R4
      - ``H + ((E - H) >>> k)`` rounds toward minus infinity. A step from 20 to 30 stalls at 23
        for k = 3 and never moves for k = 4.
      - serious
      - Round before the shift, ``(E - H + 2^(k-1)) >>> k`` (see R13 for the remaining dead
        zone).
-     - ``test=tracking``
+     - ``test=tracking,seed=3`` moves H by rising and falling steps and noise at k = 3, 0, 5, 7
+       and 4 and checks every group through its W, scales and index. The case generator stops
+       if a filter without rounding would leave that tracking unchanged (210 groups differ).
    * - R5
      - With ``W = U^H`` stream ``i`` leaves as ``sigma_i`` times its symbols, and the demapper
        slices wrong bits for outer points at any SNR.
      - serious
      - ``W = S^-1 U^H`` in Q2.5 with saturated sums; the LLR scales follow ``sigma_i`` squared.
-     - model accuracy check; ``test=workload`` with singular values 1 and 0.5
+     - ``test=workload`` checks a whole symbol of slot 3, whose channels have singular values
+       1 and 0.5, bit for bit. The case generator stops unless those tones come out within 0.1
+       of the sent symbols (0.074 at most).
    * - R6
      - One kept overflow bit for two scale products either forces the other stream to 255 or
        leaves it wrapping, and synthesis removes the unkept bit with its carry logic.
      - serious
      - Both products keep bit 15 in A0, and A1 ORs each into its own byte.
-     - ``test=scales`` shows the A0 wrap per stream
+     - ``test=scales,seed=4`` checks group 17 (scales 255 and 10, giving 142 and 15 at gain
+       200) and every other group of slot 0 at eight gains. The A1 case is not in the bench yet.
    * - R7
      - About 220 groups are needed for 60 um coverage, and at 125 um2 a group they exceed 3%
        of the cell area.
      - serious
      - The smallest complete group (scan flop, tie-low, NAND2, NOR2, OR2, INV). The count is
        taken from coverage on the real floorplan, and both figures are measured.
-     - the spare check in the flow, on every placed layout
+     - ``make check-floorplan`` in CI fails on coverage over 60 um and reports the share on
+       the placed layout, and must fail on a copy with one spare group removed. Routed layouts
+       are not checked yet.
    * - R8
      - Metal1 followpins and via stacks from TopMetal1 would put Metal1 to Metal4 inside the
        process-monitor keep-out.
      - serious
      - Rows and followpins are cut around the keep-out and no via stack lands in it.
-     - the floorplan check in CI reads every Metal1 to Metal4 shape
+     - ``make check-floorplan`` in CI reads every Metal1 to Metal4 shape and via, power
+       included, against the keep-out.
    * - R9
      - The north edge centre lies over the codebook macro, so clock pins there face a macro.
      - minor
      - Clock and reset pins west of CB, beside the MAC pins.
-     - the pin-side check in CI
+     - ``make check-floorplan`` in CI checks each pin's edge and that no clock or reset pin
+       lies east of the west edge of CB.
    * - R10
      - A status read that clears the overrun flag loses it when a MAC reset discards the
        report.
      - minor
      - The flag clears only on the core reset.
-     - revision A1 bench case
+     - Not covered yet, since the flag exists only in A1. Every status report of the A0 runs
+       is checked for an overrun bit of 0.
    * - R11
      - Rows A and B are about 2,140 um long with halos and fit only while the core is about
        2,180 um wide.
      - minor
      - One L bank of each row moves to the open east part of row C if the synthesis comes in
        smaller.
-     - the floorplan run at the synthesized netlist
+     - The floorplan stage of ``make ci`` at each synthesized netlist, with the macro rows
+       checked by ``make check-floorplan`` (run records r01 and r02).
    * - R12
      - A core reset alone in the middle of a 40-word codebook load clears the FIFOs. The MAC
        then sends word 41, which the decoder would take as a header. Reports cut by a reset
@@ -93,10 +110,15 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - ``mac_rx_first`` and ``mac_tx_first`` mark every header. After any reset the decoder
        discards words until a first word, and a cut report is never continued.
-     - ``test=resets``
+     - ``test=resets,seed=7`` and ``test=resets,seed=8`` cut a 120-entry load with a core reset
+       while the MAC goes on sending it. Its data words read as status requests, so a word
+       taken as a header shows as a report nobody asked for. Every report word is checked
+       against a report cut by a reset.
    * - R13
      - With rounding alone, k = 4, H = +5 and every later E = -3 give a correction of 0, so H
        keeps the wrong sign forever (the dead zone is 2^(k-1) LSB).
      - serious
      - When the rounded correction is zero and E differs from H, H moves one LSB toward E.
-     - ``test=tracking``; the tracker model
+     - ``test=tracking,seed=3`` meets H = +5 and -5 with repeated estimates of -3 and +3 at
+       k = 4 (groups 250 to 252). The case generator stops if a filter without the one-LSB step
+       would leave the last tracking unchanged (205 groups differ).
