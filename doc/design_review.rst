@@ -73,8 +73,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - The smallest complete group (scan flop, tie-low, NAND2, NOR2, OR2, INV). The count is
        taken from coverage on the real floorplan, and both figures are measured.
      - ``make check-floorplan`` in CI fails on coverage over 60 um and reports the share on
-       the placed layout, and must fail on a copy with one spare group removed. ``make
-       signoff`` runs the same check on the final routed database.
+       the placed layout, and must fail on a copy with one spare group removed.
+       ``make signoff`` runs the same check on the final routed database.
    * - R8
      - Metal1 followpins and via stacks from TopMetal1 would put Metal1 to Metal4 inside the
        process-monitor keep-out.
