@@ -109,3 +109,27 @@ proc report_stage_timing {} {
     > $::stage_dir/setup_paths.rpt
   report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $::stage_dir/hold_paths.rpt
 }
+
+# Setup repair can hang long chains of rebuffer cells on one net, each adding 0.1 ns. We take
+# out every rebuffer cell that drives only another one and repair again by sizing alone.
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName] }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      lappend names $name
+    }
+  }
+  puts "removing [llength $names] chained rebuffer cells"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  estimate_parasitics -placement
+}

@@ -44,10 +44,11 @@ if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set margin [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+# The die keeps the 1.6:1 outline too, so the side margins come out wider than the top and bottom.
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set margin [expr {ceil(($::env(ASPECT_RATIO) * $die_height - $core_width) / 2.0 / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin_y [expr {$margin + $core_width}] [expr {$margin_y + $core_height}]]

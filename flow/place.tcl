@@ -6,6 +6,9 @@ hold_spares
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_passes $::env(REPAIR_PASSES)
+remove_buffer_chains
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -max_passes $::env(REPAIR_PASSES) -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose

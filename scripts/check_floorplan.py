@@ -49,6 +49,8 @@ settings = os.environ
 # outline: a rectangle of 1.6 to 1, 53% starting utilization
 if abs(core_w / core_h - 1.6) > 0.01:
     fail(f"core aspect {core_w / core_h:.3f}, target 1.6")
+if abs(die_w / die_h - 1.6) > 0.005:
+    fail(f"die aspect {die_w / die_h:.3f}, target 1.6")
 if float(settings.get("ASPECT_RATIO", 0)) != 1.6:
     fail(f"flow setting ASPECT_RATIO {settings.get('ASPECT_RATIO')}, target 1.6")
 if float(settings.get("CORE_UTILIZATION", 0)) != 53:
