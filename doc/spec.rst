@@ -83,12 +83,12 @@ T is the edge at which a tone is accepted. With the demapper ready, the tone lea
    * - T+3
      - bank select and transport to the datapath, top row of W into the row register
    * - T+4
-     - bottom row of W into the row register, and the top row's terms from the eight 12x8
-       multipliers (each used twice per tone), with the real and imaginary terms of each
-       branch summed for the lower (unsigned) and upper (signed) weight nibble apart; LLR
-       scale partial products (8x4)
+     - bottom row of W into the row register; the eight 12x8 multipliers (each used twice per
+       tone) take the top row, and the partial products of each real and imaginary sum are
+       reduced with the rounding constant to four carry-save vectors; LLR scale partial
+       products (8x4)
    * - T+5
-     - top-row sums with the rounding constant (stream 0) and the bottom row's terms; scale
+     - top-row sums (stream 0) from the four vectors, and the bottom row's vectors; scale
        products registered at full 16-bit width
    * - T+6
      - bottom-row sums (stream 1)

@@ -143,7 +143,7 @@ module combiner (
     .stream_1 (stream_1)
   );
 
-  // LLR scale products, each from two 8x4 partial products
+  // LLR scale products, each from the partial products of the lower and upper gain nibble
   logic [7:0]  gain_3;
   logic [11:0] scale_lower_0;
   logic [11:0] scale_lower_1;
@@ -156,11 +156,20 @@ module combiner (
     end
   end
 
+  // stored scale gated by each gain bit
+  logic [11:0] scale_term [2][8];
+
+  for (genvar stream = 0; stream < 2; stream++) begin : g_scale
+    for (genvar position = 0; position < 8; position++) begin : g_bit
+      assign scale_term[stream][position] = gain_3[position] ? 12'(scales_3[8*stream +: 8]) << (position % 4) : 12'd0;
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
-    scale_lower_0 <= scales_3[7:0] * gain_3[3:0];
-    scale_lower_1 <= scales_3[15:8] * gain_3[3:0];
-    scale_upper_0 <= scales_3[7:0] * gain_3[7:4];
-    scale_upper_1 <= scales_3[15:8] * gain_3[7:4];
+    scale_lower_0 <= scale_term[0][0] + scale_term[0][1] + scale_term[0][2] + scale_term[0][3];
+    scale_lower_1 <= scale_term[1][0] + scale_term[1][1] + scale_term[1][2] + scale_term[1][3];
+    scale_upper_0 <= scale_term[0][4] + scale_term[0][5] + scale_term[0][6] + scale_term[0][7];
+    scale_upper_1 <= scale_term[1][4] + scale_term[1][5] + scale_term[1][6] + scale_term[1][7];
   end
 
   // Bit 15 of both products is unread in A0 but must survive synthesis, because revision A1
