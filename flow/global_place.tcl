@@ -2,7 +2,8 @@
 source flow/common.tcl
 load_stage spares
 
-# Target density sits a fixed step above the share of the rows that the cells fill.
+# Target density sits a fixed step above the share of the rows that the cells fill. Placement is
+# timing-driven, which keeps each engine's CORDIC registers and adders close together.
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -16,7 +17,7 @@ foreach row [$block getRows] {
 }
 set density [expr {min(0.95, $cell_area / $row_area + $::env(PLACE_DENSITY_STEP))}]
 puts [format "cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
-global_placement -density $density
+global_placement -density $density -timing_driven
 
 source flow/scan_stitch.tcl
 

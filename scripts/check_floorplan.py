@@ -6,6 +6,7 @@ The flow's settings come from the environment that make exports.
 import argparse
 import math
 import os
+import re
 import sys
 
 import odb
@@ -385,13 +386,17 @@ if any(on_chain.get(name) == 7 for name in spare_flops):
     fail("a spare flop sits on the clk_mac chain")
 
 # spare groups: every place where a cell can stand within 60 um of a complete group
-kinds = set(settings.get("SPARE_CELLS", "").split())
+# A spare resized by repair (sdfrbpq_1 to sdfrbpq_2) is still the same function.
+def function_of(master):
+    return re.sub(r"_\d+$", "", master)
+
+kinds = {function_of(cell) for cell in settings.get("SPARE_CELLS", "").split()}
 groups = {}
 for inst in block.getInsts():
     name = inst.getName()
     if name.startswith("spare_"):
         number = name.split("_")[1]
-        groups.setdefault(number, {})[inst.getMaster().getName()] = inst
+        groups.setdefault(number, {})[function_of(inst.getMaster().getName())] = inst
 complete = []
 for number, members in groups.items():
     if set(members) == kinds:
