@@ -1,3 +1,6 @@
 run,rtl,num_engines,stage_reached,logic_cells,core_um,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 r01,bcfa7bb,4,place,55746,2337.6 x 1462.9,-6.218,-12666.0,-0.259,not run,not run,1088976,first run of the full RTL; ripple carries and the reset and scan_en trees set the slack
 r02,377402e,3,place,44142,2255.5 x 1409.9,-3.942,-92.2,-0.257,not run,not run,965661,Booth and Sklansky mapping and buffer trees; the combiner's result stage sets the slack
+r03,4c6c20e,3,place,44881,2258.4 x 1413.7,-1.901,-15.2,-0.264,not run,not run,959797,pipelined engine and combiner; setup repair's rebuffer chains on the CORDIC nets set the slack
+r04,abfcd0d,3,place,44881,2258.4 x 1413.7,-0.689,-4.0,-0.250,not run,not run,959583,chained rebuffer cells removed and repaired by sizing; die at 1.6:1
+r05,b52e08f,3,place,45877,2258.9 x 1413.7,0.051,0.0,-0.257,not run,not run,945730,timing-driven global placement; placed setup met at the slow corner
