@@ -139,6 +139,24 @@ engines), the shared quantizer's queue, and up to ``2N`` cycles on a C/L port, w
 streaming tones of the same slot take every other cycle. The schedule of one group is in the
 algorithm description.
 
+The engine as built has one CORDIC at one iteration a cycle and two 12x12 multipliers into one
+accumulator, where the plan had two iterations a cycle and four multipliers. The larger engine
+took 67 cycles a group but 11,500 cells, which the budget does not need. The smaller one takes
+107 cycles a group with no port waits, and the array's own testbench measured a longest group
+of 127, 129 and 130 cycles at 3, 4 and 5 engines with the C/L port free only every other
+cycle. The block's workload run at 3 engines reports a longest group of 115 cycles and a slot
+of 9,550 cycles, against bounds of 200 and 12,800.
+
+Size
+----
+
+The first synthesis at four engines gave 55,746 cells without buffers and ties, and an
+engine alone is about 8,200. Three engines are therefore the allowed count nearest the
+planned 31,000 cells, and ``NUM_ENGINES`` is 3. The block then synthesizes to 45,877 cells
+without buffers and ties, 6,749 of them flops (run r05). That is above the plan's estimate
+because each engine and the combiner came out larger than planned, and it stays under the
+sign-off ceiling of 1.5 times the locked figure.
+
 Shared resources
 ----------------
 
@@ -163,6 +181,108 @@ Shared resources
    * - slot start
      - sequencer
      - a start while another slot runs is queued, one pending bit per slot
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6:1, and its core is sized for 53% starting utilization, counting
+the synthesized cells without ABC's buffers and the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - macros (9 x 784.48 x 118.78, 4 x 236.8 x 118.78, 1 x 416.64 x 118.78 um)
+     - 1,000,622 um2
+   * - cells at synthesis (run r05)
+     - 689,171 um2
+   * - core area at 53%
+     - 3.19 mm2
+   * - core
+     - 2258.9 x 1413.7 um
+   * - die, 1.6:1 with 11.34 um (three rows) above and below the core
+     - 2299.2 x 1436.4 um (3.30 mm2)
+
+Once the RTL is frozen, the flow fixes this outline by its core width and height. The macros
+form five rows, and each row's pin edge faces the logic band of its main user. The IHP SRAMs
+have all their signal pins on the bottom edge, so a macro in R0 faces south and one in MX
+faces north. No macro is turned, because its supply pins run upright on Metal4 and the
+Metal5 straps must cross them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, from the south
+     - macros
+     - orientation
+     - pins face
+   * - A, south edge
+     - C0, L0, L1, C1
+     - MX
+     - the combiner band
+   * - B
+     - C2, L2, gap, L3, C3
+     - R0
+     - the combiner band
+   * - C, back to back with B
+     - T0, T1, either side of the same gap
+     - MX
+     - the engine band
+   * - D, west part
+     - T2, T3
+     - R0
+     - the engine band
+   * - E, north-east
+     - FB, CB
+     - R0
+     - the MAC band
+
+Rows A and B are 2,043 um of macros plus halos and gaps, which fits the 2,259 um core, so no
+L bank has to move to row C. The gap in rows B and C (206 um in run r05) carries the engines'
+result bus and the clock trunk to the combiner band. The open east part of row D carries the
+quantizer port to CB and FB around the keep-out. Halos are 20 um.
+
+The process-monitor keep-out is a 70 x 70 um square centred at 40% of the die width and 55%
+of its height, (919.7, 790.0) um on this die, in the engine band. It is a hard placement
+blockage and a routing blockage on Metal1 to Metal4. Rows and Metal1 followpins are cut around
+it and no via of the grid lands in it, while the Metal5 and TopMetal1 straps cross it.
+
+Pins follow the data flow: ``fft_`` and ``est_`` on the west edge, ``dmp_`` on the east edge,
+and the MAC link, clocks, resets and test ports on the north edge, west of CB.
+
+Power grid
+----------
+
+The grid has Metal1 followpins on every row, TopMetal1 straps running north to south over the
+whole die (4 um wide, 50 um pitch), and Metal5 straps across every SRAM, which join the SRAM's
+Metal4 supply pins to TopMetal1. TopMetal1 carries the block's supply pins. TopMetal2 is left
+empty for the chip. The static drop is judged against 3% per rail with the block fed only at
+the points where the chip's TopMetal2 grid would reach it, as the integration notes assume.
+
+Spare groups
+------------
+
+A group is the smallest complete set for the A1 changes: one ``sg13g2_sdfrbpq_1`` on the core
+clock, the core reset and a scan chain, one ``sg13g2_tielo``, and one each of NAND2, NOR2,
+OR2 and INV, about 100 um2 in all. Every place of the core where a cell can stand must lie
+within 60 um of a complete group. Macros, halos and the keep-out are left out of that
+measure, because the middle of two back-to-back macro strips is 139 um from any cell site
+and no logic can change there. A staggered grid on about 2.0 mm2 of rows needs about 220
+groups, and the edges and channels between macros need more. Run r05 placed 347 groups, with
+the farthest cell place 55.6 um from a group, and the groups take 3.66% of the cell area. The
+3% target and the coverage pull against each other, so coverage is kept and the share is
+listed as a miss. Spares are placed with the logic, before the clock tree and scan stitching,
+and only their inputs are tied.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains, stitched in placement order after global
+placement: chains 0 to 6 on ``clk_core`` (965 registers each in run r05) and chain 7 on
+``clk_mac`` (341), so no chain mixes the clocks. The spare flops are on the core chains, and no
+chain ends on a synchronizer's first stage. ``test_mode`` opens every clock gate, bypasses the
+reset synchronizers and holds every SRAM disabled.
 
 Clocks and resets
 -----------------
