@@ -40,7 +40,8 @@ proc buffer_tree {net leaf_master upper_master limit} {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_$index"]
+      # The buffer and its net need different names, or the written netlist declares one twice.
+      set buffer [odb::dbInst_create $block $master "${name}_tree_buffer_${level}_$index"]
       set branch [odb::dbNet_create $block "${name}_tree_${level}_$index"]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED

@@ -30,6 +30,17 @@ proc clock_root {iterm} {
   error "no clock port found behind [[$iterm getInst] getName]"
 }
 
+# A register has a real reset when its RESET_B is driven by logic, not by a tie cell.
+proc has_reset {name} {
+  set pin [[ord::get_db_block] findInst $name]
+  set pin [$pin findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+  lassign [net_driver [$pin getNet]] kind what
+  if {$kind eq "port"} { return 1 }
+  if {$kind ne "pin"} { return 0 }
+  return [expr {![string match sg13g2_tie* [[[$what getInst] getMaster] getName]]}]
+}
+
 set block [ord::get_db_block]
 set chain_count(clk_core) $::env(SCAN_CHAINS_CORE)
 set chain_count(clk_mac) $::env(SCAN_CHAINS_MAC)
@@ -119,6 +130,23 @@ foreach root {clk_core clk_mac} {
     set keyed [lsort -integer -index 0 $keyed]
     set order {}
     foreach item $keyed { lappend order {*}[lindex [lindex $item 2] 2] }
+
+    # A register without reset at the end would leave scan_out unknown after reset, so the
+    # last lone register with a real reset moves to the end of the chain.
+    if {![has_reset [lindex $order end]]} {
+      set moved ""
+      for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+        set name [lindex $order $position]
+        if {[dict exists $next $name] || [dict exists $previous $name]} continue
+        if {[has_reset $name]} {
+          set moved $name
+          set order [lreplace $order $position $position]
+          lappend order $name
+          break
+        }
+      }
+      if {$moved eq ""} { error "scan chain $chain on $root has no lone register with a reset to end on" }
+    }
 
     # scan_in feeds the first register, each Q the next SCD, and the last Q drives scan_out.
     set in_term [$block findBTerm "scan_in\[$chain\]"]
