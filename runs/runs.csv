@@ -4,3 +4,4 @@ r02,377402e,3,place,44142,2255.5 x 1409.9,-3.942,-92.2,-0.257,not run,not run,96
 r03,4c6c20e,3,place,44881,2258.4 x 1413.7,-1.901,-15.2,-0.264,not run,not run,959797,pipelined engine and combiner; setup repair's rebuffer chains on the CORDIC nets set the slack
 r04,abfcd0d,3,place,44881,2258.4 x 1413.7,-0.689,-4.0,-0.250,not run,not run,959583,chained rebuffer cells removed and repaired by sizing; die at 1.6:1
 r05,b52e08f,3,place,45877,2258.9 x 1413.7,0.051,0.0,-0.257,not run,not run,945730,timing-driven global placement; placed setup met at the slow corner
+r06,923f75f,3,place,45877,2258.9 x 1413.7,0.051,0.0,-0.257,not run,not run,945776,scan chains end on a register with a reset; four-state run passes on the placed netlist
