@@ -5,13 +5,14 @@
 sim-reset-x: $(BUILD)/synth/done $(BUILD)/final/done
 	scripts/sim_reset_x.sh rtl synth $(BUILD)/final/final.odb
 
+# A broken copy that fails proves nothing while the intact netlist fails too, so each
+# self-test runs after the intact netlist has passed.
 sim-reset-x-selftest: $(BUILD)/synth/done
+	scripts/sim_reset_x.sh synth
 	scripts/sim_reset_x.sh selftest
 
 sim-scan-shift: $(BUILD)/final/done
 	scripts/sim_scan_shift.sh $(BUILD)/final/final.odb
 
-# A cut chain that fails proves nothing while the intact netlist fails too, so the intact
-# shift runs first.
 sim-scan-shift-selftest: sim-scan-shift
 	scripts/sim_scan_shift.sh $(BUILD)/final/final.odb selftest
