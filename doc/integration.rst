@@ -25,13 +25,23 @@ Hand-off views
    * - netlist
      - ``sanya_bfrx.v``
    * - parasitics, one file per corner
-     - ``sanya_bfrx_slow.spef``, ``sanya_bfrx_fast.spef``
+     - ``sanya_bfrx_slow.spef``, ``sanya_bfrx_typ.spef``, ``sanya_bfrx_fast.spef``
    * - constraints
      - ``func.sdc``, ``scan_shift.sdc``
 
 Each timing view is written in an OpenROAD session with only its own corner loaded, because
 with several corners loaded the fast view takes the slow corner's clock-to-output delays and
-hides hold misses at the chip level.
+hides hold misses at the chip level. The views are written from the functional constraints
+without ``set_driving_cell``, which would otherwise add the driver's delay to every arc. They
+list VDD and VSS as plain inputs with no capacitance, and the netlist leaves them unconnected.
+
+The parasitics come from the platform's IHP extraction rules, which hold one nominal model.
+The slow file scales resistance and capacitance by 1.11 and the fast file by 0.89, which is
+the spread that the sign-off extraction uses for this kit.
+
+The constraint files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which
+puts each port budget against the mean clock arrival at the block's registers. A chip-level
+run without that tool replaces those calls with ``-clock`` and the block's clock latency.
 
 Pins and outline
 ----------------
