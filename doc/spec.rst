@@ -204,7 +204,9 @@ the synthesized cells without ABC's buffers and the macros:
    * - die, 1.6:1 with 11.34 um (three rows) above and below the core
      - 2299.2 x 1436.4 um (3.30 mm2)
 
-Once the RTL is frozen, the flow fixes this outline by its core width and height. The macros
+The RTL is frozen at commit 3af2775, and the flow now fixes the outline by its core width
+and height (2258.88 x 1413.72 um) instead of deriving it from the cells. From the freeze on,
+an RTL change needs a reason from a report, a review or a failing test. The macros
 form five rows, and each row's pin edge faces the logic band of its main user. The IHP SRAMs
 have all their signal pins on the bottom edge, so a macro in R0 faces south and one in MX
 faces north. No macro is turned, because its supply pins run upright on Metal4 and the

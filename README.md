@@ -39,6 +39,10 @@ once that run has produced it.
 
 Timing after placement uses ideal clocks and estimated wires, so it is no sign-off figure.
 
+**RTL freeze.** The RTL is frozen at commit 3af2775. At 53% starting utilization and 1.6:1 it
+gives a core of 2258.88 x 1413.72 um and a die of 2299.2 x 1436.4 um (3.30 mm2), which the flow
+now fixes. From here on an RTL change needs a reason from a report, a review or a failing test.
+
 ## Layout of the repository
 
 | folder | contents |
