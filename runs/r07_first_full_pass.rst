@@ -1,8 +1,8 @@
 r07: first pass to GDS and the first full sign-off
 ==================================================
 
-This run took a placement from before runs r04 and r05 (no timing-driven placement, rebuffer
-chains still in, buffer-tree cells named like their nets) through the clock tree, global and
+This run took the frozen RTL (3af2775), placed without timing-driven placement and with the
+buffer-tree cells still named like their nets, through the clock tree, global and
 detailed routing, the routed-database ECO, fill and GDS, and then ran ``signoff run
 signoff/sanya_bfrx.toml`` in both modes. It was meant to find what breaks after placement,
 however dirty, and it did.
