@@ -14,9 +14,10 @@ process-monitor keep-out in red and the spare groups in green.
 ## Status
 
 The design is **not signed off**. The RTL, its testbench and the flow through placement are
-complete, and placed setup timing is met at the slow corner. The clock tree, routing, GDS and
-the full `signoff` run are the next work, and every open item is listed in `signoff/pending`
-once that run has produced it.
+complete, and placed setup timing is met at the slow corner. A first pass reached GDS and a
+full `signoff` run (run r07, on a placement without timing-driven placement and with a netlist
+naming fault since fixed); its misses, with their figures, stand in `signoff/pending`. Closing
+the clock tree and the routed timing is the next work.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -34,8 +35,11 @@ once that run has produced it.
 | size | about 31,000 cells | 45,877 cells at 3 engines, without buffers and ties | run r05 synthesis |
 | coverage | 90% lines and branches | 99.9% lines, 98.0% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| static IR drop | 3% per rail | not measured: the final netlist of r07 could not be read | run r07 |
+| routed setup, slow corner | 0 ns | -28.0 ns (clock skew 2.4 ns) | run r07 |
+| LVS | clean | one supply short | run r07 |
+| antennas | clean | 123 nets, worst ratio 273 against 200 | run r07 |
+| DRC | clean | not finished | run r07 |
 
 Timing after placement uses ideal clocks and estimated wires, so it is no sign-off figure.
 
