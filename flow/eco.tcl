@@ -1,4 +1,5 @@
-# Timing ECO on the routed database: repair, legalize the new cells, reroute what changed
+# ECO on the routed database: electrical and timing repair, then antenna diodes, each round
+# legalizing only the new and resized cells and routing again only the nets that changed
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
@@ -8,8 +9,8 @@ apply_route_settings
 extract_routed_parasitics
 set block [ord::get_db_block]
 
-# Each net is known by its pins and where they stand, so that a net touched by the repair or
-# by legalization loses its wires and is routed again.
+# Each net is known by its pins and where they stand, so that a net touched by a repair or by
+# legalization loses its wires and is routed again.
 proc net_pins {} {
   set pins [dict create]
   foreach net [$::block getNets] {
@@ -24,40 +25,58 @@ proc net_pins {} {
   }
   return $pins
 }
-set before [net_pins]
-set old_cells [dict create]
-foreach inst [$block getInsts] { dict set old_cells [$inst getName] [[$inst getMaster] getName] }
 
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# Cells that were there before keep their place through legalization.
+proc legalize_new_cells {old_cells} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+proc route_changed_nets {before} {
+  set changed 0
+  dict for {name items} [net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "nets to route again: $changed"
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
+  detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+
+# timing round
+set before [net_pins]
+set old_cells [cell_masters]
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+legalize_new_cells $old_cells
+route_changed_nets $before
 
-# Only new and resized cells move: the rest are locked through legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-set after [net_pins]
-set rerouted 0
-dict for {name items} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-puts "nets to route again: $rerouted"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-
-detailed_route -output_drc $stage_dir/route_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+# antenna round on the final wires
+set before [net_pins]
+set old_cells [cell_masters]
+global_route -start_incremental
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+legalize_new_cells $old_cells
+route_changed_nets $before
 check_antennas -report_file $stage_dir/antenna.rpt
 
 connect_supplies
