@@ -1,5 +1,5 @@
 # ECO on the routed database: electrical and timing repair, then antenna diodes, each round
-# legalizing only the new and resized cells and routing again only the nets that changed
+# legalizing only the new and resized cells and giving new guides only to the nets that changed
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
@@ -9,8 +9,8 @@ apply_route_settings
 extract_routed_parasitics
 set block [ord::get_db_block]
 
-# Each net is known by its pins and where they stand, so that a net touched by a repair or by
-# legalization loses its wires and is routed again.
+# Each net is known by its pins and where they stand, to count the nets that a repair or
+# legalization touched.
 proc net_pins {} {
   set pins [dict create]
   foreach net [$::block getNets] {
@@ -47,16 +47,22 @@ proc legalize_new_cells {old_cells} {
   check_placement -verbose
 }
 
+# The incremental global route gives new guides to the changed nets and keeps the others. The
+# router then routes every net again from its guides: reading back its own wires stopped it on
+# a port net (DRT-1010, a non-orthogonal wire it had written itself).
 proc route_changed_nets {before} {
   set changed 0
   dict for {name items} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-    set wire [[$::block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr changed
   }
-  puts "nets to route again: $changed"
+  puts "nets with new or moved pins: $changed"
   global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
   detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
