@@ -91,3 +91,50 @@ proc report_sram_clocks {file} {
   }
   close $report
 }
+
+# The tree builder can leave a subtree root driving more than eight buffers where the upper
+# branch points of a small gated tree fall together. Such a net gets one more level: its loads
+# are split along x into groups of eight, each behind a copy of the driver at its centre.
+proc split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set name "[$inst getName]_split_$group"
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr added
+    }
+  }
+  puts "clock buffers added under wide nets: $added"
+}

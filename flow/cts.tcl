@@ -88,6 +88,7 @@ foreach item $sram_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 if {$hung != [llength $sram_pins]} { error "only $hung SRAM clock pins are back on a tree" }
+split_wide_clock_nets $::env(CTS_CLUSTER_SIZE)
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
@@ -102,6 +103,10 @@ remove_buffer_strings
 puts "after setup repair: setup [corner_slack slow max] ns, hold [corner_slack fast min] ns"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 puts "after hold repair: setup [corner_slack slow max] ns, hold [corner_slack fast min] ns"
+detailed_placement
+
+# Legalization moves the hold buffers off their spots, so hold is repaired once more.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 detailed_placement
 optimize_mirroring
 check_placement -verbose
