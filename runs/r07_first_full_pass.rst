@@ -1,11 +1,12 @@
 r07: first pass to GDS and the first full sign-off
 ==================================================
 
-This run took the frozen RTL (3af2775), placed without timing-driven placement and with the
-buffer-tree cells still named like their nets, through the clock tree, global and
-detailed routing, the routed-database ECO, fill and GDS, and then ran ``signoff run
-signoff/sanya_bfrx.toml`` in both modes. It was meant to find what breaks after placement,
-however dirty, and it did.
+This run took the RTL at 4e2f318, placed without timing-driven placement and with the
+buffer-tree cells still named like their nets, through the clock tree, global and detailed
+routing, fill and GDS, and then ran ``signoff run`` in both modes on a copy of the
+configuration that points at that build. The ECO stage did not run. Global routing used CUGR
+with overflow allowed (335, at the ends of row D), since FastRoute left 1,853. It was meant to
+find what breaks after placement, however dirty, and it did.
 
 .. list-table::
    :header-rows: 1
@@ -44,12 +45,16 @@ Diagnosis
   sign-off command writes then declares one name twice, so every check that reads it (rtl,
   structure, crossings, equiv, gatesim, power and ir) stopped, and the SPEF reader dropped
   those nets, which is the parasitics failure. Commit 923f75f names the cells apart.
-- The clock tree left 2.1 ns of skew before routing and 4.8 ns after it, which sets the setup,
-  hold and port-skew misses. The register tree is not yet balanced against the gated branches.
+- The 2.1 ns of setup skew at the clock tree is the gating check from a register to its clock
+  gate, whose clock pin sits 1.9 ns up the tree. The registers themselves arrived within
+  2.67 to 3.27 ns. After routing the skew grew to 4.8 ns because clock and data nets with pins
+  on both sides of row D detour around its ends (run r08 gives the figures).
 - Slew and capacitance were not repaired after routing, and antenna repair ran once.
 - The router's 14 shorts are supply straps against signal wires on Metal4 and Metal5, one of
   which is the LVS short.
 
-Not finished in this run: routing, drc, macros, mutants, goals and record. Next: rebuild from
-run r06's placement with the fixed names, balance the tree, repair after routing and repeat
-antenna repair until clean.
+The run finished later than this record was first written. The kit's DRC deck passed on the GDS
+(density not checked), macros, mutants and goals passed, routing failed on 11 shorts of a
+supply strap against a signal wire (Metal5 and Via4), and record failed since runs/signoff.csv
+has no row yet. Next: rebuild from run r06's placement with the fixed names, balance the tree,
+repair after routing and repeat antenna repair until clean.

@@ -5,4 +5,5 @@ r03,4c6c20e,3,place,44881,2258.4 x 1413.7,-1.901,-15.2,-0.264,not run,not run,95
 r04,abfcd0d,3,place,44881,2258.4 x 1413.7,-0.689,-4.0,-0.250,not run,not run,959583,chained rebuffer cells removed and repaired by sizing; die at 1.6:1
 r05,b52e08f,3,place,45877,2258.9 x 1413.7,0.051,0.0,-0.257,not run,not run,945730,timing-driven global placement; placed setup met at the slow corner
 r06,923f75f,3,place,45877,2258.9 x 1413.7,0.051,0.0,-0.257,not run,not run,945776,scan chains end on a register with a reset; four-state run passes on the placed netlist
-r07,3af2775,3,final,45877,2258.9 x 1413.7,-28.016,-16630,-2.244,0,14 router shorts,1079210,first pass to GDS and full sign-off on an older placement; clock skew 2.4 ns and a netlist naming fault set most misses
+r07,4e2f318,3,final,not kept,2258.4 x 1413.7,-28.016,-16630,-2.244,335 (CUGR; allowed),deck clean; 14 router shorts,1079210,first pass to GDS and full sign-off on an older placement; clock skew 2.4 ns and a netlist naming fault set most misses
+r08,923f75f,3,final,45877,2258.9 x 1413.7,-13.663,-20880,-1.626,166 (CUGR; allowed),deck clean; router 0,1062337,r06 placement routed; 211 nets cross row D and detour around its ends
