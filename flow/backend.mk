@@ -39,11 +39,11 @@ final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS
 BACKEND_STAGES := cts global_route detail_route eco
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
-cts_FILES           := flow/common.tcl flow/cts.tcl $(SDC_FILE)
-global_route_FILES  := flow/common.tcl flow/global_route.tcl
-detail_route_FILES  := flow/common.tcl flow/detail_route.tcl
-eco_FILES           := flow/common.tcl flow/eco.tcl
-final_FILES         := flow/common.tcl flow/finish.tcl flow/gds.py
+cts_FILES           := flow/common.tcl flow/backend.tcl flow/cts.tcl $(SDC_FILE)
+global_route_FILES  := flow/common.tcl flow/backend.tcl flow/global_route.tcl
+detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
+eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco.tcl
+final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place
 global_route_PREVIOUS := cts
 detail_route_PREVIOUS := global_route
