@@ -76,14 +76,20 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
 legalize_new_cells $old_cells
 route_changed_nets $before
 
-# antenna round on the final wires
-set before [net_pins]
-set old_cells [cell_masters]
-global_route -start_incremental
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-legalize_new_cells $old_cells
-route_changed_nets $before
-check_antennas -report_file $stage_dir/antenna.rpt
+# Antenna rounds on the final wires, until none is left. On detailed wires the repair takes one
+# iteration a round: with five, later iterations on its own jumpers reported 208 nets and added
+# 886 diodes for 13 nets.
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  set before [net_pins]
+  set old_cells [cell_masters]
+  global_route -start_incremental
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  legalize_new_cells $old_cells
+  route_changed_nets $before
+  set violations [check_antennas -report_file $stage_dir/antenna.rpt]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+}
 
 connect_supplies
 check_supplies
