@@ -181,3 +181,35 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after placement, and scan_out is tied low in the RTL"
+
+# clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n"]
+to = ["u_core_reset.stage*", "u_config_sequencer.u_link_reset.u_mac_reset.stage*"]
+modes = ["func"]
+reason = "Both reset ports assert asynchronously and are released through a two-flop reset synchronizer in each clock that they clear. The core reset takes the MAC side down too, so that the link stops while the core is in reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sequencer.u_link_reset.mac_alive", "u_config_sequencer.u_link_reset.core_link_up"]
+to = ["u_config_sequencer.u_link_reset.u_mac_alive_sync.stage1", "u_config_sequencer.u_link_reset.u_core_link_sync.stage1"]
+reason = "Link flags of the reset handshake, single-bit levels that each side passes to the other through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sequencer.u_rx_fifo.read_gray", "u_config_sequencer.u_rx_fifo.u_write_pointer_sync.async_in", "u_config_sequencer.u_tx_fifo.read_gray", "u_config_sequencer.u_tx_fifo.u_write_pointer_sync.async_in"]
+to = ["u_config_sequencer.u_rx_fifo.u_read_pointer_sync.stage1", "u_config_sequencer.u_rx_fifo.u_write_pointer_sync.stage1", "u_config_sequencer.u_tx_fifo.u_read_pointer_sync.stage1", "u_config_sequencer.u_tx_fifo.u_write_pointer_sync.stage1"]
+reason = "Gray-coded pointers of the receive and transmit FIFOs, registered in their own clock and synchronized bit by bit. In the netlist the write pointer's Gray register carries the name of the synchronizer's input."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sequencer.u_rx_fifo.memory", "u_config_sequencer.u_tx_fifo.memory"]
+reason = "FIFO words are loaded into the read register only when the synchronized write pointer shows them written, and a written word is not changed until the synchronized read pointer has passed it."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_mac_n"]
+modes = ["scan_shift"]
+reason = "With test_mode high the reset synchronizers and the link handshake are bypassed, so rst_core_n reaches the registers of both clocks directly and rst_mac_n those of clk_mac. The tester releases the resets before the shift starts and holds them high while it runs."
