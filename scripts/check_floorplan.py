@@ -63,11 +63,32 @@ if args.floorplan_report:
     if abs(start - 53.0) > 0.5:
         fail(f"starting utilization {start:.2f}%, target 53%")
 
+def area_of(insts):
+    return sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in insts)
+
+
+# Cell area counts the netlist's logic cells, ties, clock tree and repair buffers included. Fill,
+# decap, antenna diodes, well taps and end caps are left out by their LEF class, because they
+# only come with routing and would shrink every share on the final layout.
+physical_classes = ("CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP")
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in cells)
-macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in macros)
-notes.append(f"core {core_w:.1f} x {core_h:.1f} um, placed utilization {100 * (cell_area + macro_area) / (core_w * core_h):.1f}%")
+physical = {}
+cells = []
+for inst in block.getInsts():
+    kind = inst.getMaster().getType()
+    if inst.getMaster().isBlock():
+        continue
+    if kind.startswith(physical_classes):
+        physical.setdefault(kind, []).append(inst)
+    else:
+        cells.append(inst)
+cell_area = area_of(cells)
+macro_area = area_of(macros)
+tie_area = area_of(i for i in cells if i.getMaster().getName().startswith(("sg13g2_tiehi", "sg13g2_tielo")))
+notes.append(f"core {core_w:.1f} x {core_h:.1f} um, logic cells and macros take {100 * (cell_area + macro_area) / (core_w * core_h):.1f}%")
+notes.append(f"cell area {cell_area:.0f} um2 in {len(cells)} logic cells, ties {tie_area:.0f} um2 of it; left out: "
+             + (", ".join(f"{kind} {area_of(insts):.0f} um2 in {len(insts)}" for kind, insts in sorted(physical.items()))
+                or "nothing"))
 
 
 def overlaps(a, b):
@@ -115,6 +136,34 @@ for net in block.getNets():
                 fail(f"via of {net.getName()} in the keep-out at ({um(shape[0]):.2f}, {um(shape[1]):.2f})")
             elif sbox.getTechLayer().getName() in low_layers:
                 fail(f"{sbox.getTechLayer().getName()} shape of {net.getName()} in the keep-out")
+
+# routed wires: none on Metal1 to Metal4 or their vias in the keep-out, and signals up to Metal5
+signal_layers = set()
+signal_shapes = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            signal_shapes += 1
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layer = via.getBottomLayer().getName()
+            else:
+                layer = shape.getTechLayer().getName()
+                signal_layers.add(layer)
+            if layer in low_layers and overlaps(box_of(shape), keepout):
+                fail(f"{'via' if shape.isVia() else layer} wire of {net.getName()} in the keep-out at ({um(shape.xMin()):.2f}, {um(shape.yMin()):.2f})")
+notes.append(f"routed wires: {signal_shapes} shapes on {', '.join(sorted(signal_layers)) or 'no layer'}")
+high = {layer for layer in signal_layers if layer_index[layer] > layer_index["Metal5"]}
+if high:
+    fail(f"signal wires on {sorted(high)}, target Metal1 to Metal5")
 
 # pins: FFT and estimator west, demapper east, the rest north with clocks and resets west of CB
 codebook = None
@@ -267,6 +316,44 @@ if extra:
     fail(f"supply straps on {sorted(extra)}, grid is Metal1 followpins, Metal5 and TopMetal1")
 
 # scan: chains 0 to 6 on clk_core, chain 7 on clk_mac, never mixed, every scan register on one chain
+# Repeaters are the cells whose Liberty function passes their one input on, inverted or not:
+# buffers, hold delay cells and inverters.
+def read_repeaters(paths):
+    pins = {}
+    for path in paths:
+        for line in open(path):
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)", line)
+            if found:
+                cell = pins.setdefault(found.group(1), {"input": [], "output": {}})
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?(\w+)", line)
+            if found:
+                pin = found.group(1)
+                continue
+            found = re.match(r'\s*direction\s*:\s*"?(input|output)', line)
+            if found and found.group(1) == "input":
+                cell["input"].append(pin)
+            found = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if found:
+                cell["output"][pin] = found.group(1).replace(" ", "")
+    repeaters = {}
+    for name, cell in pins.items():
+        if len(cell["input"]) != 1 or len(cell["output"]) != 1:
+            continue
+        source = cell["input"][0]
+        (output, function), = cell["output"].items()
+        if function == source:
+            repeaters[name] = (source, output, False)
+        elif function in (f"!{source}", f"!({source})"):
+            repeaters[name] = (source, output, True)
+    return repeaters
+
+
+repeaters = read_repeaters(settings["SLOW_LIBS"].split())
+if not repeaters:
+    fail("no buffer found in the Liberty files of SLOW_LIBS")
+
+
 def driver_of(net):
     for bterm in net.getBTerms():
         if bterm.getIoType() == "INPUT":
@@ -277,43 +364,49 @@ def driver_of(net):
     return (None, None)
 
 
+def source_of(net):
+    """Port or pin behind a net's repeaters."""
+    for _ in range(64):
+        kind, what = driver_of(net)
+        master = what.getInst().getMaster().getName() if kind == "pin" else None
+        if master not in repeaters:
+            return kind, what
+        net = what.getInst().findITerm(repeaters[master][0]).getNet()
+        if net is None:
+            break
+    return (None, None)
+
+
 def clock_root(iterm):
     net = iterm.getNet()
     for _ in range(64):
         if net is None:
             break
-        kind, what = driver_of(net)
-        if kind == "port":
-            return what
-        if kind != "pin":
-            break
-        inst = what.getInst()
-        master = inst.getMaster().getName()
-        if "lgcp" in master:
-            net = inst.findITerm("CLK").getNet()
-        elif master.startswith(("sg13g2_buf", "sg13g2_clkbuf")):
-            net = inst.findITerm("A").getNet()
-        else:
-            break
+        kind, what = source_of(net)
+        if kind != "pin" or "lgcp" not in what.getInst().getMaster().getName():
+            return what if kind == "port" else None
+        net = what.getInst().findITerm("CLK").getNet()
     return None
 
 
-def loads_through_buffers(net):
-    """Input pins and output ports that a net reaches through buffers."""
+def loads_through_repeaters(net, inverted=False, passed=0):
+    """Input pins and output ports that a net reaches through repeaters, with the inversion and the
+    number of repeaters on the way."""
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith("sg13g2_buf"):
-            out = inst.findITerm("X").getNet()
+        master = inst.getMaster().getName()
+        if master in repeaters:
+            out = inst.findITerm(repeaters[master][1]).getNet()
             if out is not None:
-                found += loads_through_buffers(out)
+                found += loads_through_repeaters(out, inverted != repeaters[master][2], passed + 1)
         else:
-            found.append(("pin", iterm))
+            found.append(("pin", iterm, inverted, passed))
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT":
-            found.append(("port", bterm.getName()))
+            found.append(("port", bterm.getName(), inverted, passed))
     return found
 
 
@@ -323,8 +416,8 @@ chain_total = int(settings.get("SCAN_CHAINS_CORE", 0)) + int(settings.get("SCAN_
 if chain_total != 8:
     fail(f"flow settings give {chain_total} chains, target 8")
 scan_en = block.findBTerm("scan_en").getNet()
-scan_en_loads = {iterm.getInst().getName() for kind, iterm in loads_through_buffers(scan_en) if kind == "pin"
-                 and iterm.getMTerm().getName() == "SCE"}
+scan_en_loads = {iterm.getInst().getName() for kind, iterm, inverted, passed in loads_through_repeaters(scan_en)
+                 if kind == "pin" and not inverted and iterm.getMTerm().getName() == "SCE"}
 for chain in range(8):
     want = "clk_mac" if chain == 7 else "clk_core"
     port = block.findBTerm(f"scan_in[{chain}]")
@@ -335,11 +428,15 @@ for chain in range(8):
     length = 0
     last = None
     roots = set()
+    inversions = 0
+    passed_total = 0
     while True:
-        steps = [(kind, what) for kind, what in loads_through_buffers(net)
-                 if (kind == "pin" and what.getMTerm().getName() == "SCD") or (kind == "port" and what == f"scan_out[{chain}]")]
-        scan_steps = [what for kind, what in steps if kind == "pin"]
-        ends = [what for kind, what in steps if kind == "port"]
+        steps = [step for step in loads_through_repeaters(net) if (step[0] == "pin" and step[1].getMTerm().getName() == "SCD")
+                 or (step[0] == "port" and step[1] == f"scan_out[{chain}]")]
+        inversions += sum(step[2] for step in steps)
+        passed_total += sum(step[3] for step in steps)
+        scan_steps = [step[1] for step in steps if step[0] == "pin"]
+        ends = [step[1] for step in steps if step[0] == "port"]
         if len(scan_steps) > 1:
             fail(f"chain {chain} forks after {length} registers")
             break
@@ -367,14 +464,15 @@ for chain in range(8):
         # The last register must not be a synchronizer's first stage: its data comes from the
         # other clock or a port, and its output feeds one register alone.
         d_net = last.findITerm("D").getNet()
-        kind, what = driver_of(d_net) if d_net else (None, None)
+        kind, what = source_of(d_net) if d_net else (None, None)
         foreign = kind == "port" or (kind == "pin" and what.getInst().findITerm("CLK") is not None
                                      and clock_root(what.getInst().findITerm("CLK")) != want)
-        loads = [w for k, w in loads_through_buffers(last.findITerm("Q").getNet()) if k == "pin"
-                 and w.getMTerm().getName() == "D"]
+        loads = [step[1] for step in loads_through_repeaters(last.findITerm("Q").getNet()) if step[0] == "pin"
+                 and step[1].getMTerm().getName() == "D"]
         if foreign and len(loads) == 1:
             fail(f"chain {chain} ends on the synchronizer first stage {last.getName()}")
-    notes.append(f"chain {chain}: {length} registers on {want}")
+    notes.append(f"chain {chain}: {length} registers on {want}, {passed_total} repeaters on its links"
+                 + (", inverted" if inversions % 2 else ""))
 missing = [name for name in scan_flops if name not in on_chain]
 if missing:
     fail(f"{len(missing)} scan registers on no chain, e.g. {missing[:3]}")
@@ -426,10 +524,11 @@ for row in block.getRows():
 if worst > reach:
     where = f"({um(worst_at[0]):.1f}, {um(worst_at[1]):.1f})"
     fail(f"a cell place at {where} is {um(worst) if worst != float('inf') else worst:.1f} um from the nearest complete spare group, target 60")
-spare_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for g in groups.values() for i in g.values())
+# The share is listed as a miss, not failed, because coverage wins where the two can't both be met.
+spare_area = area_of(inst for inst in cells if inst.getName().startswith("spare_"))
 share = 100 * spare_area / cell_area if cell_area else 0
-notes.append(f"spare groups {len(complete)}, farthest cell place {um(worst):.1f} um, share {share:.2f}% of cell area"
-             + (" (target 3%, a miss)" if share > 3 else ""))
+notes.append(f"spare groups {len(complete)}, farthest cell place {um(worst):.1f} um, {spare_area:.0f} um2 or "
+             f"{share:.2f}% of the cell area" + (" (target 3%, a miss)" if share > 3 else ""))
 
 for line in notes:
     print(line)
