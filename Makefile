@@ -37,7 +37,7 @@ place_PREVIOUS        := detail_place
 synth_TOOL        = yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl >/dev/null
 OPENROAD_TOOL     = $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: all ci tcl clean check-floorplan early $(STAGES) FORCE
+.PHONY: all ci tcl clean check-floorplan check-floorplan-copies check-floorplan-final early $(STAGES) FORCE
 all: place
 
 # A stage reruns when the hash of its scripts, its settings and the stage before it changes, not on file dates.
@@ -62,20 +62,50 @@ $(foreach s,$(STAGES),$(eval $(call STAGE_RULES,$(s))))
 
 FORCE:
 
-# floorplan and scan targets on the placed design, and on two copies that must fail: one SRAM turned,
-# and one spare group removed
+# floorplan and scan targets on the placed design, and on copies that must fail: one SRAM turned,
+# one spare group removed, one scan link cut, and wires in the keep-out. A copy with an inverter
+# pair and a delay cell behind scan_in[0] and one inverter behind scan_in[1] must pass.
 CHECK_FLOORPLAN := $(OPENROAD_PY) scripts/check_floorplan.py --floorplan-report $(BUILD)/floorplan/floorplan.rpt
+PLACED := $(BUILD)/detail_place
 check-floorplan: $(BUILD)/detail_place/done
-	$(CHECK_FLOORPLAN) --odb $(BUILD)/detail_place/detail_place.odb
+	$(CHECK_FLOORPLAN) --odb $(PLACED)/detail_place.odb > $(PLACED)/check_floorplan.log 2>&1; \
+	  status=$$?; cat $(PLACED)/check_floorplan.log; exit $$status
 	sed -E '0,/(RM_IHPSG13_1P_256x64_c2_bm_bist \+ [A-Z]+ \( [0-9-]+ [0-9-]+ \)) [A-Z]+/s//\1 E/' \
-	  $(BUILD)/detail_place/detail_place.def > $(BUILD)/detail_place/turned_macro.def
-	! $(CHECK_FLOORPLAN) --def $(BUILD)/detail_place/turned_macro.def > $(BUILD)/detail_place/turned_macro.log 2>&1
-	grep "FAIL macro .* only R0 or MX" $(BUILD)/detail_place/turned_macro.log
+	  $(PLACED)/detail_place.def > $(PLACED)/turned_macro.def
+	! $(CHECK_FLOORPLAN) --def $(PLACED)/turned_macro.def > $(PLACED)/turned_macro.log 2>&1
+	grep "FAIL macro .* only R0 or MX" $(PLACED)/turned_macro.log
 	@echo "the copy with a turned SRAM fails as it must"
-	BUILD=$(BUILD) $(OPENROAD) flow/drop_spare_group.tcl > $(BUILD)/detail_place/dropped_spare.log 2>&1
-	! $(CHECK_FLOORPLAN) --def $(BUILD)/detail_place/dropped_spare.def > $(BUILD)/detail_place/dropped_spare_check.log 2>&1
-	grep "from the nearest complete spare group" $(BUILD)/detail_place/dropped_spare_check.log
+	BUILD=$(BUILD) $(OPENROAD) flow/drop_spare_group.tcl > $(PLACED)/dropped_spare.log 2>&1
+	! $(CHECK_FLOORPLAN) --def $(PLACED)/dropped_spare.def > $(PLACED)/dropped_spare_check.log 2>&1
+	grep "from the nearest complete spare group" $(PLACED)/dropped_spare_check.log
 	@echo "the copy without one spare group fails as it must"
+	$(MAKE) --no-print-directory check-floorplan-copies SOURCE_ODB=$(PLACED)/detail_place.odb COPIES=$(PLACED)
+	$(OPENROAD_PY) scripts/bad_copy.py chain_repeaters $(PLACED)/detail_place.odb $(PLACED)/chain_repeaters.odb
+	$(CHECK_FLOORPLAN) --odb $(PLACED)/chain_repeaters.odb > $(PLACED)/chain_repeaters.log 2>&1
+	grep "^chain 1: .*, inverted$$" $(PLACED)/chain_repeaters.log
+	! grep "^chain 0: .*, inverted$$" $(PLACED)/chain_repeaters.log
+	test "$$(grep -o '^chain [0-9]: [0-9]* registers' $(PLACED)/check_floorplan.log)" = \
+	  "$$(grep -o '^chain [0-9]: [0-9]* registers' $(PLACED)/chain_repeaters.log)"
+	@echo "the copy with repeaters behind two scan inputs passes with the same chains, chain 1 inverted"
+
+# a scan link cut and wires in the keep-out, on the database SOURCE_ODB with copies in COPIES
+check-floorplan-copies:
+	$(OPENROAD_PY) scripts/bad_copy.py broken_chain $(SOURCE_ODB) $(COPIES)/broken_chain.odb > $(COPIES)/broken_chain_cut.log 2>&1
+	grep "^cut " $(COPIES)/broken_chain_cut.log
+	! $(CHECK_FLOORPLAN) --odb $(COPIES)/broken_chain.odb > $(COPIES)/broken_chain.log 2>&1
+	grep "FAIL chain [0-9] stops after" $(COPIES)/broken_chain.log
+	@echo "the copy with a scan link cut fails as it must"
+	$(OPENROAD_PY) scripts/bad_copy.py keepout_wire $(SOURCE_ODB) $(COPIES)/keepout_wire.odb
+	! $(CHECK_FLOORPLAN) --odb $(COPIES)/keepout_wire.odb > $(COPIES)/keepout_wire.log 2>&1
+	grep "FAIL Metal2 wire of scan_en in the keep-out" $(COPIES)/keepout_wire.log
+	grep "FAIL Metal1 shape of VSS in the keep-out" $(COPIES)/keepout_wire.log
+	@echo "the copy with wires in the keep-out fails as it must"
+
+# the same on the final database, where the cut falls behind a hold delay cell
+check-floorplan-final: $(BUILD)/final/done
+	$(CHECK_FLOORPLAN) --odb $(BUILD)/final/final.odb
+	$(MAKE) --no-print-directory check-floorplan-copies SOURCE_ODB=$(BUILD)/final/final.odb COPIES=$(BUILD)/final
+	grep "(delay)$$" $(BUILD)/final/broken_chain_cut.log
 
 early: $(BUILD)/detail_place/done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/detail_place.odb

@@ -1,0 +1,81 @@
+"""Copies of a database with one fault each, for the floorplan check to show what it catches.
+
+openroad -python -exit scripts/bad_copy.py {broken_chain|keepout_wire|chain_repeaters} SOURCE.odb COPY.odb
+"""
+import sys
+
+import odb
+
+fault, source, copy = sys.argv[1:4]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+tech = db.getTech()
+
+
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+# One scan link cut at the input of the repeater in front of a register's SCD, a hold delay cell
+# where there is one, else a buffer, else at the SCD pin itself.
+if fault == "broken_chain":
+    cuts = {}
+    for inst in block.getInsts():
+        scd = inst.findITerm("SCD")
+        if scd is None or scd.getNet() is None:
+            continue
+        driver = driver_of(scd.getNet())
+        master = driver.getInst().getMaster().getName() if driver else ""
+        if master.startswith("sg13g2_dlygate"):
+            cuts.setdefault("delay", driver.getInst().findITerm("A"))
+        elif master.startswith("sg13g2_buf"):
+            cuts.setdefault("buffer", driver.getInst().findITerm("A"))
+        else:
+            cuts.setdefault("pin", scd)
+    kind = next(k for k in ("delay", "buffer", "pin") if k in cuts)
+    cut = cuts[kind]
+    print(f"cut {cut.getInst().getName()}/{cut.getMTerm().getName()} from {cut.getNet().getName()} ({kind})")
+    cut.disconnect()
+
+# A Metal2 wire of scan_en and a Metal1 strip of VSS across the keep-out
+elif fault == "keepout_wire":
+    die = block.getDieArea()
+    x = int(die.xMin() + 0.40 * die.dx())
+    y = int(die.yMin() + 0.55 * die.dy())
+    reach = 50 * tech.getDbUnitsPerMicron()
+    net = block.findBTerm("scan_en").getNet()
+    encoder = odb.dbWireEncoder()
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
+    encoder.newPath(tech.findLayer("Metal2"), "ROUTED")
+    encoder.addPoint(x, y - reach)
+    encoder.addPoint(x, y + reach)
+    encoder.end()
+    ground = block.findNet("VSS")
+    strip = odb.dbSWire_create(ground, "ROUTED")
+    odb.dbSBox_create(strip, tech.findLayer("Metal1"), x - reach, y - 220, x + reach, y + 220, "STRIPE")
+    print(f"Metal2 wire of {net.getName()} and Metal1 strip of VSS through ({x}, {y})")
+
+# Not a fault: an inverter pair and a delay cell behind scan_in[0], one inverter behind scan_in[1].
+# The check must pass, with chain 1 inverted and chain 0 not.
+elif fault == "chain_repeaters":
+    for chain, cells in ((0, ["sg13g2_inv_1", "sg13g2_inv_1", "sg13g2_dlygate4sd3_1"]), (1, ["sg13g2_inv_1"])):
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        for number, name in enumerate(cells):
+            inst = odb.dbInst_create(block, db.findMaster(name), f"check_repeater_{chain}_{number}")
+            inst.findITerm("A").connect(net)
+            net = odb.dbNet_create(block, f"check_repeater_{chain}_{number}")
+            inst.findITerm("Y" if "inv" in name else "X").connect(net)
+        for iterm in loads:
+            iterm.disconnect()
+            iterm.connect(net)
+        print(f"scan_in[{chain}] passes {' '.join(cells)} to {len(loads)} pins")
+
+else:
+    sys.exit(f"unknown fault {fault}")
+
+odb.write_db(db, copy)
