@@ -152,9 +152,16 @@ put_macro l3 [expr {$x_east - [macro_width c3] - $gap - [macro_width l3]}] $y_ro
 put_macro t0 [expr {$gap_west - [macro_width t0]}] $y_row_c MX
 put_macro t1 $gap_east $y_row_c MX
 
-# row D, west part, pins facing the engine band
+# row D, west part, pins facing the engine band. No signal layer crosses a macro upright (Metal2
+# and Metal4 are blocked over it, Metal5 runs east-west), so a route gap between T2 and T3 carries
+# the nets between the engine band and the MAC band that would otherwise go round the row's ends.
+set row_d_gap $::env(ROW_D_GAP)
 put_macro t2 $x_west $y_row_d R0
-put_macro t3 [expr {$x_west + [macro_width t2] + $gap}] $y_row_d R0
+put_macro t3 [expr {$x_west + [macro_width t2] + $row_d_gap}] $y_row_d R0
+set row_d_east [expr {$x_west + [macro_width t2] + $row_d_gap + [macro_width t3]}]
+if {$x_east - $row_d_east < $::env(ROUTE_GAP)} {
+  error [format "row D leaves %.1f um open at its east end" [expr {$x_east - $row_d_east}]]
+}
 
 # row E, north-east, pins facing the MAC band
 put_macro cb [expr {$x_east - [macro_width cb]}] $y_row_e R0

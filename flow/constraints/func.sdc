@@ -37,6 +37,10 @@ set_input_delay {*}$outside -min 0.0 $core_scan_in
 set_output_delay {*}$outside -max 3.3 $core_scan_out
 set_output_delay {*}$outside -min 0.0 $core_scan_out
 
+# test_mode is low in mission mode and high for a whole scan session (the scan_shift mode holds it
+# high), so this mode holds it low: its paths into the reset bypass and the clock gates are static.
+set_case_analysis 0 [get_ports test_mode]
+
 # scan_en and test_mode reach registers of both clocks
 set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -max 2.9 $test_inputs
