@@ -17,7 +17,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/func.sdc", "flow/constraints/func_scan_off.sdc"]
 
 [[mode]]
 name = "scan_shift"
