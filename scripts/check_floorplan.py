@@ -1,7 +1,7 @@
-"""Floorplan and scan targets of sanya_bfrx, on a placed database or DEF and the flow's settings.
+"""Floorplan and scan targets of sanya_bfrx, on a placed or routed database or DEF and the flow's settings.
 
 Run inside OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py --odb placed.odb
-The flow's settings come from the environment that make exports.
+The flow's settings and Liberty files come from the environment that make exports.
 """
 import argparse
 import math
@@ -70,15 +70,16 @@ def area_of(insts):
 # Cell area counts the netlist's logic cells, ties, clock tree and repair buffers included. Fill,
 # decap, antenna diodes, well taps and end caps are left out by their LEF class, because they
 # only come with routing and would shrink every share on the final layout.
-physical_classes = ("CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP")
+physical_classes = {"CORE_SPACER": "fill and decap", "CORE_ANTENNACELL": "antenna diodes",
+                    "CORE_WELLTAP": "well taps", "ENDCAP": "end caps"}
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 physical = {}
 cells = []
 for inst in block.getInsts():
-    kind = inst.getMaster().getType()
+    kind = next((k for k in physical_classes if inst.getMaster().getType().startswith(k)), None)
     if inst.getMaster().isBlock():
         continue
-    if kind.startswith(physical_classes):
+    if kind:
         physical.setdefault(kind, []).append(inst)
     else:
         cells.append(inst)
@@ -86,9 +87,10 @@ cell_area = area_of(cells)
 macro_area = area_of(macros)
 tie_area = area_of(i for i in cells if i.getMaster().getName().startswith(("sg13g2_tiehi", "sg13g2_tielo")))
 notes.append(f"core {core_w:.1f} x {core_h:.1f} um, logic cells and macros take {100 * (cell_area + macro_area) / (core_w * core_h):.1f}%")
-notes.append(f"cell area {cell_area:.0f} um2 in {len(cells)} logic cells, ties {tie_area:.0f} um2 of it; left out: "
-             + (", ".join(f"{kind} {area_of(insts):.0f} um2 in {len(insts)}" for kind, insts in sorted(physical.items()))
-                or "nothing"))
+notes.append(f"cell area {cell_area:.0f} um2 in {len(cells)} logic cells, with ties ({tie_area:.0f} um2), buffers and "
+             "delay cells; left out: " + ", ".join(f"{physical_classes[kind]} {area_of(insts):.0f} um2 in {len(insts)}"
+                                                   for kind, insts in sorted(physical.items()))
+             + ("nothing" if not physical else ""))
 
 
 def overlaps(a, b):
@@ -352,6 +354,8 @@ def read_repeaters(paths):
 repeaters = read_repeaters(settings["SLOW_LIBS"].split())
 if not repeaters:
     fail("no buffer found in the Liberty files of SLOW_LIBS")
+notes.append(f"chains traced through {len(repeaters)} repeater cells: "
+             + " ".join(sorted({re.sub(r"_\d+$", "", name) for name in repeaters})))
 
 
 def driver_of(net):
