@@ -63,8 +63,9 @@ $(foreach s,$(STAGES),$(eval $(call STAGE_RULES,$(s))))
 FORCE:
 
 # floorplan and scan targets on the placed design, and on copies that must fail: one SRAM turned,
-# one spare group removed, one scan link cut, and wires in the keep-out. A copy with an inverter
-# pair and a delay cell behind scan_in[0] and one inverter behind scan_in[1] must pass.
+# one spare group removed, one scan link cut, and wires in the keep-out and on TopMetal1. A copy
+# with an inverter pair and a delay cell behind scan_in[0] and one inverter behind scan_in[1]
+# must pass.
 CHECK_FLOORPLAN := $(OPENROAD_PY) scripts/check_floorplan.py --floorplan-report $(BUILD)/floorplan/floorplan.rpt
 PLACED := $(BUILD)/detail_place
 check-floorplan: $(BUILD)/detail_place/done
@@ -88,18 +89,19 @@ check-floorplan: $(BUILD)/detail_place/done
 	  "$$(grep -o '^chain [0-9]: [0-9]* registers' $(PLACED)/chain_repeaters.log)"
 	@echo "the copy with repeaters behind two scan inputs passes with the same chains, chain 1 inverted"
 
-# a scan link cut and wires in the keep-out, on the database SOURCE_ODB with copies in COPIES
+# a scan link cut and stray wires, on the database SOURCE_ODB with copies in COPIES
 check-floorplan-copies:
 	$(OPENROAD_PY) scripts/bad_copy.py broken_chain $(SOURCE_ODB) $(COPIES)/broken_chain.odb > $(COPIES)/broken_chain_cut.log 2>&1
 	grep "^cut " $(COPIES)/broken_chain_cut.log
 	! $(CHECK_FLOORPLAN) --odb $(COPIES)/broken_chain.odb > $(COPIES)/broken_chain.log 2>&1
 	grep "FAIL chain [0-9] stops after" $(COPIES)/broken_chain.log
 	@echo "the copy with a scan link cut fails as it must"
-	$(OPENROAD_PY) scripts/bad_copy.py keepout_wire $(SOURCE_ODB) $(COPIES)/keepout_wire.odb
-	! $(CHECK_FLOORPLAN) --odb $(COPIES)/keepout_wire.odb > $(COPIES)/keepout_wire.log 2>&1
-	grep "FAIL Metal2 wire of scan_en in the keep-out" $(COPIES)/keepout_wire.log
-	grep "FAIL Metal1 shape of VSS in the keep-out" $(COPIES)/keepout_wire.log
-	@echo "the copy with wires in the keep-out fails as it must"
+	$(OPENROAD_PY) scripts/bad_copy.py stray_wires $(SOURCE_ODB) $(COPIES)/stray_wires.odb
+	! $(CHECK_FLOORPLAN) --odb $(COPIES)/stray_wires.odb > $(COPIES)/stray_wires.log 2>&1
+	grep "FAIL Metal2 wire of scan_en in the keep-out" $(COPIES)/stray_wires.log
+	grep "FAIL Metal1 shape of VSS in the keep-out" $(COPIES)/stray_wires.log
+	grep "FAIL signal wires on \['TopMetal1'\]" $(COPIES)/stray_wires.log
+	@echo "the copy with wires in the keep-out and on TopMetal1 fails as it must"
 
 # the same on the final database, where the cut falls behind a hold delay cell
 check-floorplan-final: $(BUILD)/final/done

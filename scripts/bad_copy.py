@@ -1,6 +1,6 @@
 """Copies of a database with one fault each, for the floorplan check to show what it catches.
 
-openroad -python -exit scripts/bad_copy.py {broken_chain|keepout_wire|chain_repeaters} SOURCE.odb COPY.odb
+openroad -python -exit scripts/bad_copy.py {broken_chain|stray_wires|chain_repeaters} SOURCE.odb COPY.odb
 """
 import sys
 
@@ -38,8 +38,9 @@ if fault == "broken_chain":
     print(f"cut {cut.getInst().getName()}/{cut.getMTerm().getName()} from {cut.getNet().getName()} ({kind})")
     cut.disconnect()
 
-# A Metal2 wire of scan_en and a Metal1 strip of VSS across the keep-out
-elif fault == "keepout_wire":
+# A Metal2 wire of scan_en and a Metal1 strip of VSS across the keep-out, and a TopMetal1 wire
+# of scan_en beside it
+elif fault == "stray_wires":
     die = block.getDieArea()
     x = int(die.xMin() + 0.40 * die.dx())
     y = int(die.yMin() + 0.55 * die.dy())
@@ -53,11 +54,14 @@ elif fault == "keepout_wire":
     encoder.newPath(tech.findLayer("Metal2"), "ROUTED")
     encoder.addPoint(x, y - reach)
     encoder.addPoint(x, y + reach)
+    encoder.newPath(tech.findLayer("TopMetal1"), "ROUTED")
+    encoder.addPoint(x + 3 * reach, y - reach)
+    encoder.addPoint(x + 3 * reach, y + reach)
     encoder.end()
     ground = block.findNet("VSS")
     strip = odb.dbSWire_create(ground, "ROUTED")
     odb.dbSBox_create(strip, tech.findLayer("Metal1"), x - reach, y - 220, x + reach, y + 220, "STRIPE")
-    print(f"Metal2 wire of {net.getName()} and Metal1 strip of VSS through ({x}, {y})")
+    print(f"Metal2 wire of {net.getName()} and Metal1 strip of VSS through ({x}, {y}), TopMetal1 wire beside them")
 
 # Not a fault: an inverter pair and a delay cell behind scan_in[0], one inverter behind scan_in[1].
 # The check must pass, with chain 1 inverted and chain 0 not.
