@@ -232,7 +232,7 @@ Metal5 straps must cross them.
      - MX
      - the engine band
    * - D, west part
-     - T2, T3
+     - T2, gap, T3
      - R0
      - the engine band
    * - E, north-east
@@ -244,6 +244,15 @@ Rows A and B are 2,043 um of macros plus halos and gaps, which fits the 2,259 um
 L bank has to move to row C. The gap in rows B and C (206 um in run r05) carries the engines'
 result bus and the clock trunk to the combiner band. The open east part of row D carries the
 quantizer port to CB and FB around the keep-out. Halos are 20 um.
+
+Row D has a route gap of 150 um between T2 and T3 as well. No signal layer crosses an SRAM
+upright, since Metal2 and Metal4 are blocked over it and Metal5 runs east to west, so without
+the gap every net between the engine band and the MAC band over the west part had to go round
+the row's ends. In run r08 the 211 nets that had to detour set the worst setup paths after routing.
+The engine band takes 52% of the height that the macro rows leave, the combiner band 26% and
+the MAC band 22%, because the engine array, the tracker and the sequencer hold most of the
+logic, and global placement aims 0.20 above the share of the rows that the cells fill, which
+keeps each engine together south of row D.
 
 The process-monitor keep-out is a 70 x 70 um square centred at 40% of the die width and 55%
 of its height, (919.7, 790.0) um on this die, in the engine band. It is a hard placement

@@ -84,5 +84,5 @@ signoff: $(BUILD)/final/done
 	scripts/sim_scan_shift.sh $(FINAL_ODB) selftest || status=1; \
 	scripts/sim_reset_x.sh $(FINAL_ODB) || status=1; \
 	scripts/sim_reset_x.sh selftest || status=1; \
-	$(CHECK_FLOORPLAN) --odb $(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	exit $$status

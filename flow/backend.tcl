@@ -120,7 +120,8 @@ proc split_wide_clock_nets {limit} {
         incr sum_x [lindex $member 1]
         incr sum_y [lindex $member 2]
       }
-      set name "[$inst getName]_split_$group"
+      # Dots and brackets of the driver's name would read as hierarchy in the SPEF.
+      set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_split_$group"
       set buffer [odb::dbInst_create $block [$inst getMaster] $name]
       set branch [odb::dbNet_create $block $name]
       $branch setSigType CLOCK
