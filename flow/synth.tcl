@@ -12,6 +12,14 @@ foreach lib $kit_libs { read_liberty -lib $lib }
 read_slang --top $::env(DESIGN) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN)
 
+# Register arrays become flops here, one word per element. The memory passes of synth would
+# widen them (opt_mem_widen) into a few long words, whose flops then carry the names of other
+# RTL registers (g[1][0] holding g[4][0]), and the proof against the RTL pairs them wrongly.
+yosys proc
+flatten
+memory_collect
+memory_map
+
 # Coarse synthesis, flat. Multipliers become Booth arrays and adders get a Sklansky carry tree,
 # since the ripple carry that the plain mapping leaves is many gates deep at the slow corner.
 synth -flatten -booth -top $::env(DESIGN) -run :fine
