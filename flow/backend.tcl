@@ -120,10 +120,11 @@ proc split_wide_clock_nets {limit} {
         incr sum_x [lindex $member 1]
         incr sum_y [lindex $member 2]
       }
-      # Dots and brackets of the driver's name would read as hierarchy in the SPEF.
-      set name "[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_split_$group"
+      # The net must not share the buffer's name: the SPEF reader would take the net's inner
+      # nodes (NAME:12) for pins of the buffer.
+      set name "[$inst getName]_split_$group"
       set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
       $branch setSigType CLOCK
       $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $buffer setPlacementStatus PLACED
