@@ -140,3 +140,37 @@ proc split_wide_clock_nets {limit} {
   }
   puts "clock buffers added under wide nets: $added"
 }
+
+# The tree builder hangs lone sinks, mostly spare flops, on upper branch nets whose wire runs
+# for hundreds of um (455 ps of clock-pin slew at the typical corner after routing). A register
+# on a net that also drives the next level of the tree, or whose clock pin reads over the limit
+# at the slow corner, gets a buffer of its own beside it, on the same net.
+proc buffer_slow_clock_sinks {limit master} {
+  set block [ord::get_db_block]
+  set lib_master [[ord::get_db] findMaster $master]
+  set added 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set clock [sta::sta_to_db_pin $pin]
+    set inst [$clock getInst]
+    set net [$clock getNet]
+    set branch_net 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq [$inst getMaster]} continue
+      set load [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$load getMaster] getName]] || [string match clkbuf_sink_* [$load getName]]} continue
+      if {[[$load findITerm X] getNet] ne "NULL"} { set branch_net 1 }
+    }
+    if {!$branch_net && [get_property $pin slew_max] <= $limit} continue
+    set buffer [odb::dbInst_create $block $lib_master "clkbuf_sink_$added"]
+    set branch [odb::dbNet_create $block "clknet_sink_$added"]
+    $branch setSigType CLOCK
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $clock disconnect
+    $clock connect $branch
+    incr added
+  }
+  puts "clock buffers added beside lone sinks: $added"
+}

@@ -94,6 +94,8 @@ split_wide_clock_nets $::env(CTS_CLUSTER_SIZE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+buffer_slow_clock_sinks $::env(CTS_SINK_SLEW) $::env(CTS_SINK_BUFFER)
+estimate_parasitics -placement
 report_sram_clocks $stage_dir/sram_clock.rpt
 
 repair_design

@@ -66,15 +66,23 @@ proc route_changed_nets {before} {
   detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
-# timing round
-set before [net_pins]
-set old_cells [cell_masters]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
-legalize_new_cells $old_cells
-route_changed_nets $before
+# Timing rounds, each on the parasitics of the wires that the round before routed. A second
+# round repairs what the new wires of the first one changed.
+for {set round 1} {$round <= $::env(ECO_TIMING_ROUNDS)} {incr round} {
+  if {$round > 1} { extract_routed_parasitics }
+  set setup [corner_slack slow max]
+  set hold [corner_slack fast min]
+  puts "timing round $round: setup $setup ns, hold $hold ns"
+  if {$round > 1 && $setup >= 0 && $hold >= 0} break
+  set before [net_pins]
+  set old_cells [cell_masters]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  legalize_new_cells $old_cells
+  route_changed_nets $before
+}
 
 # Antenna rounds on the final wires, until none is left. On detailed wires the repair takes one
 # iteration a round: with five, later iterations on its own jumpers reported 208 nets and added
