@@ -281,7 +281,8 @@ within 60 um of a complete group. Macros, halos and the keep-out are left out of
 measure, because the middle of two back-to-back macro strips is 139 um from any cell site
 and no logic can change there. A staggered grid on about 2.0 mm2 of rows needs about 220
 groups, and the edges and channels between macros need more. Run r05 placed 347 groups, with
-the farthest cell place 55.6 um from a group, and the groups take 3.66% of the cell area. The
+the farthest cell place 55.6 um from a group, and the groups took 3.66% of the cell area. With
+the route gap in row D, run r11 needs 363 groups (57.9 um, 3.84% at placement). The
 3% target and the coverage pull against each other, so coverage is kept and the share is
 listed as a miss. Spares are placed with the logic, before the clock tree and scan stitching,
 and only their inputs are tied.

@@ -6,42 +6,51 @@ on three CORDIC Jacobi engines, feeds back a codebook index for the precoder and
 data tone with W = S^-1 U^H and two LLR scales. It is closed flat in IHP SG13G2 at 137.5 MHz
 with 14 single-port SRAMs, as revision A0, with spare cells for a metal-only revision A1.
 
-![placed layout, run r05](runs/r05_placed.png)
+![routed layout, run r11](runs/r11_routed.png)
 
-The picture shows the placed block of run r05: cell density in blue, SRAMs in grey, the
-process-monitor keep-out in red and the spare groups in green.
+The picture shows the routed block of run r11 in the kit's layer colours. Row D, north-west,
+has a route gap between T2 and T3, and row E holds CB and FB in the north-east.
 
 ## Status
 
-The design is **not signed off**. The RTL, its testbench and the flow through placement are
-complete, and placed setup timing is met at the slow corner. A first pass reached GDS and a
-full `signoff` run (run r07, on a placement without timing-driven placement and with a netlist
-naming fault since fixed); its misses, with their figures, stand in `signoff/pending`. Closing
-the clock tree and the routed timing is the next work.
+The design is **not signed off**. Run r11 took the flow from synthesis to GDS and ran
+`make signoff`. Global routing has no overflow, the router leaves no marker, and lock, design,
+bench, size, placement, structure, grid, parasitics, corners, equivalence, RTL proof, coverage,
+macros, mutants, constraints, exceptions, gate-level runs, power, routing, static IR drop, LVS and
+crossings pass. Setup at the slow corner, recovery, a few electrical limits, five antenna nets
+and two clock items are still missed; each stands in `signoff/pending` with its figure. The
+verdict of r11 was FAIL only because the pending rows for the RTL proof and the crossings, which
+now pass, were still listed; they are removed. The record is in `runs/r11_full_pass.rst`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner, setup | 137.5 MHz (7.2727 ns) | +0.051 ns WNS after placement, ideal clocks | run r05, b52e08f |
-| hold, fast corner | no violation | -0.257 ns before the clock tree and hold repair | run r05 |
-| MAC clock | 100 MHz | met after placement | run r05 |
-| outline | 1.6:1, 53% starting utilization | 2299.2 x 1436.4 um, 52.9% | run r05 |
-| pins, keep-out, macro rows and orientation | plan | floorplan check passes on the placement | run r05, `make check-floorplan` |
-| spare groups, share of cell area | 3% | 3.66%, a miss (coverage kept) | run r05 |
-| spare groups, coverage | 60 um | 55.6 um | run r05 |
+| core clock, slow corner, setup | 137.5 MHz (7.2727 ns) | -1.866 ns WNS, 146 endpoints (input `dmp_ready` through hold delay cells) | run r11 sign-off |
+| recovery, slow corner | no violation | -0.931 ns, 61 endpoints (reset synchronizer to spare flops) | run r11 sign-off |
+| hold, fast corner | no violation | -0.008 ns, 1 endpoint | run r11 sign-off |
+| MAC clock | 100 MHz | +1.52 ns on the worst `clk_mac` path | run r11, flow's final report |
+| port-register skew | 0.5 ns | 0.521 ns (8 of 238 port registers) | run r11 sign-off |
+| clock-pin slew, typical | 150 ps | 164.55 ps at one spare flop, 7,111 of 7,112 pins within | run r11 sign-off |
+| slew and capacitance limits | none over | 38 slew and 40 capacitance pins over at the slow corner | run r11 sign-off |
+| antennas | none over | 5 nets (103 before the ECO) | run r11 sign-off |
+| global route overflow | 0 | 0 (FastRoute) | run r11 |
+| DRC, LVS | clean | see the run record | run r11 sign-off |
+| static IR drop | 3% per rail | passes at the assumed TopMetal2 feed points | run r11 sign-off |
+| outline | 1.6:1, 53% starting utilization | 2299.2 x 1436.4 um, 52.9% | run r11 |
+| pins, keep-out, macro rows and orientation | plan | floorplan check passes on the final layout | run r11, `make check-floorplan-final` |
+| spare groups, share of cell area | 3% | 3.84% at placement, a miss (coverage kept) | run r11 |
+| spare groups, coverage | 60 um | 57.9 um | run r11 |
 | longest group | 200 cycles | 115 | bench `test=workload` |
 | slot tracking | 12,800 cycles | 9,550 | bench `test=workload` |
 | 2,048-tone symbol | 4,104 cycles | 4,102 | bench `test=workload` |
 | tone latency | 8 cycles | 8 | bench `test=workload` |
-| size | about 31,000 cells | 45,877 cells at 3 engines, without buffers and ties | run r05 synthesis |
+| size | about 31,000 cells | 45,636 cells at 3 engines, without buffers and ties | run r11 synthesis |
 | coverage | 90% lines and branches | 99.9% lines, 98.0% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| static IR drop | 3% per rail | not measured: the final netlist of r07 could not be read | run r07 |
-| routed setup, slow corner | 0 ns | -28.0 ns (clock skew 2.4 ns) | run r07 |
-| LVS | clean | one supply short | run r07 |
-| antennas | clean | 123 nets, worst ratio 273 against 200 | run r07 |
-| DRC | clean | not finished | run r07 |
 
-Timing after placement uses ideal clocks and estimated wires, so it is no sign-off figure.
+The SDC limits no clock-path slew with `set_max_transition -clock_path`, so the project has no
+own clock-tree slew check; sign-off's clock-pin slew limit stands. The sign-off's functional mode
+holds `scan_en` low (`flow/constraints/func_scan_off.sdc`) while the flow keeps it live, so the
+step from shift to capture is timed by the flow only.
 
 **RTL freeze.** The RTL is frozen at commit 3af2775. At 53% starting utilization and 1.6:1 it
 gives a core of 2258.88 x 1413.72 um and a die of 2299.2 x 1436.4 um (3.30 mm2), which the flow
@@ -74,7 +83,8 @@ signed off.
 |---|---|
 | `bash .ci/run` | the test command: bench, coverage, mutants, test cases, the flow through placement, the early sign-off, the floorplan check and the four-state reset run |
 | `make place` | synthesis to legal placement in `build/sanya_bfrx` |
-| `make check-floorplan` | floorplan, pin, keep-out, spare and scan targets on the placement, and two copies that must fail |
+| `make check-floorplan` | floorplan, pin, keep-out, spare and scan targets on the placement, and the bad copies that must fail |
+| `make check-floorplan-final` | the same on the final database |
 | `make signoff` | every stage to GDS from a clean checkout, the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC from the final database |
 
