@@ -72,7 +72,7 @@ The sign-off command's own lines (notes left out, each open item's pending text 
 .. code-block:: text
 
    PASS  lock design bench size placement structure grid parasitics corners equiv coverage macros
-         mutants constrained exceptions sdc gatesim power routing ir lvs
+         mutants constrained exceptions sdc gatesim power routing ir lvs drc
    OPEN  antenna      0 of 1 items passed
          fail nets: 5 nets break an antenna rule: net24713 on Metal4 at
          u_channel_tracker.g_bank[2].u_channel.u_macro/A_DIN[30] (ratio 203.71, at most 200.00),
@@ -102,11 +102,44 @@ The sign-off command's own lines (notes left out, each open item's pending text 
    FAIL  rtl          7 of 8 items passed
          fail pending/*: nothing fails under the pending row sanya_bfrx:rtl: remove the row
 
+   SIGNOFF FAIL sanya_bfrx (not signed off): 23 passed; failed: rtl, crossings; open: antenna,
+   slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Power is 88.9 mW at the typical corner, the cell area 1.083 mm2 and the signal wire 3.78 m
+(4.39 m in r09). DRC took 40 minutes and is clean, with the SRAMs read as the kit's black boxes.
 The RTL proof now holds on the final netlist (144 of 23,493 compare points rest on 20,000 random
 cycles, the Booth products and a few tags), and every crossing has its entry. Both checks failed
 only on their stale pending rows, which are removed. The worst path of each mode and corner is
 in ``r11_worst_paths.txt``, written by ``scripts/worst_paths.py``. The scan-shift mode meets setup
 and hold at every corner.
+
+The project's own checks, run by ``make signoff`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift through all eight chains (968, 967, 969, 966, 967, 967 and 967 registers on
+       ``clk_core``, 341 on ``clk_mac``)
+     - pass, 0 wrong and 0 unknown bits in 1,289 shift cycles
+   * - scan shift self-test (chain 0 cut at register 485)
+     - the copy fails, as it must
+   * - four-state reset run on the final netlist
+     - pass, no unknown control output in 1,309 core and 951 MAC samples
+   * - reset self-test (the reset of ``fft_ready`` cut)
+     - the copy fails, as it must
+   * - floorplan check: utilization, keep-out (cells and Metal1 to Metal4 wires), pins, macro
+       rows, chains, routing layers, spare groups
+     - pass; starting utilization 52.83%, logic cells and macros 65.2% of the core, 847,065
+       wire shapes on Metal2 to Metal5 and none in the keep-out, 363 spare groups within
+       57.9 um of every cell place taking 3.35% of 1,081,032 um2 of logic cells (a miss
+       against 3%)
+   * - floorplan check copies (a scan link cut behind a hold delay cell, wires in the keep-out
+       and on TopMetal1, an SRAM turned, a spare group removed)
+     - each fails, as it must
+
+``make signoff`` exits with an error, because the sign-off command returned FAIL.
 
 Compared with run r09: setup -7.14 to -1.87 ns, recovery -2.94 to -0.93 ns, hold -0.18 to
 -0.008 ns, port-register skew 1.64 to 0.52 ns, clock-pin slew 1,464 to 165 ps, 225 to 38 slew

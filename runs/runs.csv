@@ -9,3 +9,4 @@ r07,4e2f318,3,final,not kept,2258.4 x 1413.7,-28.016,-16630,-2.244,335 (CUGR; al
 r08,923f75f,3,final,45877,2258.9 x 1413.7,-13.663,-20880,-1.626,166 (CUGR; allowed),deck clean; router 0,1062337,r06 placement routed; 211 nets cross row D and detour around its ends
 r09,923f75f,3,final,45877,2258.9 x 1413.7,-7.142,-4612,-0.184,166 (CUGR; allowed),deck clean; router 0,1110360,ECO on r08: setup -13.66 to -7.14 ns and antennas 140 to 13 nets; sign-off OPEN on the pending list
 r10,7410eb0,3,eco (stopped),45636,2258.9 x 1413.7,-1.175,-154.9,-0.507,0 (FastRoute),router 0,not kept,150 um route gap in row D and taller engine band; register arrays mapped before synthesis (rtl proof passes); stopped at the end of the ECO stage on a script edited while it ran
+r11,d793be5,3,final,45636,2258.9 x 1413.7,-1.866,-101.3,-0.008,0 (FastRoute),deck clean; router 0,1083400,row D gap and array mapping; spare flops buffered off branch nets; two ECO timing rounds; sign-off FAIL only on two stale pending rows (rtl and crossings pass)

@@ -16,8 +16,9 @@ has a route gap between T2 and T3, and row E holds CB and FB in the north-east.
 The design is **not signed off**. Run r11 took the flow from synthesis to GDS and ran
 `make signoff`. Global routing has no overflow, the router leaves no marker, and lock, design,
 bench, size, placement, structure, grid, parasitics, corners, equivalence, RTL proof, coverage,
-macros, mutants, constraints, exceptions, gate-level runs, power, routing, static IR drop, LVS and
-crossings pass. Setup at the slow corner, recovery, a few electrical limits, five antenna nets
+macros, mutants, constraints, exceptions, gate-level runs, power, routing, static IR drop, DRC,
+LVS and crossings pass, and so do the project's own scan-shift, four-state reset and floorplan
+checks on the final database. Setup at the slow corner, recovery, a few electrical limits, five antenna nets
 and two clock items are still missed; each stands in `signoff/pending` with its figure. The
 verdict of r11 was FAIL only because the pending rows for the RTL proof and the crossings, which
 now pass, were still listed; they are removed. The record is in `runs/r11_full_pass.rst`.
@@ -33,11 +34,11 @@ now pass, were still listed; they are removed. The record is in `runs/r11_full_p
 | slew and capacitance limits | none over | 38 slew and 40 capacitance pins over at the slow corner | run r11 sign-off |
 | antennas | none over | 5 nets (103 before the ECO) | run r11 sign-off |
 | global route overflow | 0 | 0 (FastRoute) | run r11 |
-| DRC, LVS | clean | see the run record | run r11 sign-off |
+| DRC, LVS | clean | clean (the SRAMs are the kit's black boxes) | run r11 sign-off |
 | static IR drop | 3% per rail | passes at the assumed TopMetal2 feed points | run r11 sign-off |
 | outline | 1.6:1, 53% starting utilization | 2299.2 x 1436.4 um, 52.9% | run r11 |
 | pins, keep-out, macro rows and orientation | plan | floorplan check passes on the final layout | run r11, `make check-floorplan-final` |
-| spare groups, share of cell area | 3% | 3.84% at placement, a miss (coverage kept) | run r11 |
+| spare groups, share of cell area | 3% | 3.35% on the final layout (3.84% at placement), a miss (coverage kept) | run r11 |
 | spare groups, coverage | 60 um | 57.9 um | run r11 |
 | longest group | 200 cycles | 115 | bench `test=workload` |
 | slot tracking | 12,800 cycles | 9,550 | bench `test=workload` |
