@@ -109,7 +109,9 @@ Power is 88.9 mW at the typical corner, the cell area 1.083 mm2 and the signal w
 (4.39 m in r09). DRC took 40 minutes and is clean, with the SRAMs read as the kit's black boxes.
 The RTL proof now holds on the final netlist (144 of 23,493 compare points rest on 20,000 random
 cycles, the Booth products and a few tags), and every crossing has its entry. Both checks failed
-only on their stale pending rows, which are removed. The worst path of each mode and corner is
+only on their stale pending rows, which are removed. With the rows removed, a run of
+``signoff run signoff/sanya_bfrx.toml --only rtl,crossings`` on the same database passes both
+(verdict PARTIAL, as any ``--only`` run). The worst path of each mode and corner is
 in ``r11_worst_paths.txt``, written by ``scripts/worst_paths.py``. The scan-shift mode meets setup
 and hold at every corner.
 
