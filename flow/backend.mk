@@ -4,14 +4,18 @@
 CTS_ROOT_BUFFER      := sg13g2_buf_16
 CTS_BUFFERS          := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE     := 8
-CTS_CLUSTER_DIAMETER := 60
-CTS_BUFFER_DISTANCE  := 100
-CTS_REPAIR_PASSES    := 10
+CTS_CLUSTER_DIAMETER := 150
+CTS_BUFFER_DISTANCE  := 200
+CTS_TRIM_WINDOW      := 0.08
+CTS_TRIM_CELLS       := 0:sg13g2_buf_1 0.22:sg13g2_dlygate4sd1_1 0.45:sg13g2_dlygate4sd3_1
 CTS_SINK_SLEW        := 0.10
-CTS_SINK_BUFFER      := sg13g2_buf_4
+CTS_REPAIR_PASSES    := 10
 HOLD_MARGIN          := 0.04
-cts_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_SINK_SLEW CTS_SINK_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-            CTS_REPAIR_PASSES HOLD_MARGIN SETUP_MARGIN TNS_END_PERCENT
+cts_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_TRIM_WINDOW \
+            CTS_TRIM_CELLS CTS_SINK_SLEW CTS_REPAIR_PASSES HOLD_MARGIN SETUP_MARGIN TNS_END_PERCENT
+
+# extraction after routing: nominal rules scaled per corner as sign-off scales them
+EXTRACT_RC_FACTORS   := slow:1.11 fast:0.89
 
 # global route and antenna repair
 SIGNAL_LAYERS        := Metal2-Metal5
@@ -24,14 +28,14 @@ global_route_VARS := SIGNAL_LAYERS LAYER_ADJUSTMENTS GLOBAL_ROUTE_ARGS ANTENNA_C
 
 # detailed route, on the layers of the global route
 ROUTE_END_ITERATION  := 64
-detail_route_VARS := SIGNAL_LAYERS ROUTE_END_ITERATION
+detail_route_VARS := SIGNAL_LAYERS ROUTE_END_ITERATION EXTRACT_RC_FACTORS
 
 # ECO on the routed database
 ECO_PASSES           := 10
 ECO_TIMING_ROUNDS    := 2
 ANTENNA_ROUNDS       := 3
 eco_VARS := ECO_PASSES ECO_TIMING_ROUNDS ANTENNA_ROUNDS HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS LAYER_ADJUSTMENTS \
-            ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN
+            ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN EXTRACT_RC_FACTORS
 
 # fill, final database and GDS
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -43,7 +47,7 @@ final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS
 BACKEND_STAGES := cts global_route detail_route eco
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
-cts_FILES           := flow/common.tcl flow/backend.tcl flow/cts.tcl $(SDC_FILE)
+cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/cts.tcl $(SDC_FILE)
 global_route_FILES  := flow/common.tcl flow/backend.tcl flow/global_route.tcl
 detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
 eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco.tcl

@@ -8,13 +8,18 @@ proc apply_route_settings {} {
   }
 }
 
-# Parasitics of a routed design from the kit's extraction rules, for both corners.
+# Parasitics of a routed design from the kit's extraction rules, which hold one nominal model.
+# Each corner gets R and C scaled as sign-off scales them, so that repair sees its slew and slack.
 proc extract_routed_parasitics {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules -lef_res
-  write_spef $::stage_dir/extracted.spef
-  read_spef -corner slow $::stage_dir/extracted.spef
-  read_spef -corner fast $::stage_dir/extracted.spef
+  foreach item $::env(EXTRACT_RC_FACTORS) {
+    lassign [split $item :] corner factor
+    # each call scales the extracted values, not those of the call before
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $::stage_dir/extracted_$corner.spef
+    read_spef -corner $corner $::stage_dir/extracted_$corner.spef
+  }
 }
 
 # Slack at both corners, skew, fanout and slew misses, and the worst paths, with the
@@ -139,38 +144,4 @@ proc split_wide_clock_nets {limit} {
     }
   }
   puts "clock buffers added under wide nets: $added"
-}
-
-# The tree builder hangs lone sinks, mostly spare flops, on upper branch nets whose wire runs
-# for hundreds of um (455 ps of clock-pin slew at the typical corner after routing). A register
-# on a net that also drives the next level of the tree, or whose clock pin reads over the limit
-# at the slow corner, gets a buffer of its own beside it, on the same net.
-proc buffer_slow_clock_sinks {limit master} {
-  set block [ord::get_db_block]
-  set lib_master [[ord::get_db] findMaster $master]
-  set added 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
-    set clock [sta::sta_to_db_pin $pin]
-    set inst [$clock getInst]
-    set net [$clock getNet]
-    set branch_net 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq [$inst getMaster]} continue
-      set load [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$load getMaster] getName]] || [string match clkbuf_sink_* [$load getName]]} continue
-      if {[[$load findITerm X] getNet] ne "NULL"} { set branch_net 1 }
-    }
-    if {!$branch_net && [get_property $pin slew_max] <= $limit} continue
-    set buffer [odb::dbInst_create $block $lib_master "clkbuf_sink_$added"]
-    set branch [odb::dbNet_create $block "clknet_sink_$added"]
-    $branch setSigType CLOCK
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $clock disconnect
-    $clock connect $branch
-    incr added
-  }
-  puts "clock buffers added beside lone sinks: $added"
 }

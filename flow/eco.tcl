@@ -67,7 +67,8 @@ proc route_changed_nets {before} {
 }
 
 # Timing rounds, each on the parasitics of the wires that the round before routed. A second
-# round repairs what the new wires of the first one changed.
+# round repairs what the new wires of the first one changed. Hold repair never takes setup
+# slack: a path that cannot meet both stays in the hold report.
 for {set round 1} {$round <= $::env(ECO_TIMING_ROUNDS)} {incr round} {
   if {$round > 1} { extract_routed_parasitics }
   set setup [corner_slack slow max]
@@ -79,18 +80,21 @@ for {set round 1} {$round <= $::env(ECO_TIMING_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   legalize_new_cells $old_cells
   route_changed_nets $before
 }
 
-# Antenna rounds on the final wires, until none is left. On detailed wires the repair takes one
-# iteration a round: with five, later iterations on its own jumpers reported 208 nets and added
-# 886 diodes for 13 nets.
+# Antenna rounds on the final wires, until none is left, each with electrical repair on the
+# wires of the round before, since diodes and rerouted nets add load. On detailed wires the
+# antenna repair takes one iteration a round: with five, later iterations on its own jumpers
+# reported 208 nets and added 886 diodes for 13 nets.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  extract_routed_parasitics
   set before [net_pins]
   set old_cells [cell_masters]
   global_route -start_incremental
+  repair_design
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $old_cells
   route_changed_nets $before
