@@ -73,7 +73,8 @@
       "+test=mixed +seed=6",
       "+test=resets +seed=7",
       "+test=resets +seed=8",
-      "+test=backpressure +seed=9"
+      "+test=backpressure +seed=9",
+      "+test=overrun +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

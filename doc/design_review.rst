@@ -64,8 +64,11 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        leaves it wrapping, and synthesis removes the unkept bit with its carry logic.
      - serious
      - Both products keep bit 15 in A0, and A1 ORs each into its own byte.
-     - ``test=scales,seed=4`` checks group 17 (scales 255 and 10, giving 142 and 15 at gain
-       200) and every other group of slot 0 at eight gains. The A1 case is not in the bench yet.
+     - ``test=scales,seed=4`` checks every group of slots 0 and 3 at eight gains. Group 17 of
+       slot 0 has the scales 255 and 10, which give 142 and 15 at gain 200 in A0 and 255 and
+       15 in A1. Group 17 of slot 3 has them the other way round, and group 18 of slot 0
+       overflows on both streams. The run expects the wrap, and with ``+revision=a1`` the
+       saturation, and each fails on the other revision's RTL.
    * - R7
      - About 220 groups are needed for 60 um coverage, and at 125 um2 a group they exceed 3%
        of the cell area.
@@ -93,8 +96,13 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        report.
      - minor
      - The flag clears only on the core reset.
-     - Not covered yet, since the flag exists only in A1. Every status report of the A0 runs
-       is checked for an overrun bit of 0.
+     - ``test=overrun,seed=10`` starts slot 2 while slot 1 is tracked, and compares status
+       word 1 with the model after each step. The flag must stay set through three status
+       reads, a MAC reset alone, a MAC reset that cuts a status report after its first status
+       word and one that drops a queued report, and only the core reset may clear it. Slot 3
+       then sets it again while its own tracking runs. With ``+revision=a1`` every run holds
+       each status report to the flag once a report has shown a slot waiting behind a tracked
+       one, and without it every report must show bit 31 at 0.
    * - R11
      - Rows A and B are about 2,140 um long with halos and fit only while the core is about
        2,180 um wide.

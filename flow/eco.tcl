@@ -48,22 +48,39 @@ proc legalize_new_cells {old_cells} {
 }
 
 # The incremental global route gives new guides to the changed nets and keeps the others. The
-# router then routes every net again from its guides: reading back its own wires stopped it on
-# a port net (DRT-1010, a non-orthogonal wire it had written itself).
+# router then routes the changed nets and the port nets again from their guides, and keeps
+# every other wire: routing all nets again in each round broke the antenna rule on a few new
+# nets each time. Port nets are always routed again, since reading back its own wires there
+# stopped the router (DRT-1010, a non-orthogonal wire it had written itself). If it stops all
+# the same, every net is routed again.
 proc route_changed_nets {before} {
-  set changed 0
+  set changed [dict create]
   dict for {name items} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-    incr changed
+    dict set changed $name 1
   }
-  puts "nets with new or moved pins: $changed"
+  puts "nets with new or moved pins: [dict size $changed]"
   global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
+  set cleared 0
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
+    if {![dict exists $changed [$net getName]] && ![llength [$net getBTerms]]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
   }
-  detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  puts "nets routed again: $cleared"
+  if {[catch {detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]} {
+    puts "detailed route on the changed nets stopped: $message"
+    foreach net [$::block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  }
 }
 
 # Timing rounds, each on the parasitics of the wires that the round before routed. A second

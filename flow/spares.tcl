@@ -1,25 +1,33 @@
-# Spare groups on a staggered grid, so that every place where a cell can stand has a complete group nearby
+# Spare groups laid out band by band, so that every place where a cell can stand has a complete group nearby
 source flow/common.tcl
 load_stage pdn
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set reach $::env(SPARE_REACH)
-set sample $::env(SPARE_SAMPLE)
+set reach [expr {$::env(SPARE_REACH) * $dbu}]
+set limit [expr {($::env(SPARE_REACH) - $::env(SPARE_MARGIN)) * $dbu}]
+set sample_step [expr {$::env(SPARE_SAMPLE) * $dbu}]
 
+# A group is measured at the mean of its cells' centres, which lies well west of the middle of
+# its run because the flop at the east end is wider than the five gates together.
 set masters {}
 set group_width 0
+set centre_sum 0.0
 foreach name $::env(SPARE_CELLS) {
   set master [[ord::get_db] findMaster $name]
   lappend masters $master
+  set centre_sum [expr {$centre_sum + $group_width + [$master getWidth] / 2.0}]
   incr group_width [$master getWidth]
 }
+set centre_offset [expr {$centre_sum / [llength $masters]}]
 
-# Where a cell can stand: every row left after the macro halos and the keep-out.
+# where a cell can stand
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
 }
+set site_width [lindex $rows 0 5]
+set end_room [expr {$::env(SPARE_END_ROOM) * $site_width}]
 
 # The spare flop clocks on clk_core and resets with the core registers, whose reset net drives
 # the most reset pins until placement buffers it.
@@ -34,71 +42,348 @@ set reset_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_loa
 set reset_net [$block findNet $reset_name]
 puts "spare flops on clock [$clock_net getName] and reset $reset_name"
 
-# A group fills one run of sites in one row. Its position is the centre of that run.
+# Samples on every row's midline, as the floorplan check takes them.
+set samples {}
+foreach row $rows {
+  lassign $row x0 x1 y0 y1
+  set y [expr {($y0 + $y1) / 2.0}]
+  for {set x $x0} {$x <= $x1} {incr x $sample_step} {
+    lappend samples [list $x $y]
+  }
+}
+
+# Groups are planned first and kept in buckets of the reach, so that a point looks at its own
+# bucket and the eight around it.
+set plan {}
+set buckets {}
 set taken {}
-proc free_run {row_index x_low} {
-  global taken group_width
-  if {![dict exists $taken $row_index]} { return 1 }
-  foreach used [dict get $taken $row_index] {
-    if {$x_low < [lindex $used 1] && [lindex $used 0] < $x_low + $group_width + $::env(SPARE_END_ROOM) * [lindex $::rows 0 5]} { return 0 }
+proc bucket_of {x y} {
+  return [expr {int(floor($x / $::reach))}],[expr {int(floor($y / $::reach))}]
+}
+proc nearest_group {x y} {
+  lassign [split [bucket_of $x $y] ,] bx by
+  set best 1e30
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [expr {$bx + $i}],[expr {$by + $j}]
+      if {![dict exists $::buckets $key]} continue
+      foreach number [dict get $::buckets $key] {
+        lassign [dict get $::plan $number] index x_low gx gy
+        set best [expr {min($best, hypot($gx - $x, $gy - $y))}]
+      }
+    }
+  }
+  return $best
+}
+proc free_run {index x_low} {
+  if {![dict exists $::taken $index]} { return 1 }
+  foreach used [dict get $::taken $index] {
+    if {$x_low < [lindex $used 1] && [lindex $used 0] < $x_low + $::group_width + $::end_room} { return 0 }
   }
   return 1
 }
+
+# A group fills one run of sites in one row, as near to (x, y) as the row and its neighbours allow.
 proc find_spot {x y} {
-  global rows group_width dbu
   set best {}
   set best_distance 1e30
-  set index 0
-  foreach row $rows {
+  set index -1
+  foreach row $::rows {
+    incr index
     lassign $row x0 x1 y0 y1 orient site_width
-    set x1 [expr {$x1 - $::env(SPARE_END_ROOM) * $site_width}]
+    set x1 [expr {$x1 - $::end_room}]
     set row_centre [expr {($y0 + $y1) / 2.0}]
     set dy [expr {abs($row_centre - $y)}]
-    if {$dy < $best_distance && $x1 - $x0 >= $group_width} {
-      foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
-        set want [expr {$x - $group_width / 2.0 + $step * $group_width}]
-        set want [expr {max($x0, min($x1 - $group_width, $want))}]
-        set x_low [expr {$x0 + int(($want - $x0) / $site_width) * $site_width}]
-        if {![free_run $index $x_low]} continue
-        set distance [expr {hypot($x_low + $group_width / 2.0 - $x, $row_centre - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best [list $index $x_low]
-        }
-        break
+    if {$dy >= $best_distance || $x1 - $x0 < $::group_width} continue
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8} {
+      set want [expr {$x - $::centre_offset + $step * $::group_width}]
+      set want [expr {max($x0, min($x1 - $::group_width, $want))}]
+      set x_low [expr {$x0 + int(($want - $x0) / $site_width) * $site_width}]
+      if {![free_run $index $x_low]} continue
+      set distance [expr {hypot($x_low + $::centre_offset - $x, $row_centre - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $index $x_low]
       }
+      break
     }
-    incr index
   }
   return $best
 }
 
-set groups {}
-set buckets {}
-set bucket_size [expr {$reach * $dbu}]
-proc add_group {spot} {
-  global rows block masters taken groups clock_net reset_net group_width
+# Open samples are kept in the same buckets.
+set open_samples {}
+foreach point $samples { dict lappend open_samples [bucket_of {*}$point] $point }
+set group_count 0
+proc plan_group {spot} {
   lassign $spot index x_low
-  lassign [lindex $rows $index] x0 x1 y0 y1 orient site_width
-  set number [llength $groups]
-  set tie_net [odb::dbNet_create $block spare_${number}_tie]
+  lassign [lindex $::rows $index] x0 x1 y0 y1
+  set gx [expr {$x_low + $::centre_offset}]
+  set gy [expr {($y0 + $y1) / 2.0}]
+  dict set ::plan $::group_count [list $index $x_low $gx $gy]
+  dict lappend ::buckets [bucket_of $gx $gy] $::group_count
+  incr ::group_count
+  dict lappend ::taken $index [list $x_low [expr {$x_low + $::group_width + $::end_room}]]
+  lassign [split [bucket_of $gx $gy] ,] bx by
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [expr {$bx + $i}],[expr {$by + $j}]
+      if {![dict exists $::open_samples $key]} continue
+      set still {}
+      foreach point [dict get $::open_samples $key] {
+        if {hypot([lindex $point 0] - $gx, [lindex $point 1] - $gy) > $::limit} { lappend still $point }
+      }
+      if {[llength $still]} {
+        dict set ::open_samples $key $still
+      } else {
+        dict unset ::open_samples $key
+      }
+    }
+  }
+}
+
+# Bands: the rows of one y range with the same span, where spans closer than twice the reach
+# (around the keep-out) count as one.
+set spans_by_row {}
+foreach row $rows {
+  lassign $row x0 x1 y0 y1
+  dict lappend spans_by_row "$y0 $y1" [list $x0 $x1]
+}
+set bands {}
+set open_bands {}
+foreach key [lsort -real -index 0 [dict keys $spans_by_row]] {
+  lassign $key y0 y1
+  set merged {}
+  foreach span [lsort -integer -index 0 [dict get $spans_by_row $key]] {
+    if {[llength $merged] && [lindex $span 0] - [lindex $merged end 1] < 2 * $reach} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  set next_open {}
+  foreach span $merged {
+    if {[dict exists $open_bands $span] && [lindex [dict get $bands [dict get $open_bands $span]] 3] == $y0} {
+      set number [dict get $open_bands $span]
+      dict set bands $number [lreplace [dict get $bands $number] 3 3 $y1]
+    } else {
+      set number [dict size $bands]
+      dict set bands $number [list {*}$span $y0 $y1]
+    }
+    dict set next_open $span $number
+  }
+  set open_bands $next_open
+}
+
+# Staggered lines across a band of the given length and height: the outer lines stand an edge
+# distance inside the band, the lines between them are evenly spaced, and every other line is
+# shifted by half a pitch. The edge distance is chosen for the longest pitch, and the line count
+# for the fewest groups.
+proc band_lattice {length height radius} {
+  set best {}
+  for {set lines 1} {$lines <= 12} {incr lines} {
+    if {$lines == 1} {
+      if {$height / 2.0 >= $radius} continue
+      set half_pitch [expr {sqrt($radius * $radius - $height * $height / 4.0)}]
+      set edge [expr {$height / 2.0}]
+      set spacing 0.0
+    } else {
+      set half_pitch 0.0
+      for {set i 0} {$i <= 200} {incr i} {
+        set edge_try [expr {$height / 2.0 * $i / 200}]
+        set spacing_try [expr {($height - 2 * $edge_try) / ($lines - 1)}]
+        if {$edge_try >= $radius || $spacing_try >= 2 * $radius} continue
+        set at_edge [expr {sqrt($radius * $radius - $edge_try * $edge_try)}]
+        set between [expr {sqrt(max(0.0, 2 * $spacing_try * $radius - $spacing_try * $spacing_try))}]
+        if {$between > $spacing_try} {
+          set between [expr {min(2 * $radius, $radius + sqrt($radius * $radius - $spacing_try * $spacing_try))}]
+        }
+        set candidate [expr {min($at_edge, $between)}]
+        if {$candidate > $half_pitch} {
+          set half_pitch $candidate
+          set edge $edge_try
+          set spacing $spacing_try
+        }
+      }
+      if {$half_pitch == 0.0} continue
+    }
+    set columns [expr {max(1, int(ceil($length / (2 * $half_pitch))))}]
+    set count [expr {$lines * $columns + $lines / 2}]
+    if {$best eq "" || $count < [lindex $best 0]} {
+      set best [list $count $lines $columns $edge $spacing]
+    }
+  }
+  return $best
+}
+
+# Largest band first. Each band covers what the bands before it left open: its box spans the rows
+# in which a third or more of its samples are still open, and the last few points go to the fill.
+# Lines are designed 1 um inside the limit because each snaps to the nearest row midline.
+set order [lsort -real -decreasing -index 1 [lmap {number band} $bands {
+  lassign $band x0 x1 y0 y1
+  list $number [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}]]
+set report_bands {}
+foreach item $order {
+  lassign [dict get $bands [lindex $item 0]] x0 x1 y0 y1
+  set total {}
+  set open {}
+  foreach point $samples {
+    lassign $point x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    dict incr total $y
+  }
+  dict for {key points} $open_samples {
+    foreach point $points {
+      lassign $point x y
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+      dict lappend open $y $x
+    }
+  }
+  set box_x0 1e30
+  set box_x1 -1e30
+  set box_y0 1e30
+  set box_y1 -1e30
+  dict for {y xs} $open {
+    if {3 * [llength $xs] < [dict get $total $y]} continue
+    set box_x0 [expr {min($box_x0, [tcl::mathfunc::min {*}$xs])}]
+    set box_x1 [expr {max($box_x1, [tcl::mathfunc::max {*}$xs])}]
+    set box_y0 [expr {min($box_y0, $y)}]
+    set box_y1 [expr {max($box_y1, $y)}]
+  }
+  if {$box_y1 < $box_y0} continue
+  set length [expr {$box_x1 - $box_x0}]
+  lassign [band_lattice $length [expr {$box_y1 - $box_y0}] [expr {$limit - $dbu}]] count lines columns edge spacing
+  set half_pitch [expr {$length / (2.0 * $columns)}]
+  set before [dict size $plan]
+  for {set line 0} {$line < $lines} {incr line} {
+    set y [expr {$lines == 1 ? ($box_y0 + $box_y1) / 2.0 : $box_y0 + $edge + $line * $spacing}]
+    for {set i [expr {1 - $line % 2}]} {$i <= 2 * $columns} {incr i 2} {
+      set spot [find_spot [expr {$box_x0 + $i * $half_pitch}] $y]
+      if {$spot ne ""} { plan_group $spot }
+    }
+  }
+  lappend report_bands [format "band %.1f..%.1f x %.1f..%.1f um, open %.1f x %.1f um: %d lines, edge %.1f um, spacing %.1f um, pitch %.1f um, %d groups" \
+    [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] [expr {$length / $dbu}] \
+    [expr {($box_y1 - $box_y0) / $dbu}] $lines [expr {$edge / $dbu}] [expr {$spacing / $dbu}] [expr {2 * $half_pitch / $dbu}] \
+    [expr {[dict size $plan] - $before}]]
+  puts [lindex $report_bands end]
+}
+set lattice_groups [dict size $plan]
+
+# Fill: for the first open sample, the free spot within reach that closes the most open samples.
+while {[dict size $open_samples]} {
+  lassign [lindex [dict values $open_samples] 0 0] px py
+  lassign [split [bucket_of $px $py] ,] bx by
+  set near {}
+  foreach i {-2 -1 0 1 2} {
+    foreach j {-2 -1 0 1 2} {
+      set key [expr {$bx + $i}],[expr {$by + $j}]
+      if {[dict exists $open_samples $key]} { lappend near {*}[dict get $open_samples $key] }
+    }
+  }
+  set best {}
+  set best_count 0
+  set index -1
+  foreach row $rows {
+    incr index
+    lassign $row x0 x1 y0 y1
+    set x1 [expr {$x1 - $end_room}]
+    set gy [expr {($y0 + $y1) / 2.0}]
+    if {abs($gy - $py) > $limit || $x1 - $x0 < $group_width} continue
+    for {set want [expr {$px - $limit - $centre_offset}]} {$want <= $px + $limit} {set want [expr {$want + 6 * $site_width}]} {
+      set x_low [expr {max($x0, min($x1 - $group_width, $want))}]
+      set x_low [expr {$x0 + int(($x_low - $x0) / $site_width) * $site_width}]
+      set gx [expr {$x_low + $centre_offset}]
+      if {hypot($gx - $px, $gy - $py) > $limit || ![free_run $index $x_low]} continue
+      set count 0
+      foreach point $near {
+        if {hypot([lindex $point 0] - $gx, [lindex $point 1] - $gy) <= $limit} { incr count }
+      }
+      if {$count > $best_count} {
+        set best_count $count
+        set best [list $index $x_low]
+      }
+    }
+  }
+  if {$best eq ""} { error "no room for a spare group near ([expr {$px / $dbu}], [expr {$py / $dbu}])" }
+  plan_group $best
+}
+set filled_groups [expr {[dict size $plan] - $lattice_groups}]
+
+# Drop every group whose samples all lie within reach of another, fewest samples first.
+set cover {}
+set group_samples {}
+set sample_index 0
+foreach point $samples {
+  lassign $point x y
+  lassign [split [bucket_of $x $y] ,] bx by
+  foreach i {-1 0 1} {
+    foreach j {-1 0 1} {
+      set key [expr {$bx + $i}],[expr {$by + $j}]
+      if {![dict exists $buckets $key]} continue
+      foreach number [dict get $buckets $key] {
+        lassign [dict get $plan $number] index x_low gx gy
+        if {hypot($gx - $x, $gy - $y) <= $limit} {
+          dict incr cover $sample_index
+          dict lappend group_samples $number $sample_index
+        }
+      }
+    }
+  }
+  incr sample_index
+}
+set dropped 0
+dict for {number group} $plan {
+  if {![dict exists $group_samples $number]} { dict set group_samples $number {} }
+}
+set by_size [lsort -integer -index 1 [lmap number [dict keys $plan] {
+  list $number [llength [dict get $group_samples $number]]
+}]]
+foreach item $by_size {
+  set number [lindex $item 0]
+  set needed 0
+  foreach index [dict get $group_samples $number] {
+    if {[dict get $cover $index] < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} continue
+  foreach index [dict get $group_samples $number] { dict incr cover $index -1 }
+  dict unset plan $number
+  incr dropped
+}
+
+# Every sample must still be within the limit.
+set buckets {}
+dict for {number group} $plan { dict lappend buckets [bucket_of [lindex $group 2] [lindex $group 3]] $number }
+set worst 0.0
+foreach point $samples { set worst [expr {max($worst, [nearest_group {*}$point])}] }
+if {$worst > $limit} { error [format "a sample is %.2f um from the nearest spare group" [expr {$worst / $dbu}]] }
+
+# groups, with every input tied low
+set count 0
+dict for {key group} $plan {
+  lassign $group index x_low
+  lassign [lindex $rows $index] x0 x1 y0 y1 orient
+  set tie_net [odb::dbNet_create $block spare_${count}_tie]
   set x $x_low
   foreach master $masters {
     set kind [string map {sg13g2_ ""} [$master getName]]
-    set inst [odb::dbInst_create $block $master spare_${number}_$kind]
+    set inst [odb::dbInst_create $block $master spare_${count}_$kind]
     $inst setOrient $orient
     $inst setLocation $x $y0
     $inst setPlacementStatus FIRM
     incr x [$master getWidth]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      set pin [$mterm getName]
       if {[$mterm getSigType] in {POWER GROUND}} continue
       if {[$mterm getIoType] eq "OUTPUT"} {
         if {$kind eq "tielo"} { $iterm connect $tie_net }
         continue
       }
-      switch $pin {
+      switch [$mterm getName] {
         CLK { $iterm connect $clock_net }
         RESET_B { $iterm connect $reset_net }
         SCD - SCE { }
@@ -106,95 +391,8 @@ proc add_group {spot} {
       }
     }
   }
-  dict lappend taken $index [list $x_low [expr {$x_low + $group_width + $::env(SPARE_END_ROOM) * $site_width}]]
-  set centre [list [expr {$x_low + $group_width / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-  lappend groups $centre
-  global buckets bucket_size
-  dict lappend buckets [expr {int(floor([lindex $centre 0] / $bucket_size))}],[expr {int(floor([lindex $centre 1] / $bucket_size))}] $centre
+  incr count
 }
-
-# Staggered grid, a little inside the reach so that the sampling cannot hide a gap. A grid point
-# over a macro or a halo gets no group of its own, and the gaps it leaves are filled below.
-set core [$block getCoreArea]
-set radius [expr {($reach - $sample / 2.0) * $dbu}]
-set step_x [expr {sqrt(3.0) * $radius}]
-set step_y [expr {1.5 * $radius}]
-set line 0
-for {set y [expr {[$core yMin] + $radius / 2.0}]} {$y < [$core yMax]} {set y [expr {$y + $step_y}]} {
-  set shift [expr {($line % 2) * $step_x / 2.0}]
-  for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax] + $step_x / 2.0} {set x [expr {$x + $step_x}]} {
-    set spot [find_spot $x $y]
-    if {$spot eq ""} continue
-    lassign [lindex $rows [lindex $spot 0]] x0 x1 y0 y1
-    set centre_x [expr {[lindex $spot 1] + $group_width / 2.0}]
-    if {hypot($centre_x - $x, ($y0 + $y1) / 2.0 - $y) < $radius / 3.0} { add_group $spot }
-  }
-  incr line
-}
-set lattice_groups [llength $groups]
-
-# samples over the rows, then a group for every sample still out of reach
-proc standing_samples {} {
-  global rows sample dbu
-  set points {}
-  set step [expr {$sample * $dbu}]
-  foreach row $rows {
-    lassign $row x0 x1 y0 y1
-    for {set x $x0} {$x <= $x1} {set x [expr {$x + $step}]} {
-      lappend points [list $x [expr {($y0 + $y1) / 2.0}]]
-    }
-    lappend points [list $x1 [expr {($y0 + $y1) / 2.0}]]
-  }
-  return $points
-}
-# Groups are kept in buckets of the reach, so a sample looks at its own bucket and the eight around it.
-proc nearest_group {point} {
-  global buckets bucket_size
-  lassign $point px py
-  set bx [expr {int(floor($px / $bucket_size))}]
-  set by [expr {int(floor($py / $bucket_size))}]
-  set best 1e30
-  foreach i {-1 0 1} {
-    foreach j {-1 0 1} {
-      if {![dict exists $buckets [expr {$bx + $i}],[expr {$by + $j}]]} continue
-      foreach group [dict get $buckets [expr {$bx + $i}],[expr {$by + $j}]] {
-        set distance [expr {hypot([lindex $group 0] - $px, [lindex $group 1] - $py)}]
-        if {$distance < $best} { set best $distance }
-      }
-    }
-  }
-  return $best
-}
-set points [standing_samples]
-set limit [expr {($reach - $sample / 2.0) * $dbu}]
-set added 1
-while {$added} {
-  set added 0
-  set open_points [lmap point $points {expr {[nearest_group $point] > $limit ? [list $point] : [continue]}}]
-  foreach point $open_points {
-    if {[nearest_group [lindex $point 0]] > $limit} {
-      # Aim at the middle of the uncovered samples around this one, so one group closes more of the gap.
-      lassign [lindex $point 0] px py
-      set sum_x 0.0
-      set sum_y 0.0
-      set count 0
-      foreach other $open_points {
-        lassign [lindex $other 0] ox oy
-        if {hypot($ox - $px, $oy - $py) <= $limit && [nearest_group [lindex $other 0]] > $limit} {
-          set sum_x [expr {$sum_x + $ox}]
-          set sum_y [expr {$sum_y + $oy}]
-          incr count
-        }
-      }
-      set spot [find_spot [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-      if {$spot eq ""} { error "no room for a spare group near $point" }
-      add_group $spot
-      incr added
-    }
-  }
-}
-set worst 0.0
-foreach point $points { set worst [expr {max($worst, [nearest_group $point])}] }
 
 # share of the standard-cell area
 set cell_area 0.0
@@ -204,19 +402,22 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set group_area [expr {$group_width * double([[lindex $masters 0] getHeight])}]
-set spare_area [expr {[llength $groups] * $group_area}]
+set spare_area [expr {$count * $group_area}]
 set share [expr {100.0 * $spare_area / $cell_area}]
 set report [open $stage_dir/spares.rpt w]
-puts $report "groups [llength $groups]"
+puts $report "groups $count"
 puts $report "lattice_groups $lattice_groups"
+puts $report "filled_groups $filled_groups"
+puts $report "dropped_groups $dropped"
 puts $report [format "group_area_um2 %.2f" [expr {$group_area / $dbu / $dbu}]]
 puts $report [format "spare_area_um2 %.1f" [expr {$spare_area / $dbu / $dbu}]]
 puts $report [format "share_pct %.2f" $share]
 puts $report [format "worst_distance_um %.2f" [expr {$worst / $dbu}]]
-puts $report "samples [llength $points]"
+puts $report "samples [llength $samples]"
+foreach line $report_bands { puts $report $line }
 close $report
-puts [format "spare groups: %d (%d on the grid), share %.2f%% of cell area, farthest sample %.1f um" \
-  [llength $groups] $lattice_groups $share [expr {$worst / $dbu}]]
+puts [format "spare groups: %d (%d on band lines, %d filled, %d dropped), share %.2f%% of cell area, farthest sample %.1f um" \
+  $count $lattice_groups $filled_groups $dropped $share [expr {$worst / $dbu}]]
 
 connect_supplies
 check_supplies

@@ -14,6 +14,7 @@ sys.path.insert(0, HERE)
 import codebook as codebook_model  # noqa: E402
 import combiner  # noqa: E402
 import jacobi  # noqa: E402
+import packets  # noqa: E402
 import sanya_model  # noqa: E402
 import tracker  # noqa: E402
 
@@ -485,11 +486,13 @@ def balanced_unitary(rng):
 
 def search_scales(rng, books, book, wanted_0, wanted_1):
     """A channel whose model scales are exactly (wanted_0, wanted_1), by bisection on the
-    second singular value (the scales are 32 sigma^2)."""
+    second singular value (the scales are 32 sigma^2). Book 3 carries the weaker mode first,
+    so there scale 1 follows the first singular value."""
+    strong, weak = (wanted_1, wanted_0) if book == 3 else (wanted_0, wanted_1)
     for _ in range(400):
         left = balanced_unitary(rng)
         right = balanced_unitary(rng)
-        first = 3.0 if wanted_0 == 255 else math.sqrt(wanted_0 / 32.0)
+        first = 3.0 if strong == 255 else math.sqrt(strong / 32.0)
         low, high = 0.0, min(first, 2.0)
         for _ in range(30):
             middle = (low + high) / 2
@@ -498,7 +501,7 @@ def search_scales(rng, books, book, wanted_0, wanted_1):
             _, _, scales = sanya_model.group_result(word, book, books)
             if scales & 0xFF == wanted_0 and scales >> 8 == wanted_1:
                 return word
-            if (scales >> 8) < wanted_1:
+            if (scales & 0xFF if book == 3 else scales >> 8) < weak:
                 low = middle
             else:
                 high = middle
@@ -506,8 +509,10 @@ def search_scales(rng, books, book, wanted_0, wanted_1):
 
 
 def scales(books, rng):
-    """One tracking of slot 0 whose groups cover the scale range; group 17 has the scales 255
-    and 10 that wrap to 142 and 15 at gain 200 in revision A0."""
+    """Trackings of slot 0 (book 0) and then slot 3 (book 3) whose groups cover the scale
+    range. Group 17 of slot 0 has the scales 255 and 10, which give 142 and 15 at gain 200 in
+    revision A0 and 255 and 15 in A1. Group 17 of slot 3 has them the other way round, and
+    group 18 of slot 0 (scales 252 and 189) overflows on both streams from gain 174 up."""
     model = Model(books)
     case = Case("scales", model)
     case.configure(0, 200, 0, 3)
@@ -515,10 +520,25 @@ def scales(books, rng):
         case.configure(slot, 33, slot, 3)
     words = [random_channel_word(rng) for _ in range(256)]
     words[17] = search_scales(rng, books, 0, 255, 10)
+    words[18] = matrix_word([127, 127, 0, 0, 0, 0, 110, 110])
     case.scheduled(0, 0, 3, in_order(words))
-    values = sorted(set(rows[2] for rows in case.trackings[0]))
-    print("scales: %d distinct scale words, group 17 has %04x" % (len(values), case.trackings[0][17][2]))
+
+    # Slot 3 draws from its own generator, so that the cases written after this one keep
+    # their contents.
+    other = random.Random(3)
+    words = [random_channel_word(other) for _ in range(256)]
+    words[17] = search_scales(other, books, 3, 10, 255)
+    case.scheduled(1, 3, 3, shuffled(other, words))
+
+    for number, slot in enumerate((0, 3)):
+        rows = case.trackings[number]
+        values = sorted(set(row[2] for row in rows))
+        overflowing = [sum(1 for row in rows if (row[2] >> (8 * stream)) & 0xFF >= 129) for stream in range(2)]
+        print("scales: slot %d has %d distinct scale words, group 17 has %04x, %d and %d groups overflow at gain 255"
+              % (slot, len(values), rows[17][2], overflowing[0], overflowing[1]))
     assert case.trackings[0][17][2] == 0x0AFF
+    assert case.trackings[1][17][2] == 0xFF0A
+    assert case.trackings[0][18][2] == 0xBDFC
     case.write()
 
 
@@ -605,6 +625,94 @@ def resets(books, rng):
     case.write()
 
 
+def overrun(books, rng):
+    """Slot 0 tracked alone, then slots 1 and 2 sounded back to back, so that slot 2 starts
+    while slot 1 is tracked. Status reads and MAC resets follow, then a core reset, and slot 3
+    is tracked alone and sounded again while its own tracking runs. Each extra setup word
+    after the first, which counts them, holds status word 1 bits [31:16] at one of the bench's
+    status checks, from the model's sequencer: revision A0 in [15:0] and A1 in [31:16]."""
+    model = Model(books)
+    case = Case("overrun", model)
+    for slot in range(4):
+        case.configure(slot, 60 + 40 * slot, slot, 2)
+    sequencer = packets.Sequencer()
+    decoder = packets.Decoder()
+    configuration = [packets.slot_config(slot, model.gain[slot], model.book[slot], model.shift[slot])
+                     for slot in range(4)] + [packets.control(True, True)]
+    decoder.feed_packets(configuration)
+    checks = []
+
+    def check():
+        word_a0 = sequencer.status(decoder, "A0")[0] >> 16
+        word_a1 = sequencer.status(decoder, "A1")[0] >> 16
+        checks.append((word_a1 << 16) | word_a0)
+
+    def sounding(slot, entries):
+        case.sounding(slot, entries)
+        sequencer.sounding_done(slot, decoder.tracking_enable)
+        sequencer.begin()
+
+    def complete():
+        sequencer.complete(1, [1])
+        sequencer.begin()
+
+    # a start with no slot tracked
+    check()
+    sounding(0, in_order([random_channel_word(rng) for _ in range(256)]))
+    case.track(0)
+    check()
+    complete()
+    check()
+
+    # slot 2 sounded while slot 1 is tracked, then status reads and a MAC reset alone
+    sounding(1, shuffled(rng, [random_channel_word(rng) for _ in range(256)]))
+    case.track(1)
+    sounding(2, in_order([random_channel_word(rng) for _ in range(256)]))
+    case.track(2)
+    check()
+    complete()
+    complete()
+    for _ in range(3):
+        check()
+    decoder.link_reset()
+    check()
+
+    # a MAC reset that cuts a status report after its first status word, and one that drops a
+    # status report waiting in the queue
+    check()
+    decoder.link_reset()
+    check()
+    decoder.link_reset()
+    check()
+
+    # the core reset alone, with configuration and control sent again
+    sequencer.core_reset()
+    decoder.core_reset()
+    model.tracker.reset()
+    decoder.feed_packets(configuration)
+    check()
+
+    # slot 3 tracked alone, then sounded again while its own tracking runs
+    sounding(3, shuffled(rng, [random_channel_word(rng) for _ in range(256)]))
+    case.track(3)
+    check()
+    sounding(3, filter_sounding(rng, model.tracker.channel[3], 2))
+    case.track(3)
+    check()
+    complete()
+    complete()
+    check()
+
+    flags = [(word >> 31) & 1 for word in checks]
+    print("overrun: %d status checks, A1 overrun bit %s" % (len(checks), "".join(str(flag) for flag in flags)))
+    assert not any(word & 0x8000 for word in checks), "revision A0 shows an overrun"
+    assert 0 < sum(flags) < len(flags)
+    print("overrun: %d of 256 groups of slot 3 differ between the old and the new H"
+          % differing_groups(case.trackings[3], case.trackings[4]))
+    case.extra = [len(checks)] + checks
+    case.write()
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser(description=__doc__)
@@ -624,6 +732,7 @@ def main():
     backpressure(books, rng)
     mixed(books, rng)
     resets(books, rng)
+    overrun(books, rng)
 
 
 def combine_vectors(rng):
@@ -639,7 +748,8 @@ def combine_vectors(rng):
         gain = rng.choice((rng.randint(0, 255), 0, 255, 200, 128))
         data = combiner.combine(matrix, tone)
         scale = combiner.llr_scale(scales, gain)
-        lines.append("%02x%04x%016x%012x%012x%04x" % (gain, scales, matrix, tone, data, scale))
+        saturated = combiner.llr_scale(scales, gain, "A1")
+        lines.append("%02x%04x%016x%012x%012x%04x%04x" % (gain, scales, matrix, tone, data, scale, saturated))
     write_lines("combine.hex", lines)
 
 

@@ -335,6 +335,23 @@ if __name__ == "__main__":
     fields = decode_status(*sequencer.status(decoder, "A1"))
     assert fields["pending"] == 0b0001 and fields["longest_group"] == 120
     assert fields["overrun"] and fields["errors"] == 3 and fields["completed_slot"] == 1
+    assert not decode_status(*sequencer.status(decoder, "A0"))["overrun"]
+
+    # overrun: set only by a start during a tracking, kept by status reads and the MAC reset
+    sequencer = Sequencer()
+    sequencer.sounding_done(2, True)
+    sequencer.begin()
+    sequencer.sounding_done(0, False)
+    assert not decode_status(*sequencer.status(decoder, "A1"))["overrun"]
+    sequencer.sounding_done(2, True)
+    assert decode_status(*sequencer.status(decoder, "A1"))["overrun"]
+    decoder.link_reset()
+    sequencer.complete(9000, [100])
+    sequencer.begin()
+    sequencer.complete(9000, [100])
+    assert decode_status(*sequencer.status(decoder, "A1"))["overrun"]
+    sequencer.core_reset()
+    assert not decode_status(*sequencer.status(decoder, "A1"))["overrun"]
 
     feedback = [(group * 0x01030507) & 0x3F3F3F3F for group in range(256)]
     report = feedback_report(2, feedback)

@@ -496,7 +496,7 @@ kinds = {function_of(cell) for cell in settings.get("SPARE_CELLS", "").split()}
 groups = {}
 for inst in block.getInsts():
     name = inst.getName()
-    if name.startswith("spare_"):
+    if name.startswith("spare_") and not name.startswith("spare_a1_"):
         number = name.split("_")[1]
         groups.setdefault(number, {})[function_of(inst.getMaster().getName())] = inst
 complete = []
