@@ -124,3 +124,4 @@ tcl:
 include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
+include flow/clock_check.mk

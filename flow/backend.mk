@@ -82,7 +82,7 @@ $(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/eco/done
 final: $(BUILD)/final/done
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and the
-# project's own scan, reset and floorplan checks on the final database.
+# project's own scan, reset, floorplan and clock tree checks on the final database.
 FINAL_ODB := $(BUILD)/final/final.odb
 signoff: $(BUILD)/final/done
 	status=0; \
@@ -92,4 +92,6 @@ signoff: $(BUILD)/final/done
 	scripts/sim_reset_x.sh $(FINAL_ODB) || status=1; \
 	scripts/sim_reset_x.sh selftest || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
 	exit $$status

@@ -1,0 +1,69 @@
+# Clock insertion and skew by clock, unit and port interface: make check-clock-tree
+
+# Budgets in ns, set for the slow corner. The fast corner is held to the same numbers.
+CLOCK_SKEW_BUDGET        := 0.35
+CLOCK_UNIT_SKEW_BUDGET   := 0.25
+CLOCK_INSERTION_BUDGET   := 2.2
+CLOCK_PORT_SPREAD_BUDGET := 0.30
+
+CLOCK_CHECK_CORNERS := slow fast
+CLOCK_CHECK_SDC     := flow/constraints/func.sdc flow/constraints/func_scan_off.sdc
+CLOCK_CHECK_CLOCKS  := clk_core clk_mac
+CLOCK_CHECK_PORTS   := fft est dmp mac_rx mac_tx
+CLOCK_UNIT_ARRAYS   := u_jacobi_array.g_engine
+CLOCK_CHECK_RUN     := openroad -no_init -no_splash -threads 4 -exit
+
+# One corner on one database: $(call clock_check,CORNER,DATABASE,REPORT_PREFIX,extracted|placement)
+clock_check = STAGE_DIR=$(dir $(3)) BUILD=$(BUILD) CLOCK_CHECK_CORNER=$(1) CLOCK_CHECK_LIBS="$($(1)_LIBS)" \
+  CLOCK_CHECK_RC_FACTOR=$($(1)_RC_FACTOR) CLOCK_CHECK_ODB=$(2) CLOCK_CHECK_PARASITICS=$(4) \
+  CLOCK_CHECK_REPORT=$(3)_$(1).rpt CLOCK_CHECK_SINKS=$(3)_$(1)_sinks.txt CLOCK_CHECK_SDC="$(CLOCK_CHECK_SDC)" \
+  CLOCK_CHECK_CLOCKS="$(CLOCK_CHECK_CLOCKS)" CLOCK_CHECK_PORTS="$(CLOCK_CHECK_PORTS)" \
+  CLOCK_UNIT_ARRAYS="$(CLOCK_UNIT_ARRAYS)" CLOCK_SKEW_BUDGET=$(CLOCK_SKEW_BUDGET) \
+  CLOCK_UNIT_SKEW_BUDGET=$(CLOCK_UNIT_SKEW_BUDGET) CLOCK_INSERTION_BUDGET=$(CLOCK_INSERTION_BUDGET) \
+  CLOCK_PORT_SPREAD_BUDGET=$(CLOCK_PORT_SPREAD_BUDGET) \
+  $(CLOCK_CHECK_RUN) scripts/check_clock_tree.tcl > $(3)_$(1).log 2>&1
+
+.PHONY: check-clock-tree check-clock-tree-selftest check-clock-tree-cts
+
+CLOCK_REPORTS := $(BUILD)/final/clock_tree
+check-clock-tree: $(BUILD)/final/done
+	status=0; \
+	$(foreach c,$(CLOCK_CHECK_CORNERS),rm -f $(CLOCK_REPORTS)_$(c).rpt; \
+	  $(call clock_check,$(c),$(FINAL_ODB),$(CLOCK_REPORTS),extracted) || status=1; \
+	  cat $(CLOCK_REPORTS)_$(c).rpt || { tail -20 $(CLOCK_REPORTS)_$(c).log; status=1; };) \
+	exit $$status
+
+# The clock tree right after it is built, on the placement estimate of its wires
+CTS_REPORTS := $(BUILD)/cts/clock_tree
+check-clock-tree-cts: $(BUILD)/cts/done
+	status=0; \
+	$(foreach c,$(CLOCK_CHECK_CORNERS),rm -f $(CTS_REPORTS)_$(c).rpt; \
+	  $(call clock_check,$(c),$(BUILD)/cts/cts.odb,$(CTS_REPORTS),placement) || status=1; \
+	  cat $(CTS_REPORTS)_$(c).rpt || { tail -20 $(CTS_REPORTS)_$(c).log; status=1; };) \
+	exit $$status
+
+# A copy with delay cells in front of one register of the largest unit that passes on the intact
+# layout at the slow corner must fail that unit's skew. Its new wires are not routed, so it must
+# also fail for the clock nets without parasitics.
+CLOCK_COPY        := $(BUILD)/final/clock_tree_delayed
+CLOCK_DELAY_CELL  := sg13g2_dlygate4sd3_1
+CLOCK_DELAY_COUNT := 2
+check-clock-tree-selftest: $(BUILD)/final/done
+	rm -f $(CLOCK_REPORTS)_slow.rpt $(CLOCK_REPORTS)_slow_sinks.txt $(CLOCK_COPY)_slow.rpt
+	-$(call clock_check,slow,$(FINAL_ODB),$(CLOCK_REPORTS),extracted)
+	grep "^clock tree at the slow corner" $(CLOCK_REPORTS)_slow.rpt
+	! grep "^FAIL  parasitics" $(CLOCK_REPORTS)_slow.rpt
+	unit=$$(awk '$$1 == "PASS" && $$2 == "unit_skew" && $$3 == "clk_core" && $$7 + 0 > most \
+	  { most = $$7 + 0; name = $$4 } END { print name }' $(CLOCK_REPORTS)_slow.rpt) && \
+	test -n "$$unit" && \
+	register=$$(awk -v unit="$$unit" '$$1 == "clk_core" && $$3 == unit && $$4 !~ /u_macro$$/ { print $$4; exit }' \
+	  $(CLOCK_REPORTS)_slow_sinks.txt) && \
+	echo "unit $$unit passes on the intact layout, delay cells go in front of $$register" && \
+	SOURCE_ODB=$(FINAL_ODB) COPY_ODB=$(CLOCK_COPY).odb REGISTER="$$register" DELAY_CELL=$(CLOCK_DELAY_CELL) \
+	  DELAY_COUNT=$(CLOCK_DELAY_COUNT) $(CLOCK_CHECK_RUN) scripts/delay_clock_pin.tcl > $(CLOCK_COPY)_edit.log 2>&1 && \
+	grep "in front of" $(CLOCK_COPY)_edit.log && \
+	! $(call clock_check,slow,$(CLOCK_COPY).odb,$(CLOCK_COPY),extracted) && \
+	awk -v unit="$$unit" '$$1 == "FAIL" && $$2 == "unit_skew" && $$3 == "clk_core" && $$4 == unit \
+	  { print; found = 1 } END { exit !found }' $(CLOCK_COPY)_slow.rpt && \
+	grep "^FAIL  parasitics .*clock_delay_net" $(CLOCK_COPY)_slow.rpt
+	@echo "the copy with delay cells on one clock pin fails as it must"

@@ -1,0 +1,294 @@
+# Clock insertion and skew of a layout at one corner, by clock, unit and port interface
+source flow/common.tcl
+set corner $::env(CLOCK_CHECK_CORNER)
+set report_file $::env(CLOCK_CHECK_REPORT)
+set lines {}
+set failures 0
+
+proc add_line {verdict figure clock name value budget detail} {
+  if {$verdict eq "FAIL"} { incr ::failures }
+  lappend ::lines [format "%-4s  %-13s %-8s %-28s %8s %8s  %s" $verdict $figure $clock $name $value $budget $detail]
+}
+
+proc judge {figure clock name value budget detail} {
+  set verdict [expr {$value <= $budget ? "PASS" : "FAIL"}]
+  add_line $verdict $figure $clock $name [format %.3f $value] [format %.3f $budget] $detail
+}
+
+proc finish {} {
+  set heading [format "%-4s  %-13s %-8s %-28s %8s %8s  %s" verdict figure clock "unit or port" ns budget detail]
+  set lines [linsert $::lines 0 $::title $heading]
+  lappend lines "clock tree at the $::corner corner: [expr {$::failures ? "FAIL in $::failures lines" : "PASS"}]"
+  set report [open $::report_file w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+# one corner per session
+foreach lib $::env(CLOCK_CHECK_LIBS) { read_liberty $lib }
+read_db $::env(CLOCK_CHECK_ODB)
+set ::clock_tree_built 1
+foreach sdc $::env(CLOCK_CHECK_SDC) { read_sdc $sdc }
+
+# parasitics
+if {$::env(CLOCK_CHECK_PARASITICS) eq "placement"} {
+  set_wire_parasitics
+  estimate_parasitics -placement
+  set title "clock tree of $::env(CLOCK_CHECK_ODB), $corner corner, placement estimate of the parasitics"
+} else {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -lef_res
+  set factor $::env(CLOCK_CHECK_RC_FACTOR)
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set spef [file rootname $report_file].spef
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    set title "clock tree of $::env(CLOCK_CHECK_ODB), $corner corner"
+    add_line FAIL parasitics - - - - "nothing extracted, the database is not routed"
+    finish
+  }
+  read_spef $spef
+  file delete $spef
+  set title "clock tree of $::env(CLOCK_CHECK_ODB), $corner corner, extracted parasitics with R and C times $factor"
+}
+
+# unit of a sink
+set array_patterns {}
+foreach array $::env(CLOCK_UNIT_ARRAYS) {
+  lappend array_patterns "^([string map {. \\. [ \\[ ] \\]} $array]\\\[\[0-9\]+\\\])\\."
+}
+proc unit_of {name} {
+  foreach pattern $::array_patterns {
+    if {[regexp $pattern $name -> unit]} { return $unit }
+  }
+  if {[string match spare_* $name]} { return spare }
+  if {[regexp {^([^.]+)\.} $name -> unit]} { return $unit }
+  return ""
+}
+
+# Synthesis names a register after the top-level wire that it drives, without its unit. Such a
+# register goes to the unit whose registers start most paths into its D input, or failing that,
+# end most paths from its output.
+proc unit_by_paths {inst} {
+  set votes [dict create]
+  set data [get_pins -of_objects $inst -filter "name == D"]
+  if {[llength $data]} {
+    foreach start [get_fanin -to $data -startpoints_only -only_cells -flat] {
+      set unit [unit_of [get_full_name $start]]
+      if {$unit ni {"" spare}} { dict incr votes $unit }
+    }
+  }
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  if {![dict size $votes] && [llength $outputs]} {
+    foreach end [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
+      set unit [unit_of [get_full_name $end]]
+      if {$unit ni {"" spare}} { dict incr votes $unit }
+    }
+  }
+  set best top
+  set best_count 0
+  dict for {unit count} $votes {
+    if {$count > $best_count} {
+      set best $unit
+      set best_count $count
+    }
+  }
+  return $best
+}
+
+# A clock pin held by a tie cell, such as an SRAM's BIST clock, is no sink.
+proc tied {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { return 0 }
+    }
+    return 1
+  }
+  return 0
+}
+
+# sinks: register and SRAM clock pins, latest rise arrival
+set clocks $::env(CLOCK_CHECK_CLOCKS)
+set sink_pins {}
+set clocked {}
+set sink_arrival {}
+set sink_lines {}
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set unreadable 0
+foreach clock $clocks {
+  set arrivals($clock) {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock == 1"] {
+    if {[tied $pin]} continue
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    dict set clocked $name 1
+    lappend sink_pins $pin
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) >= 1e6} {
+      incr unreadable
+      if {$unreadable <= 10} { add_line FAIL arrival $clock [get_full_name $pin] - - "no arrival, the clock does not reach it" }
+      continue
+    }
+    set unit [unit_of $name]
+    if {$unit eq ""} { set unit [unit_by_paths $inst] }
+    set macro [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
+    lappend arrivals($clock) [list $arrival $unit $macro $name]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    lappend sink_lines [format "%s %.3f %s %s %.1f %.1f" $clock $arrival $unit $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    dict set sink_arrival $name [list $clock $arrival]
+  }
+  if {![llength $arrivals($clock)]} {
+    add_line FAIL sinks $clock - - - "no register or SRAM clock pin with an arrival"
+  }
+}
+if {$unreadable > 10} { add_line FAIL arrival - - - - "[expr {$unreadable - 10}] more clock pins without an arrival" }
+
+# registers that no clock reaches
+set unclocked 0
+foreach inst [all_registers -edge_triggered] {
+  if {[dict exists $clocked [get_full_name $inst]]} continue
+  incr unclocked
+  if {$unclocked <= 10} { add_line FAIL sinks - [get_full_name $inst] - - "register without a clock" }
+}
+if {$unclocked > 10} { add_line FAIL sinks - - - - "[expr {$unclocked - 10}] more registers without a clock" }
+
+# Every net of the tree must carry parasitics. The tree is traced up from each sink through the
+# clock pin of a gate and the input of a buffer or inverter, to the clock port.
+set tree_nets [dict create]
+set pending {}
+foreach pin $sink_pins { lappend pending [[sta::sta_to_db_pin $pin] getNet] }
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "NULL"} continue
+  set net_name [string map {\\ ""} [$net getName]]
+  if {[dict exists $tree_nets $net_name]} continue
+  dict set tree_nets $net_name {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    dict set tree_nets $net_name [string map {\\ ""} "[$driver getName]/[[$iterm getMTerm] getName]"]
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input ne "NULL"} {
+      lappend pending [$clock_input getNet]
+      continue
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} { lappend pending [$input getNet] }
+    }
+  }
+  foreach bterm [$net getBTerms] { dict set tree_nets $net_name [$bterm getName] }
+}
+# The report lists each driver without parasitics, or with some of its loads missing, on a line
+# of its own indented by one space.
+sta::with_output_to_variable unannotated_report { report_parasitic_annotation -report_unannotated }
+set unannotated_drivers {}
+foreach line [split $unannotated_report \n] {
+  if {[regexp {^ (\S+)$} $line -> driver]} { dict set unannotated_drivers [string map {\\ ""} $driver] 1 }
+}
+set bare {}
+dict for {net driver} $tree_nets {
+  if {[dict exists $unannotated_drivers $driver]} { lappend bare $net }
+}
+if {![regexp {Found \d+ unannotated drivers} $unannotated_report]} {
+  add_line FAIL parasitics - - - - "the annotation report cannot be read"
+} elseif {[llength $bare]} {
+  add_line FAIL parasitics - - - - "[llength $bare] of [dict size $tree_nets] clock nets without parasitics: [lrange [lsort $bare] 0 9]"
+} else {
+  add_line PASS parasitics - - - - "all [dict size $tree_nets] clock nets annotated"
+}
+
+# insertion and skew per clock and unit
+set skew_budget $::env(CLOCK_SKEW_BUDGET)
+set unit_budget $::env(CLOCK_UNIT_SKEW_BUDGET)
+set insertion_budget $::env(CLOCK_INSERTION_BUDGET)
+proc summary {items} {
+  set times [lmap item $items { lindex $item 0 }]
+  set macros [tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]]
+  set min [tcl::mathfunc::min {*}$times]
+  set max [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list $min $mean $max [format "%d sinks (%d SRAM), arrival %.3f / %.3f / %.3f" \
+    [llength $times] $macros $min $mean $max]]
+}
+foreach clock $clocks {
+  if {![llength $arrivals($clock)]} continue
+  lassign [summary $arrivals($clock)] min mean max detail
+  judge insertion $clock all $max $insertion_budget $detail
+  judge skew $clock all [expr {$max - $min}] $skew_budget $detail
+
+  set register_times {}
+  foreach item $arrivals($clock) {
+    if {![lindex $item 2]} { lappend register_times [lindex $item 0] }
+  }
+  if {![llength $register_times]} { set register_times [list $mean] }
+  set register_mean($clock) [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+  set units [dict create]
+  foreach item $arrivals($clock) { dict lappend units [lindex $item 1] $item }
+  foreach unit [lsort [dict keys $units]] {
+    lassign [summary [dict get $units $unit]] min mean max detail
+    judge unit_skew $clock $unit [expr {$max - $min}] $unit_budget $detail
+  }
+}
+
+# port registers against the mean of their clock's registers
+set port_budget $::env(CLOCK_PORT_SPREAD_BUDGET)
+foreach interface $::env(CLOCK_CHECK_PORTS) {
+  set ports [get_ports -quiet ${interface}_*]
+  if {![llength $ports]} {
+    add_line FAIL port_distance - $interface - - "no port ${interface}_*"
+    continue
+  }
+  set cells {}
+  set inputs [get_ports -quiet ${interface}_* -filter "direction == input"]
+  set outputs [get_ports -quiet ${interface}_* -filter "direction == output"]
+  if {[llength $inputs]} { lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat] }
+  if {[llength $outputs]} { lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat] }
+  set by_clock [dict create]
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {![dict exists $sink_arrival $name]} continue
+    lassign [dict get $sink_arrival $name] clock arrival
+    dict set by_clock $clock $name $arrival
+  }
+  if {![dict size $by_clock]} {
+    add_line FAIL port_distance - $interface - - "no register on a path of ${interface}_*"
+    continue
+  }
+  dict for {clock registers} $by_clock {
+    set times [dict values $registers]
+    set min [tcl::mathfunc::min {*}$times]
+    set max [tcl::mathfunc::max {*}$times]
+    set mean $register_mean($clock)
+    set distance [expr {max($max - $mean, $mean - $min)}]
+    judge port_distance $clock $interface $distance $port_budget \
+      [format "%d registers, arrival %.3f to %.3f (spread %.3f), clock's register mean %.3f" \
+        [dict size $registers] $min $max [expr {$max - $min}] $mean]
+  }
+}
+
+# every sink with its arrival and place, for the tree's designer
+if {[info exists ::env(CLOCK_CHECK_SINKS)]} {
+  set listing [open $::env(CLOCK_CHECK_SINKS) w]
+  puts $listing "clock arrival_ns unit sink x_um y_um"
+  puts $listing [join $sink_lines \n]
+  close $listing
+}
+
+# earliest and latest sinks
+foreach clock $clocks {
+  set sorted [lsort -real -index 0 $arrivals($clock)]
+  foreach item [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
+    lassign $item arrival unit macro name
+    add_line info sink $clock $unit [format %.3f $arrival] - $name
+  }
+}
+
+finish
