@@ -1,53 +1,35 @@
 Integration notes
 =================
 
-sanya-bfrx is delivered as a hard block for flat placement in the chip. This page lists what
-the chip needs to know to place it, feed it and time it. Port behaviour is in the interface
+sanya-bfrx is delivered as a hard block for flat placement in the chip, in two revisions. A0
+is the block as closed, and A1 is a metal-only respin of A0. This page gives what the chip
+needs to place the block, feed it, time it and test it. Port behaviour is in the interface
 description, and the figures quoted here come from the runs listed in ``runs/``.
 
-Hand-off views
---------------
+A0 and A1
+---------
 
-``make handoff`` builds the views below from the final database into
-``build/sanya_bfrx/handoff``.
+A1 adds two changes to A0, both built from spare cells that A0 already places:
 
-.. list-table::
-   :header-rows: 1
+1. The two LLR scales saturate at 255 instead of wrapping when a scale product overflows.
+2. A sticky overrun flag in the status word is set when a slot starts while the engines are
+   still tracking the previous one. Only the core reset clears it.
 
-   * - view
-     - file
-   * - layout
-     - ``sanya_bfrx.gds``
-   * - abstract
-     - ``sanya_bfrx.lef``
-   * - timing, one file per corner
-     - ``sanya_bfrx_slow.lib``, ``sanya_bfrx_fast.lib``, ``sanya_bfrx_typ.lib``
-   * - netlist
-     - ``sanya_bfrx.v``
-   * - parasitics, one file per corner
-     - ``sanya_bfrx_slow.spef``, ``sanya_bfrx_typ.spef``, ``sanya_bfrx_fast.spef``
-   * - constraints
-     - ``func.sdc``, ``scan_shift.sdc``
-
-Each timing view is written in an OpenROAD session with only its own corner loaded, because
-with several corners loaded the fast view takes the slow corner's clock-to-output delays and
-hides hold misses at the chip level. The views are written from the functional constraints
-without ``set_driving_cell``, which would otherwise add the driver's delay to every arc. They
-list VDD and VSS as plain inputs with no capacitance, and the netlist leaves them unconnected.
-
-The parasitics come from the platform's IHP extraction rules, which hold one nominal model.
-The slow file scales resistance and capacitance by 1.11 and the fast file by 0.89, which is
-the spread that the sign-off extraction uses for this kit.
-
-The constraint files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which
-puts each port budget against the mean clock arrival at the block's registers. A chip-level
-run without that tool replaces those calls with ``-clock`` and the block's clock latency.
+No cell is added, moved, resized or removed, fill included, and the ports, pins, outline,
+clock tree and scan chains are those of A0. A1 therefore differs from A0 in the masks of
+Metal1 to Metal5, TopMetal1 and the vias between them (Via1 to Via4 and TopVia1), and in no
+other mask. ``make compare-layout`` checks this on the two GDS files. For every layer and
+datatype in either file it compares the flattened shapes by XOR, and it compares the
+placement of every cell that draws on any other layer (standard cells, fill, SRAMs and the
+cells inside them). It fails if a base layer or a placement differs, and it lists the metal
+and via layers that changed with their shape counts. A copy of A1 with one standard cell
+moved by one site must fail it, as the target shows each time it runs.
 
 Pins and outline
 ----------------
 
-The block is a rectangle of 1.6:1. Pins sit on Metal2 (north edge) and Metal3 (west and east
-edges):
+The block is a rectangle of 2299.2 x 1436.4 um (1.6:1). Pins sit on Metal2 on the north edge
+and on Metal3 on the west and east edges:
 
 .. list-table::
    :header-rows: 1
@@ -63,59 +45,133 @@ edges):
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 The north-east corner is taken by the codebook and feedback memories, so no pin lies there.
+The abstract has 312 pins, VDD and VSS among them.
 
 Process-monitor keep-out
 ------------------------
 
-A square of 70 x 70 um is left free for the chip's process monitor. Its centre lies at 40% of
-the die width from the west edge and 55% of its height from the south edge, inside the engine
-band, which is the block's densest logic. The block places no cell in it and draws no Metal1
-to Metal4 shape in it, power included. Metal5 and TopMetal1 straps cross it without vias. The
-chip places the monitor there and may route its connections on Metal1 to Metal4 inside the
-square.
+A square of 70 x 70 um is left free for the chip's process monitor, from (884.68, 755.02) to
+(954.68, 825.02) um in block coordinates. Its centre lies at 40% of the die width from the
+west edge and 55% of its height from the south edge, inside the engine band, which is the
+block's densest logic. The block places no cell in it and draws no Metal1 to Metal4 shape in
+it, power included, and the abstract carries an obstruction on each of these layers there.
+Metal5 and TopMetal1 straps cross it without vias. The chip places the monitor there and may
+route its connections on Metal1 to Metal4 inside the square.
 
 Power
 -----
 
 The block's supply pins VDD and VSS are its TopMetal1 straps, which run north to south over
-the whole die. TopMetal2 is left empty for the chip. The static IR-drop figure is computed
-with the block fed only where a chip-level TopMetal2 grid would reach it: straps running east
-to west, VDD and VSS alternating, 150 um from one strap of a rail to the next and 10 um wide,
-the first VDD strap 37.5 um above the block's south edge, with a via stack at every crossing
-of a TopMetal1 strap of the same net. A chip grid with a coarser pitch gives a larger drop
-than the figure in ``runs/``. The limit is 3% per rail for the block, and the chip's own drop
-down to TopMetal2 comes on top of it.
+the whole die. They are 4 um wide, and each rail has one every 50 um, the VSS straps halfway
+between the VDD straps. TopMetal2 is left empty for the chip.
+
+The static IR-drop figure assumes that the chip's TopMetal2 grid feeds the block, and only
+there. That grid is taken as straps running east to west, VDD and VSS alternating, 150 um
+from one strap of a rail to the next and 10 um wide, with the first VDD strap centred 37.5 um
+above the block's south edge and each VSS strap 75 um above its VDD strap. Every crossing of
+such a strap with a TopMetal1 strap of the same net is a feed point with a via stack. The
+points are written by ``flow/power_sources.py`` from the final database into the sign-off
+configuration. A chip grid with a coarser pitch, narrower straps or fewer vias gives a larger
+drop than the figure in ``runs/``. The limit is 3% per rail for the block, and the chip's own
+drop down to TopMetal2 comes on top of it.
 
 Clocks and resets
 -----------------
 
 ``clk_core`` (137.5 MHz) and ``clk_mac`` (100 MHz) are asynchronous to each other, and every
-path between them is bounded by ``set_max_delay`` in the block's constraints. Both resets are
-asynchronous, active low and synchronized inside the block. ``rst_core_n`` must last at least
-40 ns and ``rst_mac_n`` at least 29.1 ns, as derived in the interface description.
+path between them is bounded by ``set_max_delay`` in the block's constraints. Each clock has
+its own tree inside the block, and the tree of ``clk_core`` balances the fourteen SRAM clock
+pins with the registers. Both resets are asynchronous, active low and synchronized inside the
+block. ``rst_core_n`` must last at least 40 ns and ``rst_mac_n`` at least 29.1 ns, as derived
+in the interface description. Each reset port is bounded by one period of its own clock.
 
-Port budgets in functional mode count from the mean clock arrival at the block's registers:
-2.9 ns of input delay on the FFT and estimator inputs and on ``dmp_ready``, 3.3 ns of output
-delay on the demapper outputs and on ``fft_ready`` and ``est_ready``, and 5.0 ns each way on
-the MAC link. In scan shift every port has 10 ns each way. The block assumes an
-``sg13g2_buf_4`` driving each input and 20 fF on each output.
+Port budgets
+------------
+
+In functional mode the FFT and estimator inputs, ``dmp_ready``, ``scan_en`` and ``test_mode``
+have 2.9 ns of input delay, and the demapper outputs, ``fft_ready`` and ``est_ready`` 3.3 ns of
+output delay, all on ``clk_core``. The MAC link has 5.0 ns each way on ``clk_mac``. In scan
+shift every port has 10 ns each way. The block assumes an ``sg13g2_buf_4`` driving each input
+and 20 fF on each output.
+
+The budgets count from the clock's arrival at the block's registers, not from the clock port.
+The flow's constraints name a reference register for each clock, the one whose clock arrival
+lies nearest the mean over all registers at every corner. The hand-off constraints write that
+arrival in as numbers. Setup takes the late arrival and hold the early one, both with the 5%
+derates. Each input delay grows by the arrival and each output delay shrinks by it, so that,
+for example, the FFT inputs get ``-max 6.0817`` and ``-min 2.8082`` at the slow corner.
+
+The arrivals of run r11's final database, with the hand-off parasitics, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean over the registers (ns)
+     - reference register, early / late (ns)
+   * - ``clk_core``
+     - slow
+     - 2.9949
+     - 2.8082 / 3.1817
+   * - ``clk_core``
+     - typical
+     - 1.9702
+     - 1.8408 / 2.0995
+   * - ``clk_core``
+     - fast
+     - 1.3752
+     - 1.2807 / 1.4697
+   * - ``clk_mac``
+     - slow
+     - 0.6461
+     - 0.6025 / 0.6897
+   * - ``clk_mac``
+     - typical
+     - 0.4137
+     - 0.3844 / 0.4431
+   * - ``clk_mac``
+     - fast
+     - 0.2810
+     - 0.2601 / 0.3019
+
+The arrivals are the same in both modes. They change with every new layout, so the hand-off
+constraints are written again from each final database.
 
 Test
 ----
 
-Scan uses eight chains. Chains 0 to 6 run on ``clk_core`` and chain 7 on ``clk_mac``, and no
-chain mixes the clocks. ``test_mode`` high opens every clock gate, bypasses the reset
-synchronizers (the reset ports then reach the registers directly) and holds every SRAM
-disabled. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` high. The chain lengths are
-in the scan run's report (``make sim-scan-shift``).
+Every flop is a scan flop, on one of eight chains. Chains 0 to 6 run on ``clk_core`` and chain
+7 on ``clk_mac``, and no chain mixes the clocks. In run r11 the chains hold 968, 967, 969, 966,
+967, 967 and 967 registers on ``clk_core`` and 341 on ``clk_mac``. The spare flops of A1 are on
+the core chains already.
 
-Scan and reset simulations
---------------------------
+.. list-table::
+   :header-rows: 1
 
-Two Icarus runs cover what the sign-off command does not measure. Both use the kit's cell
-and SRAM models. Icarus evaluates the flip-flop models in zero time, so a register behind a
-clock gate or clock buffer would take data that changed at the same edge. We therefore give
-every register output 0.1 ns in a copy of the netlist before simulating it.
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - mission
+     - 0
+     - 0
+     - 137.5 MHz and 100 MHz
+   * - scan shift
+     - 1
+     - 1
+     - both 25 MHz
+
+``test_mode`` high opens every clock gate, bypasses the reset synchronizers (the reset ports
+then reach the registers directly) and holds every SRAM disabled. It stays high for a whole
+scan session. Capture runs with ``scan_en`` low and ``test_mode`` high. The hand-off
+constraints cover mission and scan shift, and the step from shift to capture is not timed as
+a mode of its own.
+
+Two Icarus runs cover what the sign-off command does not measure. Both use the kit's cell and
+SRAM models. Icarus evaluates the flip-flop models in zero time, so a register behind a clock
+gate or clock buffer would take data that changed at the same edge. We therefore give every
+register output 0.1 ns in a copy of the netlist before simulating it.
 
 The scan shift run (``make sim-scan-shift``) writes the netlist of the placed or final
 database and traces each chain from ``scan_in[k]`` through the SCD and Q pins of its
@@ -138,3 +194,57 @@ RTL, the synthesized netlist and the scan-stitched netlist.
 Each run has a self-test that must fail. ``make sim-scan-shift-selftest`` ties one SCD pin of
 chain 0 low in a copy of the netlist. ``make sim-reset-x-selftest`` ties high the reset of a
 register that feeds a control output and holds its own value.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below from each revision's final database, into
+``build/sanya_bfrx/handoff`` for A0 and ``build/sanya_bfrx_a1/handoff`` for A1
+(``make handoff-a0`` and ``make handoff-a1`` build one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``sanya_bfrx.gds``
+   * - abstract
+     - ``sanya_bfrx.lef``
+   * - netlist
+     - ``sanya_bfrx.v``
+   * - timing model, one per corner
+     - ``sanya_bfrx_slow.lib``, ``sanya_bfrx_typ.lib``, ``sanya_bfrx_fast.lib``
+   * - parasitics, one per corner
+     - ``sanya_bfrx_slow.spef``, ``sanya_bfrx_typ.spef``, ``sanya_bfrx_fast.spef``
+   * - constraints, one per mode and corner
+     - ``sanya_bfrx_func_slow.sdc`` and so on for ``func`` and ``scan_shift`` at ``slow``,
+       ``typ`` and ``fast``
+
+The layout is the final GDS as it stands. The abstract is written by OpenROAD from the final
+database and is checked to carry VDD and VSS on TopMetal1 only and to cover the keep-out on
+Metal1 to Metal4. The netlist leaves out the cells without a signal pin (fill and decap) and
+leaves VDD and VSS unconnected.
+
+The parasitics come from the platform's IHP extraction rules, which hold one nominal model.
+The slow file scales resistance and capacitance by 1.11 and the fast file by 0.89, which is
+the spread that the sign-off extraction uses for this kit. Each timing model is written in an
+OpenROAD session with only its own corner loaded, because with several corners loaded the
+fast model takes the slow corner's clock-to-output delays and hides hold misses at the chip
+level. The models are written from the flow's functional constraints without
+``set_driving_cell``, which would otherwise add the driver's delay to every arc, and they list
+VDD and VSS as plain inputs with no capacitance. A plain OpenSTA reads each model back and
+holds its pins to the abstract's.
+
+The constraints are those of the sign-off modes. ``func`` is the functional mode with
+``scan_en`` held low, and ``scan_shift`` holds ``scan_en`` and ``test_mode`` high. They read in
+any SDC reader without the sign-off tool. ``flow/handoff_sdc.tcl`` writes them in an OpenROAD
+session with the final database, the corner's Liberty files and the hand-off parasitics. It
+reads the flow's constraints, measures the arrival at each clock's reference register and
+writes the budgets with that arrival added. A plain OpenSTA then reads the hand-off netlist,
+parasitics and the new file, and the slack at every port, setup and hold, must equal the slack
+under the flow's constraints within 2 ps. The slow corner read with the fast corner's file
+must fail this comparison. On run r11's database the largest difference over the 614 port
+slacks of each mode and corner is below 0.1 ps. The worst port slack there is -1.772 ns of
+setup at ``dmp_ready`` in ``func`` at the slow corner, which is the setup miss listed in
+``signoff/pending`` (-1.866 ns with the sign-off's own extraction).

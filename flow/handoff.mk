@@ -1,10 +1,9 @@
-# Hand-off views of sanya_bfrx from the final database: make handoff
+# Hand-off views of both revisions from their final databases: make handoff
 
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_LOGS    := $(HANDOFF)/logs
+A1_BUILD        ?= build/$(DESIGN)_a1
 HANDOFF_THREADS := 4
-HANDOFF_SDC     := flow/constraints/func.sdc flow/constraints/scan_shift.sdc
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func scan_shift
 TYPICAL_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
@@ -17,45 +16,93 @@ typ_RC_FACTOR  := 1.0
 fast_LIBS      := $(FAST_LIBS)
 fast_RC_FACTOR := 0.89
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v) \
-                 $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(c).lib $(HANDOFF)/$(DESIGN)_$(c).spef) \
-                 $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)))
-HANDOFF_RUN   := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+# constraints of each mode as sign-off reads them
+func_SDC       := flow/constraints/func.sdc flow/constraints/func_scan_off.sdc
+scan_shift_SDC := flow/constraints/scan_shift.sdc
+HANDOFF_SDC_TOLERANCE := 0.002
 
-.PHONY: handoff
-handoff: $(HANDOFF)/done
+HANDOFF_RUN := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/done
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/final.gds $@
+# The rules for one revision: $(1) is its build folder, $(2) the target that leaves final.odb
+# and final.gds in $(1)/final.
+define HANDOFF_RULES
+$(1)/handoff/$(DESIGN).gds: $(2)
+	@mkdir -p $(1)/handoff
+	cp $(1)/final/final.gds $$@
 
-$(HANDOFF)/%.sdc: flow/constraints/%.sdc
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(1)/handoff/$(DESIGN).lef $(1)/handoff/$(DESIGN).v &: $(2) flow/common.tcl flow/handoff.tcl
+	@mkdir -p $(1)/handoff/logs
+	@echo "== handoff $(1): abstract and netlist"
+	@STAGE_DIR=$(1)/handoff BUILD=$(1) $(HANDOFF_RUN) flow/handoff.tcl > $(1)/handoff/logs/abstract.log 2>&1 \
+	  || { tail -20 $(1)/handoff/logs/abstract.log; exit 1; }
+	@$(PYTHON) flow/check_log.py $(1)/handoff/logs/abstract.log
+	@grep -E "^(obstruction|abstract)" $(1)/handoff/logs/abstract.log
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final/done flow/common.tcl flow/handoff.tcl
-	@mkdir -p $(HANDOFF_LOGS)
-	@echo "== handoff abstract and netlist"
-	@STAGE_DIR=$(HANDOFF) BUILD=$(BUILD) $(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_LOGS)/abstract.log; exit 1; }
-	@$(PYTHON) flow/check_log.py $(HANDOFF_LOGS)/abstract.log
-	@grep -E "^(obstruction|abstract)" $(HANDOFF_LOGS)/abstract.log
-
-# One session for each corner, then a plain OpenSTA that must parse the model it wrote
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final/done $(HANDOFF)/$(DESIGN).lef \
+# one session for each corner, then a plain OpenSTA that must parse the model it wrote
+$(1)/handoff/$(DESIGN)_%.lib $(1)/handoff/$(DESIGN)_%.spef: $(2) $(1)/handoff/$(DESIGN).lef \
     flow/common.tcl flow/handoff_corner.tcl flow/handoff_readback.tcl $(SDC_FILE)
-	@mkdir -p $(HANDOFF_LOGS)
-	@echo "== handoff $* corner"
-	@CORNER=$* CORNER_LIBS="$($*_LIBS)" RC_FACTOR=$($*_RC_FACTOR) STAGE_DIR=$(HANDOFF) BUILD=$(BUILD) \
-	  $(HANDOFF_RUN) flow/handoff_corner.tcl > $(HANDOFF_LOGS)/$*.log 2>&1 \
-	  && $(PYTHON) flow/check_log.py $(HANDOFF_LOGS)/$*.log \
-	  && LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib LEF=$(HANDOFF)/$(DESIGN).lef \
-	     sta -no_init -no_splash -exit flow/handoff_readback.tcl > $(HANDOFF_LOGS)/$*_readback.log 2>&1 \
-	  && ! grep -E "WARNING|ERROR|Error" $(HANDOFF_LOGS)/$*_readback.log \
-	  || { tail -n 5 $(HANDOFF_LOGS)/$*.log $(HANDOFF_LOGS)/$*_readback.log 2>/dev/null; \
-	       rm -f $(HANDOFF)/$(DESIGN)_$*.lib $(HANDOFF)/$(DESIGN)_$*.spef; exit 1; }
-	@tail -1 $(HANDOFF_LOGS)/$*_readback.log
+	@mkdir -p $(1)/handoff/logs
+	@echo "== handoff $(1): $$* corner"
+	@CORNER=$$* CORNER_LIBS="$$($$*_LIBS)" RC_FACTOR=$$($$*_RC_FACTOR) STAGE_DIR=$(1)/handoff BUILD=$(1) \
+	  $(HANDOFF_RUN) flow/handoff_corner.tcl > $(1)/handoff/logs/$$*.log 2>&1 \
+	  && $(PYTHON) flow/check_log.py $(1)/handoff/logs/$$*.log \
+	  && LIBERTY=$(1)/handoff/$(DESIGN)_$$*.lib LEF=$(1)/handoff/$(DESIGN).lef \
+	     sta -no_init -no_splash -exit flow/handoff_readback.tcl > $(1)/handoff/logs/$$*_readback.log 2>&1 \
+	  && ! grep -E "WARNING|ERROR|Error" $(1)/handoff/logs/$$*_readback.log \
+	  || { tail -n 5 $(1)/handoff/logs/$$*.log $(1)/handoff/logs/$$*_readback.log 2>/dev/null; \
+	       rm -f $(1)/handoff/$(DESIGN)_$$*.lib $(1)/handoff/$(DESIGN)_$$*.spef; exit 1; }
+	@tail -1 $(1)/handoff/logs/$$*_readback.log
 
-$(HANDOFF)/done: $(HANDOFF_VIEWS)
-	@ls -l $^
-	@touch $@
+# Constraints of one mode at one corner (the stem is MODE_CORNER), written with the clock
+# arrival as numbers, then read by a plain OpenSTA on the netlist and parasitics of the
+# hand-off, which must give the port slacks of the flow's constraints.
+$(1)/handoff/$(DESIGN)_%.sdc: $(2) $(1)/handoff/$(DESIGN).v $(foreach c,$(HANDOFF_CORNERS),$(1)/handoff/$(DESIGN)_$(c).spef) \
+    flow/common.tcl flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl $(sort $(foreach m,$(HANDOFF_MODES),$($(m)_SDC)))
+	@mkdir -p $(1)/handoff/logs
+	@echo "== handoff $(1): $$* constraints"
+	@MODE=$$(call handoff_mode,$$*) CORNER=$$(call handoff_corner,$$*) \
+	  CORNER_LIBS="$$($$(call handoff_corner,$$*)_LIBS)" MODE_SDC="$$($$(call handoff_mode,$$*)_SDC)" \
+	  STAGE_DIR=$(1)/handoff BUILD=$(1) $(HANDOFF_RUN) flow/handoff_sdc.tcl > $(1)/handoff/logs/$$*_sdc.log 2>&1 \
+	  && $(PYTHON) flow/check_log.py $(1)/handoff/logs/$$*_sdc.log \
+	  && CORNER=$$(call handoff_corner,$$*) CORNER_LIBS="$$($$(call handoff_corner,$$*)_LIBS)" HANDOFF=$(1)/handoff \
+	     SDC=$$@ PORT_SLACKS=$(1)/handoff/logs/$$*_ports.txt TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	     sta -no_init -no_splash -exit flow/handoff_sdc_check.tcl > $(1)/handoff/logs/$$*_sdc_check.log 2>&1 \
+	  && ! grep -E "WARNING|ERROR|Error" $(1)/handoff/logs/$$*_sdc_check.log \
+	  || { tail -n 5 $(1)/handoff/logs/$$*_sdc.log $(1)/handoff/logs/$$*_sdc_check.log 2>/dev/null; rm -f $$@; exit 1; }
+	@grep "^arrival" $(1)/handoff/logs/$$*_sdc.log
+	@tail -1 $(1)/handoff/logs/$$*_sdc_check.log
+
+# The slow corner read with the fast corner's constraints must fail the slack comparison.
+$(1)/handoff/done: $(addprefix $(1)/handoff/$(DESIGN),.gds .lef .v) \
+    $(foreach c,$(HANDOFF_CORNERS),$(1)/handoff/$(DESIGN)_$(c).lib $(1)/handoff/$(DESIGN)_$(c).spef) \
+    $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(1)/handoff/$(DESIGN)_$(m)_$(c).sdc))
+	@CORNER=slow CORNER_LIBS="$(slow_LIBS)" HANDOFF=$(1)/handoff SDC=$(1)/handoff/$(DESIGN)_func_fast.sdc \
+	  PORT_SLACKS=$(1)/handoff/logs/func_slow_ports.txt TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+	  sta -no_init -no_splash -exit flow/handoff_sdc_check.tcl > $(1)/handoff/logs/wrong_corner_check.log 2>&1; \
+	  test $$$$? -ne 0 && grep "moves the slack of" $(1)/handoff/logs/wrong_corner_check.log
+	@echo "the slow corner with the fast corner's constraints fails as it must"
+	@ls -l $$^
+	@touch $$@
+endef
+
+$(eval $(call HANDOFF_RULES,$(BUILD),$(BUILD)/final/done))
+$(eval $(call HANDOFF_RULES,$(A1_BUILD),$(A1_BUILD)/final/done))
+
+.PHONY: handoff handoff-a0 handoff-a1
+handoff-a0: $(BUILD)/handoff/done
+handoff-a1: $(A1_BUILD)/handoff/done
+handoff: handoff-a0 handoff-a1
+
+# A1 against A0 layer by layer, then a copy of A1 with one cell moved, which must fail
+COMPARE := $(A1_BUILD)/compare
+.PHONY: compare-layout
+compare-layout: $(BUILD)/final/done $(A1_BUILD)/final/done
+	@mkdir -p $(COMPARE)
+	$(PYTHON) scripts/compare_layout.py $(BUILD)/final/final.gds $(A1_BUILD)/final/final.gds > $(COMPARE)/a0_a1.log 2>&1; \
+	  status=$$?; cat $(COMPARE)/a0_a1.log; exit $$status
+	$(PYTHON) scripts/layout_copy.py moved_cell $(A1_BUILD)/final/final.gds $(COMPARE)/moved_cell.gds
+	! $(PYTHON) scripts/compare_layout.py $(BUILD)/final/final.gds $(COMPARE)/moved_cell.gds > $(COMPARE)/moved_cell.log 2>&1
+	grep "^FAIL .* is new in" $(COMPARE)/moved_cell.log
+	@echo "the copy of A1 with one cell moved fails as it must"
