@@ -276,16 +276,131 @@ Spare groups
 
 A group is the smallest complete set for the A1 changes: one ``sg13g2_sdfrbpq_1`` on the core
 clock, the core reset and a scan chain, one ``sg13g2_tielo``, and one each of NAND2, NOR2,
-OR2 and INV, about 100 um2 in all. Every place of the core where a cell can stand must lie
+OR2 and INV, 99.8 um2 in all. Every place of the core where a cell can stand must lie
 within 60 um of a complete group. Macros, halos and the keep-out are left out of that
 measure, because the middle of two back-to-back macro strips is 139 um from any cell site
-and no logic can change there. A staggered grid on about 2.0 mm2 of rows needs about 220
-groups, and the edges and channels between macros need more. Run r05 placed 347 groups, with
-the farthest cell place 55.6 um from a group, and the groups took 3.66% of the cell area. With
-the route gap in row D, run r11 needs 363 groups (57.9 um, 3.84% at placement). The
-3% target and the coverage pull against each other, so coverage is kept and the share is
-listed as a miss. Spares are placed with the logic, before the clock tree and scan stitching,
-and only their inputs are tied.
+and no logic can change there. A group is measured at the mean of its cells' centres, which
+lies 7.1 um from its west end because the flop at the east end is wider than the five gates
+together. The flow designs for 57 um, so that the small shifts of later stages stay within
+the 60 um.
+
+The groups are laid out band by band. Between the macro rows the rows form bands: the engine
+band (382 um of rows, around the keep-out), the combiner band (170 um), the MAC band (136 um),
+the open west part of row E and east part of row D, and small pieces in the route gaps of
+rows A to D and at the ends of row C. In a band, ``k`` lines of groups run east to west. The
+outer lines stand ``e`` inside the band's outer row midlines, the lines are ``d`` apart, and
+every other line is shifted by half the pitch ``p``. A point at the band's edge is within the
+reach ``r`` when ``(p/2)^2 + e^2 <= r^2``, and a point between two lines when
+``((p/2)^2 + d^2) / (2 max(p/2, d)) <= r``. For each band the flow picks ``e`` for the longest
+pitch and ``k`` for the fewest groups, with ``r`` 1 um inside the 57 um because each line
+snaps to the nearest row. The lines with the extra group stand at both ends of the band, so
+the row ends are covered. Bands are taken largest first, and each one covers only the rows in
+which a third or more of its points are still open after the bands before it. A few groups
+then fill the points still open where bands meet and at the edges of the keep-out, and a
+group whose points all lie within reach of other groups is dropped.
+
+A trial of this layout on the floorplan of run r11, taken to detailed placement, gave these
+bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - rows left open (um)
+     - lines
+     - ``e`` (um)
+     - ``d`` (um)
+     - ``p`` (um)
+     - groups
+   * - engine band
+     - 2,255 x 378
+     - 5
+     - 25.5
+     - 81.7
+     - 98.0
+     - 117
+   * - combiner band
+     - 2,255 x 166
+     - 2
+     - 37.0
+     - 92.3
+     - 83.5
+     - 55
+   * - MAC band
+     - 2,255 x 132
+     - 2
+     - 25.5
+     - 81.4
+     - 98.0
+     - 47
+   * - row E, west part
+     - 1,030 x 117
+     - 2
+     - 20.5
+     - 76.2
+     - 103.0
+     - 21
+   * - row D, east part
+     - 520 x 121
+     - 2
+     - 21.8
+     - 77.4
+     - 86.7
+     - 13
+   * - gap of rows B and C
+     - 165 x 250
+     - 3
+     - 34.3
+     - 90.4
+     - 82.5
+     - 7
+   * - row C, west and east ends
+     - 220 x 102 each
+     - 1
+     - 51.0
+     -
+     - 44.0
+     - 10
+   * - gap of row A
+     - 165 x 125
+     - 2
+     - 23.1
+     - 78.6
+     - 82.5
+     - 5
+   * - gap of row D
+     - 105 x 121
+     - 3
+     - 2.1
+     - 58.4
+     - 105.0
+     - 4
+   * - filled where bands meet
+     -
+     -
+     -
+     -
+     -
+     - 8
+
+The trial placed 287 groups, none dropped, with the farthest cell place 56.9 um from a group.
+With the A1 cluster below they take 28,889 um2, or 3.09% of the 935,024 um2 of cells at
+placement. Run r11, with a generic staggered grid and filled holes, needed 363 groups
+(57.9 um, 3.84% at placement and 3.35% on the final layout). A perfect hexagonal grid at 57 um
+would need about 227 groups on the 1.92 mm2 of rows, but a band only a few lines high loses
+much of each outer line's reach beyond its edge, and the four wide bands alone take 240
+groups. So the 3% target is still missed at placement by a small margin. Coverage is kept,
+and the share is listed as a miss with its figure. The clock tree and timing repair add
+cells later, so the share on the final layout will be lower (not yet measured for this layout).
+
+Revision A1 gets a small cluster of its own, placed after global placement and before scan
+stitching: eight ``sg13g2_or2_1`` beside each stream's scale product bits 7 to 15, and one
+``sg13g2_sdfrbpq_1`` with one ``sg13g2_a21o_1`` (``X = A1 A2 + B1``, the flag's D = Q or
+(``slot_start`` and ``jobs_running``)) beside the sequencer's status registers. Each of the
+three sets has its own tie-low. The cells are named ``spare_a1_<kind>_<n>`` and count in the
+share. The flop clocks and resets like the groups' flops and joins a scan chain. The groups
+are placed before global placement and the cluster right after it, both before the clock tree
+and scan stitching, and only their inputs are tied.
 
 Scan
 ----
