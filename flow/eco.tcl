@@ -48,11 +48,18 @@ proc legalize_new_cells {old_cells} {
 }
 
 # The incremental global route gives new guides to the changed nets and keeps the others. The
-# router then routes the changed nets and the port nets again from their guides, and keeps
-# every other wire: routing all nets again in each round broke the antenna rule on a few new
-# nets each time. Port nets are always routed again, since reading back its own wires there
-# stopped the router (DRT-1010, a non-orthogonal wire it had written itself). If it stops all
-# the same, every net is routed again.
+# router then routes the changed nets, the port nets and the SRAM pin nets again from their
+# guides, and keeps every other wire: routing all nets again in each round broke the antenna
+# rule on a few new nets each time. Reading back its own wires at ports and at the SRAMs'
+# off-grid pins stopped the router (DRT-1010, a non-orthogonal wire it had written itself).
+# If it stops all the same, every net is routed again.
+proc macro_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
 proc route_changed_nets {before} {
   set changed [dict create]
   dict for {name items} [net_pins] {
@@ -64,7 +71,7 @@ proc route_changed_nets {before} {
   set cleared 0
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
-    if {![dict exists $changed [$net getName]] && ![llength [$net getBTerms]]} continue
+    if {![dict exists $changed [$net getName]] && ![llength [$net getBTerms]] && ![macro_net $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -188,8 +188,15 @@ module config_sequencer (
   logic [31:0] status_word1;
   logic [31:0] status_word2;
 
-  // Bit 31 is held for the revision A1 overrun flag and reads 0 here.
-  assign status_word1 = {1'b0, auto_feedback, tracking_enable, completed_slot, tracked_slot,
+  // Bit 31 is held for the revision A1 overrun flag. A tie cell drives it, not a constant, so
+  // that synthesis keeps its path through the transmit FIFO apart from the first-word flag.
+  logic overrun_reserved;
+
+  sg13g2_tielo u_overrun_reserved (
+    .L_LO (overrun_reserved)
+  );
+
+  assign status_word1 = {overrun_reserved, auto_feedback, tracking_enable, completed_slot, tracked_slot,
                          running, pending, slot_valid, completed_cycles};
   assign status_word2 = {8'd0, error_count, completed_longest};
 
