@@ -23,7 +23,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One tie cell for each constant load, and no ABC buffers.
+# One tie cell for each constant load, and no ABC buffers. Tie cells that the RTL places itself
+# (u_overrun_reserved, which revision A1 replaces with its overrun flag) keep their one load and
+# their name.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [string match *u_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 remove_buffers
