@@ -125,3 +125,4 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/clock_check.mk
+include eco/a1.mk

@@ -433,6 +433,46 @@ Clocks and resets
 The engine array, the tracker and the combiner have their own clock gates, and an idle engine
 is gated. Both resets assert asynchronously and release synchronously in their own domain.
 
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the north edge and reaches about 6,700 clock pins in three placement
+bands separated by the macro rows. The tree builder works below the port with clusters of at
+most eight sinks, the kit's fanout limit, and buffers every 200 um. Each clock gate is placed at
+the centre of the registers that it gates, so that its subtree starts beside them. The SRAM
+clock pins are taken off before the tree and hung on the nearest register leaf afterwards,
+because the builder would otherwise give them a macro tree of their own that arrives early.
+After the tree, gated subtrees, leaves and lone sinks that arrive more than 80 ps before the
+mean get a buffer or delay cell at their driver. ``clk_mac`` serves 341 registers under the MAC
+pins and needs none of this.
+
+The budgets below follow from the port budgets and the timing margins. Port budgets count from
+the mean clock arrival at the registers, and sign-off holds every port register within 0.5 ns
+of that mean. We keep 0.2 ns of that for the difference between our extraction and sign-off's,
+and so give each interface's registers 0.3 ns. An input register later than the mean needs
+hold delay on its port, and on ``dmp_ready`` that delay also sits in the path to the ``dmp_``
+outputs. The same 0.5 ns bounds the skew across the whole clock, and 0.3 ns the skew inside
+one unit, where most short register-to-register paths lie. The late derate of 5% applies to
+every clock path that launch and capture do not share, so 3 ns of insertion costs up to about
+0.3 ns of setup, about the setup uncertainty. That sets the insertion budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, each corner
+     - budget
+   * - port interface registers, largest distance from the clock's mean arrival
+     - 0.30 ns
+   * - skew inside one unit
+     - 0.30 ns
+   * - skew over all registers and SRAMs of one clock
+     - 0.50 ns
+   * - insertion, latest clock pin
+     - 3.0 ns
+
+``make signoff`` measures these on the final layout with extracted parasitics
+(``scripts/check_clock_tree.tcl``), and fails over a budget.
+
 Revision A1
 -----------
 

@@ -81,9 +81,11 @@ $(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/eco/done
 
 final: $(BUILD)/final/done
 
-# Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, and the
-# project's own scan, reset, floorplan and clock tree checks on the final database.
+# Whole sign-off from a clean checkout: every stage of A0 to GDS, A1 by its ECO on A0's final
+# database, the sign-off command on both, the project's own scan, reset, floorplan and clock tree
+# checks on both final databases, and the layout comparison of the two.
 FINAL_ODB := $(BUILD)/final/final.odb
+A1_FINAL_ODB = $(A1_BUILD)/final/final.odb
 signoff: $(BUILD)/final/done
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
@@ -94,4 +96,11 @@ signoff: $(BUILD)/final/done
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
+	$(MAKE) --no-print-directory a1-signoff || status=1; \
+	scripts/sim_scan_shift.sh $(A1_FINAL_ODB) || status=1; \
+	scripts/sim_reset_x.sh $(A1_FINAL_ODB) || status=1; \
+	$(CHECK_FLOORPLAN) --odb $(A1_FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree FINAL_ODB=$(A1_FINAL_ODB) CLOCK_REPORTS=$(A1_BUILD)/final/clock_tree \
+	  || status=1; \
+	$(MAKE) --no-print-directory compare-layout || status=1; \
 	exit $$status

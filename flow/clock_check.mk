@@ -1,9 +1,10 @@
 # Clock insertion and skew by clock, unit and port interface: make check-clock-tree
 
-# Budgets in ns, set for the slow corner. The fast corner is held to the same numbers.
-CLOCK_SKEW_BUDGET        := 0.35
-CLOCK_UNIT_SKEW_BUDGET   := 0.25
-CLOCK_INSERTION_BUDGET   := 2.2
+# Budgets in ns, derived in the specification (Clock tree), set for the slow corner. The fast
+# corner is held to the same numbers.
+CLOCK_SKEW_BUDGET        := 0.50
+CLOCK_UNIT_SKEW_BUDGET   := 0.30
+CLOCK_INSERTION_BUDGET   := 3.0
 CLOCK_PORT_SPREAD_BUDGET := 0.30
 
 CLOCK_CHECK_CORNERS := slow fast
