@@ -109,16 +109,14 @@ for {set round 1} {$round <= $::env(ECO_TIMING_ROUNDS)} {incr round} {
   route_changed_nets $before
 }
 
-# Antenna rounds on the final wires, until none is left, each with electrical repair on the
-# wires of the round before, since diodes and rerouted nets add load. On detailed wires the
-# antenna repair takes one iteration a round: with five, later iterations on its own jumpers
-# reported 208 nets and added 886 diodes for 13 nets.
+# Antenna rounds on the final wires, until none is left. On detailed wires the repair takes one
+# iteration a round: with five, later iterations on its own jumpers reported 208 nets and added
+# 886 diodes for 13 nets. Electrical repair stays in the timing rounds: a wire buffer that it
+# added in an antenna round had no pin access, and the router stopped (DRT-0073, run r12).
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  extract_routed_parasitics
   set before [net_pins]
   set old_cells [cell_masters]
   global_route -start_incremental
-  repair_design
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $old_cells
   route_changed_nets $before

@@ -25,14 +25,17 @@ foreach inst [$block getInsts] {
 
 # One tie cell for each constant load, and no ABC buffers. Tie cells that the RTL places itself
 # (u_overrun_reserved, which revision A1 replaces with its overrun flag) keep their one load and
-# their name.
+# their name. They are held only for the tie repair, since a held cell gets no supply connection.
+set rtl_ties {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [string match *u_* [$inst getName]]} {
     $inst setDoNotTouch 1
+    lappend rtl_ties $inst
   }
 }
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+foreach inst $rtl_ties { $inst setDoNotTouch 0 }
 remove_buffers
 
 # outline
