@@ -37,7 +37,7 @@ place_PREVIOUS        := detail_place
 synth_TOOL        = yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl >/dev/null
 OPENROAD_TOOL     = $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: all ci tcl clean check-floorplan check-floorplan-copies check-floorplan-final early $(STAGES) FORCE
+.PHONY: all ci tcl clean check-floorplan check-floorplan-copies check-floorplan-final check-dout check-dout-selftest early $(STAGES) FORCE
 all: place
 
 # A stage reruns when the hash of its scripts, its settings and the stage before it changes, not on file dates.
@@ -108,6 +108,18 @@ check-floorplan-final: $(BUILD)/final/done
 	$(CHECK_FLOORPLAN) --odb $(BUILD)/final/final.odb
 	$(MAKE) --no-print-directory check-floorplan-copies SOURCE_ODB=$(BUILD)/final/final.odb COPIES=$(BUILD)/final
 	grep "(delay)$$" $(BUILD)/final/broken_chain_cut.log
+
+# SRAM output registers within about 100 um of their pins, on the final database and on a copy
+# with one such register moved 300 um away, which must fail
+check-dout: $(BUILD)/final/done
+	$(CHECK_FLOORPLAN) --dout --odb $(BUILD)/final/final.odb > $(BUILD)/final/check_dout.log 2>&1; \
+	  status=$$?; grep -E "A_DOUT|^FAIL|floorplan check" $(BUILD)/final/check_dout.log; exit $$status
+
+check-dout-selftest: $(BUILD)/final/done
+	$(OPENROAD_PY) scripts/bad_copy.py far_dout $(BUILD)/final/final.odb $(BUILD)/final/far_dout.odb
+	! $(CHECK_FLOORPLAN) --dout --odb $(BUILD)/final/far_dout.odb > $(BUILD)/final/far_dout.log 2>&1
+	grep "um from its A_DOUT pin, target 100" $(BUILD)/final/far_dout.log
+	@echo "the copy with an SRAM output register moved away fails as it must"
 
 early: $(BUILD)/detail_place/done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/detail_place.odb

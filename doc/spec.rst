@@ -486,3 +486,10 @@ A1 changes metal only. Its two changes are designed in from A0:
    and the status word has a reserved bit that reads 0. A1 takes one spare scan flop as a
    sticky flag (D = Q or (``slot_start`` and ``jobs_running``)), cleared only by the core
    reset, and drives the reserved bit from it.
+
+A tie cell (``u_config_sequencer.u_overrun_reserved``) drives the reserved bit in A0, not a
+constant. With a constant 0 there, bit 31 of every transmit word equals the first-word flag,
+and synthesis stored both in one register in each transmit FIFO entry and on the MAC side, so
+no spare could have set the bit alone (A1 trial on run r11). The floorplan keeps the tie cell
+and its one load through the tie repair, and A1 moves that load to the flag. This is an RTL
+change after the freeze, with the trial as its reason: it adds nine flops and about 490 cells.

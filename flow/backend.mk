@@ -82,8 +82,8 @@ $(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/eco/done
 final: $(BUILD)/final/done
 
 # Whole sign-off from a clean checkout: every stage of A0 to GDS, A1 by its ECO on A0's final
-# database, the sign-off command on both, the project's own scan, reset, floorplan and clock tree
-# checks on both final databases, and the layout comparison of the two.
+# database, the sign-off command on both, the project's own scan, reset, floorplan, SRAM output
+# and clock tree checks on both final databases, and the layout comparison of the two.
 FINAL_ODB := $(BUILD)/final/final.odb
 A1_FINAL_ODB = $(A1_BUILD)/final/final.odb
 signoff: $(BUILD)/final/done
@@ -94,6 +94,8 @@ signoff: $(BUILD)/final/done
 	scripts/sim_reset_x.sh $(FINAL_ODB) || status=1; \
 	scripts/sim_reset_x.sh selftest || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-dout || status=1; \
+	$(MAKE) --no-print-directory check-dout-selftest || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
 	$(MAKE) --no-print-directory a1-signoff || status=1; \

@@ -1,6 +1,6 @@
 """Copies of a database with one fault each, for the floorplan check to show what it catches.
 
-openroad -python -exit scripts/bad_copy.py {broken_chain|stray_wires|chain_repeaters} SOURCE.odb COPY.odb
+openroad -python -exit scripts/bad_copy.py {broken_chain|stray_wires|chain_repeaters|far_dout} SOURCE.odb COPY.odb
 """
 import sys
 
@@ -78,6 +78,17 @@ elif fault == "chain_repeaters":
             iterm.disconnect()
             iterm.connect(net)
         print(f"scan_in[{chain}] passes {' '.join(cells)} to {len(loads)} pins")
+
+# The register behind one SRAM output moved 300 um away from the pin.
+elif fault == "far_dout":
+    sram = next(inst for inst in block.getInsts() if inst.getMaster().isBlock())
+    pin = next(iterm for iterm in sram.getITerms()
+               if iterm.getMTerm().getName().startswith("A_DOUT") and iterm.getNet() is not None)
+    load = next(iterm.getInst() for iterm in pin.getNet().getITerms() if iterm.isInputSignal())
+    x, y = load.getLocation()
+    step = 300 * tech.getDbUnitsPerMicron()
+    load.setLocation(x + step if x + step < block.getCoreArea().xMax() else x - step, y)
+    print(f"moved {load.getName()} behind {sram.getName()}/{pin.getMTerm().getName()} by 300 um")
 
 else:
     sys.exit(f"unknown fault {fault}")

@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--odb")
 parser.add_argument("--def", dest="def_file")
 parser.add_argument("--floorplan-report", help="report of the floorplan stage, for the starting utilization")
+parser.add_argument("--dout", action="store_true", help="also hold every SRAM output register within 100 um of its pin")
 args = parser.parse_args()
 
 failures = []
@@ -533,6 +534,26 @@ spare_area = area_of(inst for inst in cells if inst.getName().startswith("spare_
 share = 100 * spare_area / cell_area if cell_area else 0
 notes.append(f"spare groups {len(complete)}, farthest cell place {um(worst):.1f} um, {spare_area:.0f} um2 or "
              f"{share:.2f}% of the cell area" + (" (target 3%, a miss)" if share > 3 else ""))
+
+# SRAM outputs: the register behind every A_DOUT pin within about 100 um of the pin, repeaters
+# such as hold delay cells counted as wire. Unused outputs (the feedback bank's two spare bits
+# of each byte) have no load.
+dout_reach = 100 * dbu
+for inst in macros if args.dout else []:
+    farthest = 0.0
+    for iterm in inst.getITerms():
+        if not iterm.getMTerm().getName().startswith("A_DOUT") or iterm.getNet() is None:
+            continue
+        found, px, py = iterm.getAvgXY()
+        loads = [item[1] for item in loads_through_repeaters(iterm.getNet()) if item[0] == "pin"]
+        for load in loads:
+            box = load.getInst().getBBox()
+            distance = abs((box.xMin() + box.xMax()) / 2 - px) + abs((box.yMin() + box.yMax()) / 2 - py)
+            if distance > farthest:
+                farthest, far_load = distance, load
+    if farthest > dout_reach:
+        fail(f"{inst.getName()}: {far_load.getInst().getName()} stands {um(farthest):.1f} um from its A_DOUT pin, target 100")
+    notes.append(f"{inst.getName()}: farthest A_DOUT register {um(farthest):.1f} um")
 
 for line in notes:
     print(line)
