@@ -48,46 +48,23 @@ proc legalize_new_cells {old_cells} {
 }
 
 # The incremental global route gives new guides to the changed nets and keeps the others. The
-# router then routes the changed nets, the port nets and the SRAM pin nets again from their
-# guides, and keeps every other wire: routing all nets again in each round broke the antenna
-# rule on a few new nets each time. Reading back its own wires at ports and at the SRAMs'
-# off-grid pins stopped the router (DRT-1010, a non-orthogonal wire it had written itself).
-# If it stops all the same, every net is routed again.
-proc macro_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
-  }
-  return 0
-}
-
+# router then routes every net again from its guides. Reading back its own wires stopped it at
+# ports and at the SRAMs' off-grid pins (DRT-1010, a non-orthogonal wire it had written itself),
+# and with those nets routed again too, it left nets open (DRT-0206, run r15) after 20 minutes.
 proc route_changed_nets {before} {
-  set changed [dict create]
+  set changed 0
   dict for {name items} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-    dict set changed $name 1
+    incr changed
   }
-  puts "nets with new or moved pins: [dict size $changed]"
+  puts "nets with new or moved pins: $changed"
   global_route -end_incremental -congestion_report_file $::stage_dir/congestion.rpt
-  set cleared 0
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
-    if {![dict exists $changed [$net getName]] && ![llength [$net getBTerms]] && ![macro_net $net]} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "nets routed again: $cleared"
-  if {[catch {detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]} {
-    puts "detailed route on the changed nets stopped: $message"
-    foreach net [$::block getNets] {
-      if {[$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-  }
+  detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
 # Timing rounds, each on the parasitics of the wires that the round before routed. A second
