@@ -12,6 +12,13 @@ foreach inst [$block getInsts] {
   if {$master eq "sg13g2_inv_1" && ![info exists resized]} { set resized $inst }
   if {[string match sg13g2_fill_* $master] && ![info exists removed]} { set removed $inst }
 }
+
+# a database before fill loses one NOR2 instead
+if {![info exists removed]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_nor2_1"} { set removed $inst ; break }
+  }
+}
 lassign [$moved getLocation] x y
 $moved setLocation [expr {$x + 480}] $y
 $resized swapMaster [[ord::get_db] findMaster sg13g2_inv_2]

@@ -52,21 +52,42 @@ proc distance_um {a b} {
   return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / $::dbu}]
 }
 
-# spare groups: each kind's cell, and whether it is still free (inputs on the group's tie net)
-set groups [dict create]
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> number kind]} continue
-  dict set groups $number $kind $inst
+proc mean_point {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
+
+# Spare cells: the A1 cluster (spare_a1_<kind>_<n>) and the groups (spare_<n>_<kind>)
+set groups [dict create]
+set cluster [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_a1_(.+)_(\d+)$} [$inst getName] -> kind number]} {
+    dict set cluster $kind $number $inst
+  } elseif {[regexp {^spare_(\d+)_(.+)$} [$inst getName] -> number kind]} {
+    dict set groups $number $kind $inst
+  }
+}
+puts "A1 cluster: [join [lmap kind [dict keys $cluster] {string cat [dict size [dict get $cluster $kind]] " " $kind}] ", "]"
+
+# A spare is free while every logic input sits on a spare tie net.
 proc spare_free {inst} {
-  regexp {^spare_(\d+)_} [$inst getName] -> number
-  set input_pins [expr {[string match *sdfrbpq* [[$inst getMaster] getName]] ? {D} : {A B A1 A2}}]
+  if {[dict exists $::used [$inst getName]]} { return 0 }
   foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {$pin ni $input_pins} continue
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "spare_${number}_tie"} { return 0 }
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
+    if {[$iterm getNet] eq "NULL" || ![regexp {^spare_(\d+_tie|a1_tie_\d+)$} [[$iterm getNet] getName]]} { return 0 }
   }
   return 1
+}
+proc cluster_cell {kind number} {
+  if {![dict exists $::cluster $kind $number]} { return "" }
+  set inst [dict get $::cluster $kind $number]
+  return [expr {[spare_free $inst] ? $inst : ""}]
 }
 set used [dict create]
 set report [open $stage_dir/eco_a1.rpt w]
@@ -78,8 +99,7 @@ proc nearest_group {point kinds} {
   dict for {number members} $::groups {
     set complete 1
     foreach kind $kinds {
-      if {![dict exists $members $kind] || [dict exists $::used "spare_${number}_$kind"]
-          || ![spare_free [dict get $members $kind]]} {
+      if {![dict exists $members $kind] || ![spare_free [dict get $members $kind]]} {
         set complete 0
         break
       }
@@ -95,214 +115,7 @@ proc nearest_group {point kinds} {
   return [list $best $best_distance]
 }
 
-# A spare gate takes its inputs from the nets given and drives its output net. Spare gates are
-# dont_touch from placement on, so the flag is lifted for the edit and set again.
-set changed_nets {}
-set gates_by_change [dict create]
-proc take_spare {change number kind inputs output point} {
-  set inst [dict get $::groups $number $kind]
-  dict set ::used [$inst getName] $change
-  dict lappend ::gates_by_change $change $inst
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  foreach {pin net} [concat $inputs [list [output_pin $inst] $output]] {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq $net} continue
-    if {[$iterm getNet] ne "NULL"} {
-      lappend ::changed_nets [$iterm getNet]
-      $iterm disconnect
-    }
-    $iterm connect $net
-    lappend ::changed_nets $net
-  }
-  $inst setDoNotTouch $touch
-  set line [format "spare %s for %s at %.1f um: %s" [$inst getName] $change [distance_um $point [centre $inst]] \
-    [join [lmap {pin net} $inputs {string cat $pin "=" [$net getName]}] " "]]
-  puts $line
-  puts $::report $line
-  return $inst
-}
-
-proc create_net {name} {
-  if {[$::block findNet $name] ne "NULL"} { error "net $name exists already" }
-  return [odb::dbNet_create $::block $name]
-}
-
-# Functional loads of a register output: every pin but the scan input of the next chain link.
-proc move_functional_loads {from to} {
-  set moved 0
-  foreach iterm [$from getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-    $iterm disconnect
-    $iterm connect $to
-    incr moved
-  }
-  if {$moved == 0} { error "[$from getName] has no functional load" }
-  lappend ::changed_nets $from $to
-  return $moved
-}
-
-# Change 1: each stream's scale byte ORs in bit 15 of its product. An OR2 takes a bit where
-# one is near, else a NOR2 and an INV of one group.
-if {"saturation" in $changes} {
-  puts "saturation of the LLR scales"
-  foreach stream {0 1} {
-    set overflow [output_net [register u_combiner.scale_product_$stream\[15\]]]
-    for {set bit 7} {$bit <= 14} {incr bit} {
-      set flop [register u_combiner.scale_product_$stream\[$bit\]]
-      set product [output_net $flop]
-      set saturated [create_net a1_scale_byte_$stream\_[expr {$bit - 7}]]
-      move_functional_loads $product $saturated
-      set point [centre $flop]
-      lassign [nearest_group $point {or2_1}] single single_distance
-      lassign [nearest_group $point {nor2_1 inv_1}] pair pair_distance
-      if {$single_distance <= $pair_distance + $::env(A1_OR2_PREFERENCE)} {
-        take_spare saturation $single or2_1 [list A $product B $overflow] $saturated $point
-      } else {
-        set inverted [create_net a1_scale_byte_$stream\_[expr {$bit - 7}]_n]
-        take_spare saturation $pair nor2_1 [list A $product B $overflow] $inverted $point
-        take_spare saturation $pair inv_1 [list A $inverted] $saturated $point
-      }
-    }
-
-    # The kit's Liberty allows a fanout of 8, and bit 15 now drives eight spares and a scan
-    # input. A spare OR2 with both inputs on bit 15 buffers the four spares farthest from it.
-    set register_point [centre [register u_combiner.scale_product_$stream\[15\]]]
-    set far {}
-    foreach iterm [$overflow getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-      lappend far [list [distance_um $register_point [centre [$iterm getInst]]] $iterm]
-    }
-    set far [lrange [lsort -real -decreasing -index 0 $far] 0 3]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach item $far {
-      lassign [centre [[lindex $item 1] getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set far_point [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
-    set buffered [create_net a1_scale_overflow_$stream]
-    foreach item $far {
-      set iterm [lindex $item 1]
-      set inst [$iterm getInst]
-      set touch [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $buffered
-      $inst setDoNotTouch $touch
-    }
-    lassign [nearest_group $far_point {or2_1}] group distance
-    take_spare saturation $group or2_1 [list A $overflow B $overflow] $buffered $far_point
-  }
-}
-
-# Change 2: the sticky overrun flag on a spare flop, D = Q | (slot_start & jobs_running), with
-# both terms taken inverted as the A0 netlist already has them
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return "NULL"
-}
-proc inverter_of {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} { return [output_net $inst] }
-  }
-  return "NULL"
-}
-if {"overrun" in $changes} {
-  puts "overrun flag"
-  set running [output_net [register u_config_sequencer.u_sequencer.jobs_running]]
-  set sounding [output_net [register sounding_done]]
-  set enable [output_net [register u_config_sequencer.tracking_enable]]
-
-  # slot_start = sounding_done & tracking_enable, found as the NAND2 of the two
-  set start_n "NULL"
-  foreach iterm [$sounding getITerms] {
-    set inst [$iterm getInst]
-    if {![string match sg13g2_nand2_* [[$inst getMaster] getName]]} continue
-    set inputs [lsort [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm B] getNet] getName]]]
-    if {$inputs eq [lsort [list [$sounding getName] [$enable getName]]]} { set start_n [output_net $inst] }
-  }
-  if {$start_n eq "NULL"} { error "no NAND2 of sounding_done and tracking_enable" }
-  set running_n [inverter_of $running]
-  if {$running_n eq "NULL"} { error "jobs_running has no inverter" }
-
-  set flop_point [centre [driver_inst $start_n]]
-  lassign [nearest_group $flop_point {sdfrbpq_1 nor2_1 or2_1}] group distance
-  set flag [output_net [dict get $groups $group sdfrbpq_1]]
-  set set_net [create_net a1_overrun_set]
-  set next_net [create_net a1_overrun_next]
-  take_spare overrun $group nor2_1 [list A $start_n B $running_n] $set_net $flop_point
-  take_spare overrun $group or2_1 [list A $flag B $set_net] $next_net $flop_point
-  take_spare overrun $group sdfrbpq_1 [list D $next_net] $flag $flop_point
-
-  # Status word 1 bit 31 must reach the transmit FIFO on a path of its own. Where A0 drives it
-  # from a constant, synthesis stores it in the FIFO's first-word flag (bit 32), equal to it in
-  # A0, and no spare can set one without the other. A tie cell in its place keeps the path, and
-  # the flag takes over the tie cell's loads.
-  set reserved_tie ""
-  foreach inst [$block getInsts] {
-    if {[string match *u_overrun_reserved [$inst getName]]} { set reserved_tie $inst }
-  }
-  if {$reserved_tie eq ""} {
-    set reason "no tie cell u_overrun_reserved drives status word 1 bit 31"
-    if {![dict exists $registers {mac_tx_data[31]}]
-        && ![dict exists $registers {u_config_sequencer.u_tx_fifo.memory[0][32]}]} {
-      append reason ", and the transmit FIFO stores that bit in its first-word flag"
-      append reason " (no register mac_tx_data\[31\] or memory\[0\]\[32\])"
-    } else {
-      append reason " (repair_tie_fanout replaces a tie cell that is not dont_touch)"
-    }
-    error "$reason: the overrun flag cannot be read"
-  }
-  set reserved [output_net $reserved_tie]
-  foreach iterm [$reserved getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $flag
-  }
-  lappend changed_nets $reserved $flag
-  puts $report "readout [$reserved_tie getName] loads moved to [$flag getName]"
-}
-
-# Counts against the limits of one change: 30 gates and one flop.
-dict for {change insts} $gates_by_change {
-  set flops [llength [lsearch -all -glob [lmap inst $insts {[$inst getMaster] getName}] *sdfrbpq*]]
-  set gates [expr {[llength $insts] - $flops}]
-  set kinds [dict create]
-  foreach inst $insts { dict incr kinds [[$inst getMaster] getName] }
-  puts $report "change $change gates $gates of 30 flops $flops of 1 kinds [dict get $kinds]"
-  puts "change $change: $gates gates (limit 30), $flops flops (limit 1), [dict get $kinds]"
-  if {$gates > 30 || $flops > 1} { error "change $change takes more than 30 gates or one flop" }
-}
-set changed_nets [lsort -unique $changed_nets]
-
-# Route only the changed nets: new guides for them, their old wires taken away. The router
-# still moves some neighbours and the clock roots (93 nets on run r11). With the guides taken
-# off every other net, it left 112 spacing violations that it could not mend.
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-foreach net $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-
-# no cell added, removed, moved or resized
-set differences [placement_differences $cells_before [placement_snapshot $block]]
-foreach line $differences { puts $line }
-puts $report "cells_checked [dict size $cells_before] differences [llength $differences]"
-if {[llength $differences]} { error "[llength $differences] cells differ from the start database" }
-
-connect_supplies
-check_supplies
-write_db $stage_dir/final.odb
-write_def $stage_dir/final.def
-write_verilog $stage_dir/final.v
-
-# wire length of each changed net, along the centre lines of its routed segments
+# wire length of a net, along the centre lines of its routed segments
 proc wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0.0 }
@@ -323,9 +136,318 @@ proc wire_length {net} {
   }
   return [expr {double($length) / $::dbu}]
 }
-foreach net $changed_nets {
-  puts $report [format "wire %s %.1f um" [$net getName] [wire_length $net]]
+
+# changed nets, each with its A0 wire measured before its first edit
+set changed_nets {}
+set wire_before [dict create]
+proc changed {net} {
+  if {![dict exists $::wire_before [$net getName]]} { dict set ::wire_before [$net getName] [wire_length $net] }
+  lappend ::changed_nets $net
 }
+
+# Moves one pin to another net. Spare gates are dont_touch from placement on, so the flag is
+# lifted for the edit and set again.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {[$iterm getNet] ne "NULL"} {
+    changed [$iterm getNet]
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    changed $net
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $touch
+}
+
+# A spare takes its inputs from the nets given and drives its output net.
+set gates_by_change [dict create]
+proc take_spare {change inst inputs output point} {
+  dict set ::used [$inst getName] $change
+  dict lappend ::gates_by_change $change $inst
+  foreach {pin net} [concat $inputs [list [output_pin $inst] $output]] {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $net} { reconnect $iterm $net }
+  }
+  set line [format "spare %s %s for %s at %.1f um: %s" [$inst getName] [[$inst getMaster] getName] $change \
+    [distance_um $point [centre $inst]] [join [lmap {pin net} $inputs {string cat $pin "=" [$net getName]}] " "]]
+  puts $line
+  puts $::report $line
+  return $inst
+}
+proc take_group_spare {change number kind inputs output point} {
+  return [take_spare $change [dict get $::groups $number $kind] $inputs $output $point]
+}
+
+proc create_net {name} {
+  if {[$::block findNet $name] ne "NULL"} { error "net $name exists already" }
+  return [odb::dbNet_create $::block $name]
+}
+
+# Functional loads of a register output: every pin but the scan input of the next chain link.
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+proc move_functional_loads {from to} {
+  set loads [functional_loads $from]
+  if {![llength $loads]} { error "[$from getName] has no functional load" }
+  foreach iterm $loads { reconnect $iterm $to }
+}
+
+# Change 1: each stream's scale byte ORs in bit 15 of its product, on the eight OR2 of the
+# stream's A1 cluster (stream 0 on spare_a1_or2_0 to 7, stream 1 on 8 to 15). A bit that finds
+# no free cluster OR2 takes a group's OR2, or a NOR2 and an INV of one group where that group
+# stands more than A1_OR2_PREFERENCE um nearer.
+set fanout_limit 8
+if {"saturation" in $changes} {
+  puts "saturation of the LLR scales"
+  foreach stream {0 1} {
+    set overflow [output_net [register u_combiner.scale_product_$stream\[15\]]]
+
+    # Register and OR2 paired nearest first, over all pairs of the stream.
+    set pairs {}
+    for {set index 0} {$index < 8} {incr index} {
+      set spare [cluster_cell or2 [expr {8 * $stream + $index}]]
+      if {$spare eq ""} continue
+      for {set bit 7} {$bit <= 14} {incr bit} {
+        set point [centre [register u_combiner.scale_product_$stream\[$bit\]]]
+        lappend pairs [list [distance_um $point [centre $spare]] $bit $spare]
+      }
+    }
+    set assigned [dict create]
+    set taken {}
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance bit spare
+      if {[dict exists $assigned $bit] || $spare in $taken} continue
+      dict set assigned $bit $spare
+      lappend taken $spare
+    }
+
+    for {set bit 7} {$bit <= 14} {incr bit} {
+      set flop [register u_combiner.scale_product_$stream\[$bit\]]
+      set product [output_net $flop]
+      set saturated [create_net a1_scale_byte_$stream\_[expr {$bit - 7}]]
+      move_functional_loads $product $saturated
+      set point [centre $flop]
+      if {[dict exists $assigned $bit]} {
+        take_spare saturation [dict get $assigned $bit] [list A $product B $overflow] $saturated $point
+        continue
+      }
+      lassign [nearest_group $point {or2_1}] single single_distance
+      lassign [nearest_group $point {nor2_1 inv_1}] pair pair_distance
+      if {$single_distance <= $pair_distance + $::env(A1_OR2_PREFERENCE)} {
+        take_group_spare saturation $single or2_1 [list A $product B $overflow] $saturated $point
+      } else {
+        set inverted [create_net a1_scale_byte_$stream\_[expr {$bit - 7}]_n]
+        take_group_spare saturation $pair nor2_1 [list A $product B $overflow] $inverted $point
+        take_group_spare saturation $pair inv_1 [list A $inverted] $saturated $point
+      }
+    }
+
+    # Bit 15 now drives eight spares and a scan input, one load over the kit's fanout limit.
+    # The scan input cannot move to a spare's output, since shifting would then OR in the
+    # spare's other bit. A group OR2, its B input left on the tie net, buffers bit 15 to the
+    # four spares farthest from the register instead.
+    set loads [functional_loads $overflow]
+    if {[llength $loads] + 1 > $fanout_limit} {
+      set register_point [centre [register u_combiner.scale_product_$stream\[15\]]]
+      set far [lmap iterm $loads {list [distance_um $register_point [centre [$iterm getInst]]] $iterm}]
+      set far [lmap item [lrange [lsort -real -decreasing -index 0 $far] 0 3] {lindex $item 1}]
+      set far_point [mean_point [lmap iterm $far {$iterm getInst}]]
+      set buffered [create_net a1_scale_overflow_$stream]
+      foreach iterm $far { reconnect $iterm $buffered }
+      lassign [nearest_group $far_point {or2_1}] group distance
+      take_group_spare saturation $group or2_1 [list A $overflow] $buffered $far_point
+    }
+  }
+}
+
+# Change 2: the sticky overrun flag, D = Q | (slot_start & jobs_running), on the cluster's flop
+# and AND-OR (sg13g2_a21o_1, X = A1 & A2 | B1). Where the cluster cannot serve, one group's
+# flop, NOR2 and OR2 build it from the inverted terms that the A0 netlist has.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+proc inverter_of {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} { return [output_net $inst] }
+  }
+  return "NULL"
+}
+if {"overrun" in $changes} {
+  puts "overrun flag"
+  set running [output_net [register u_config_sequencer.u_sequencer.jobs_running]]
+  set sounding [output_net [register sounding_done]]
+  set enable [output_net [register u_config_sequencer.tracking_enable]]
+
+  # slot_start = sounding_done & tracking_enable, by its kept name, else by the gate of the two
+  set start [$block findNet u_config_sequencer.u_sequencer.slot_start]
+  set start_n "NULL"
+  if {$start eq "NULL" || [driver_inst $start] eq "NULL"} {
+    set start "NULL"
+    foreach iterm [$sounding getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_nand2_* $master] && ![string match sg13g2_and2_* $master]} continue
+      set inputs [lsort [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm B] getNet] getName]]]
+      if {$inputs ne [lsort [list [$sounding getName] [$enable getName]]]} continue
+      if {[string match sg13g2_and2_* $master]} {
+        set start [output_net $inst]
+      } else {
+        set start_n [output_net $inst]
+        set start [inverter_of $start_n]
+      }
+    }
+  }
+  if {$start eq "NULL" && $start_n eq "NULL"} { error "no gate of sounding_done and tracking_enable" }
+
+  set flop [cluster_cell sdfrbpq 0]
+  set and_or [cluster_cell a21o 0]
+  if {$flop ne "" && $and_or ne "" && $start ne "NULL"} {
+    set flag [output_net $flop]
+    set point [centre $flop]
+    set next_net [create_net a1_overrun_next]
+    take_spare overrun $and_or [list A1 $start A2 $running B1 $flag] $next_net $point
+    take_spare overrun $flop [list D $next_net] $flag $point
+  } else {
+    if {$start_n eq "NULL"} { error "no inverted slot_start for the group's NOR2" }
+    set running_n [inverter_of $running]
+    if {$running_n eq "NULL"} { error "jobs_running has no inverter" }
+    set point [centre [driver_inst $start_n]]
+    lassign [nearest_group $point {sdfrbpq_1 nor2_1 or2_1}] group distance
+    set flag [output_net [dict get $groups $group sdfrbpq_1]]
+    set set_net [create_net a1_overrun_set]
+    set next_net [create_net a1_overrun_next]
+    take_group_spare overrun $group nor2_1 [list A $start_n B $running_n] $set_net $point
+    take_group_spare overrun $group or2_1 [list A $flag B $set_net] $next_net $point
+    take_group_spare overrun $group sdfrbpq_1 [list D $next_net] $flag $point
+  }
+
+  # Status word 1 bit 31 must reach the transmit FIFO on a path of its own. Where A0 drives it
+  # from a constant, synthesis stores it in the FIFO's first-word flag (bit 32), equal to it in
+  # A0, and no spare can set one without the other. A tie cell in its place keeps the path,
+  # and the flag takes over the tie cell's loads. The tie cell stays with its output open.
+  set reserved_tie ""
+  foreach inst [$block getInsts] {
+    if {[string match *u_overrun_reserved [$inst getName]]} { set reserved_tie $inst }
+  }
+  if {$reserved_tie eq ""} {
+    set reason "no tie cell u_overrun_reserved drives status word 1 bit 31"
+    if {![dict exists $registers {mac_tx_data[31]}]
+        && ![dict exists $registers {u_config_sequencer.u_tx_fifo.memory[0][32]}]} {
+      append reason ", and the transmit FIFO stores that bit in its first-word flag"
+      append reason " (no register mac_tx_data\[31\] or memory\[0\]\[32\])"
+    } else {
+      append reason " (repair_tie_fanout replaces a tie cell that is not dont_touch)"
+    }
+    error "$reason: the overrun flag cannot be read"
+  }
+  set reserved [output_net $reserved_tie]
+  set moved 0
+  foreach iterm [$reserved getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    reconnect $iterm $flag
+    incr moved
+  }
+  if {$moved == 0} { error "[$reserved_tie getName] drives no load" }
+  reconnect [$reserved_tie findITerm [output_pin $reserved_tie]] NULL
+  set changed_nets [lsearch -all -inline -not -exact $changed_nets $reserved]
+  set removed_wire [list [$reserved getName] [dict get $wire_before [$reserved getName]]]
+  odb::dbNet_destroy $reserved
+  set line "readout: $moved loads of [$reserved_tie getName] moved to [$flag getName]"
+  puts $line
+  puts $report $line
+}
+
+# Counts against the limits of one change: 30 gates and one flop.
+dict for {change insts} $gates_by_change {
+  set flops [llength [lsearch -all -glob [lmap inst $insts {[$inst getMaster] getName}] *sdfrbpq*]]
+  set gates [expr {[llength $insts] - $flops}]
+  set kinds [dict create]
+  foreach inst $insts { dict incr kinds [[$inst getMaster] getName] }
+  puts $report "change $change gates $gates of 30 flops $flops of 1 kinds [dict get $kinds]"
+  puts "change $change: $gates gates (limit 30), $flops flops (limit 1), [dict get $kinds]"
+  if {$gates > 30 || $flops > 1} { error "change $change takes more than 30 gates or one flop" }
+}
+set changed_nets [lsort -unique $changed_nets]
+
+# fanout of every changed net against the kit's limit
+foreach net $changed_nets {
+  set loads [llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+  if {$loads > $fanout_limit} { error "[$net getName] drives $loads loads, over the limit of $fanout_limit" }
+}
+
+# Route the changed nets from new guides, and the port and SRAM pin nets again as the A0 ECO
+# does: reading back the router's own wires at ports and at the SRAMs' off-grid pins stopped
+# it (DRT-1010). Every other wire stays. If the router stops all the same, every net is routed
+# again, which A1 allows as long as no cell changes.
+proc macro_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {$net ni $changed_nets && ![llength [$net getBTerms]] && ![macro_net $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts $report "nets changed [llength $changed_nets] routed_again $cleared"
+if {[catch {detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]} {
+  puts "detailed route on the changed nets stopped: $message"
+  puts $report "route of the changed nets stopped ($message), every net routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+
+# no cell added, removed, moved or resized
+set differences [placement_differences $cells_before [placement_snapshot $block]]
+foreach line $differences { puts $line }
+puts $report "cells_checked [dict size $cells_before] differences [llength $differences]"
+if {[llength $differences]} { error "[llength $differences] cells differ from the start database" }
+
+connect_supplies
+check_supplies
+write_db $stage_dir/final.odb
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+
+set total_before 0.0
+set total_after 0.0
+foreach net $changed_nets {
+  set before [dict get $wire_before [$net getName]]
+  set after [wire_length $net]
+  set total_before [expr {$total_before + $before}]
+  set total_after [expr {$total_after + $after}]
+  puts $report [format "wire %s %.1f um (A0 %.1f um)" [$net getName] $after $before]
+}
+if {[info exists removed_wire]} {
+  lassign $removed_wire name before
+  set total_before [expr {$total_before + $before}]
+  puts $report [format "wire %s removed (A0 %.1f um)" $name $before]
+}
+puts $report [format "wire total %.1f um (A0 %.1f um)" $total_after $total_before]
 
 # slack of every changed path on the extracted wires
 extract_routed_parasitics
@@ -336,11 +458,32 @@ proc path_slack {pin side corner} {
 }
 dict for {change insts} $gates_by_change {
   foreach inst $insts {
-    set pin_name [expr {[string match *sdfrbpq* [[$inst getMaster] getName]] ? "D" : [output_pin $inst]}]
-    set pin [get_pins [$inst getName]/$pin_name]
-    puts $report [format "slack %s %s/%s setup_slow %s hold_fast %s" $change [$inst getName] $pin_name \
-      [path_slack $pin max slow] [path_slack $pin min fast]]
+    set pin_names [expr {[string match *sdfrbpq* [[$inst getMaster] getName]] ? {D Q} : [output_pin $inst]}]
+    foreach pin_name $pin_names {
+      set pin [get_pins [$inst getName]/$pin_name]
+      puts $report [format "slack %s %s/%s setup_slow %s hold_fast %s" $change [$inst getName] $pin_name \
+        [path_slack $pin max slow] [path_slack $pin min fast]]
+    }
   }
+}
+
+# The loads that stayed on a changed net, such as a product register's scan input, see a new
+# wire too, so each changed net gets the worst slack over all its loads.
+proc worse {a b} {
+  if {$a eq "unconstrained"} { return $b }
+  if {$b eq "unconstrained"} { return $a }
+  return [expr {min($a, $b)}]
+}
+foreach net $changed_nets {
+  set setup unconstrained
+  set hold unconstrained
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set setup [worse $setup [path_slack $pin max slow]]
+    set hold [worse $hold [path_slack $pin min fast]]
+  }
+  puts $report [format "slack net %s setup_slow %s hold_fast %s" [$net getName] $setup $hold]
 }
 close $report
 report_backend_timing
