@@ -186,11 +186,43 @@ proc create_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
-# Functional loads of a register output: every pin but the scan input of the next chain link.
+# Functional loads of a register output: every pin but the scan input of the next chain link,
+# which can sit behind hold delay cells or buffers. Such a repeater belongs to the chain when
+# everything that it drives does, and a repeater that drives both kinds stops the ECO.
+proc repeater_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return "" }
+  return [[$inst findITerm X] getNet]
+}
+
+proc scan_only {net} {
+  set scan 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [repeater_output [$iterm getInst]]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      incr scan
+    } elseif {$output ne "" && $output ne "NULL" && [scan_only $output] == 1} {
+      incr scan
+    } else {
+      incr other
+    }
+  }
+  if {$scan && $other} { return -1 }
+  return [expr {$scan > 0}]
+}
+
 proc functional_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    set output [repeater_output [$iterm getInst]]
+    if {$output ne "" && $output ne "NULL"} {
+      set kind [scan_only $output]
+      if {$kind < 0} { error "[[$iterm getInst] getName] drives both a scan input and functional loads" }
+      if {$kind} continue
+    }
     lappend loads $iterm
   }
   return $loads
