@@ -99,9 +99,9 @@ The flow's constraints name a reference register for each clock, the one whose c
 lies nearest the mean over all registers at every corner. The hand-off constraints write that
 arrival in as numbers. Setup takes the late arrival and hold the early one, both with the 5%
 derates. Each input delay grows by the arrival and each output delay shrinks by it, so that,
-for example, the FFT inputs get ``-max 6.0817`` and ``-min 2.8082`` at the slow corner.
+for example, the FFT inputs get ``-max 5.7243`` and ``-min 2.4783`` at the slow corner.
 
-The arrivals of run r11's final database, with the hand-off parasitics, are:
+The arrivals of run r15's final database, with the hand-off parasitics, are:
 
 .. list-table::
    :header-rows: 1
@@ -112,28 +112,28 @@ The arrivals of run r11's final database, with the hand-off parasitics, are:
      - reference register, early / late (ns)
    * - ``clk_core``
      - slow
-     - 2.9949
-     - 2.8082 / 3.1817
+     - 2.6513
+     - 2.4783 / 2.8243
    * - ``clk_core``
      - typical
-     - 1.9702
-     - 1.8408 / 2.0995
+     - 1.7560
+     - 1.6402 / 1.8719
    * - ``clk_core``
      - fast
-     - 1.3752
-     - 1.2807 / 1.4697
+     - 1.2235
+     - 1.1360 / 1.3110
    * - ``clk_mac``
      - slow
-     - 0.6461
-     - 0.6025 / 0.6897
+     - 0.5481
+     - 0.5079 / 0.5884
    * - ``clk_mac``
      - typical
-     - 0.4137
-     - 0.3844 / 0.4431
+     - 0.3600
+     - 0.3314 / 0.3886
    * - ``clk_mac``
      - fast
-     - 0.2810
-     - 0.2601 / 0.3019
+     - 0.2499
+     - 0.2290 / 0.2718
 
 The arrivals are the same in both modes. They change with every new layout, so the hand-off
 constraints are written again from each final database.
@@ -142,8 +142,8 @@ Test
 ----
 
 Every flop is a scan flop, on one of eight chains. Chains 0 to 6 run on ``clk_core`` and chain
-7 on ``clk_mac``, and no chain mixes the clocks. In run r11 the chains hold 968, 967, 969, 966,
-967, 967 and 967 registers on ``clk_core`` and 341 on ``clk_mac``. The spare flops of A1 are on
+7 on ``clk_mac``, and no chain mixes the clocks. In run r15 the chains hold 959, 957, 958, 957,
+958, 958 and 957 registers on ``clk_core`` and 342 on ``clk_mac``. The spare flops of A1 are on
 the core chains already.
 
 .. list-table::
@@ -244,7 +244,6 @@ reads the flow's constraints, measures the arrival at each clock's reference reg
 writes the budgets with that arrival added. A plain OpenSTA then reads the hand-off netlist,
 parasitics and the new file, and the slack at every port, setup and hold, must equal the slack
 under the flow's constraints within 2 ps. The slow corner read with the fast corner's file
-must fail this comparison. On run r11's database the largest difference over the 614 port
-slacks of each mode and corner is below 0.1 ps. The worst port slack there is -1.772 ns of
-setup at ``dmp_ready`` in ``func`` at the slow corner, which is the setup miss listed in
-``signoff/pending`` (-1.866 ns with the sign-off's own extraction).
+must fail this comparison. On run r15's database the largest difference over the 614 port
+slacks of each mode and corner is below 0.1 ps, and every port meets its budget (the worst
+setup slack is +0.021 ns, in ``func`` at the slow corner).

@@ -492,4 +492,5 @@ constant. With a constant 0 there, bit 31 of every transmit word equals the firs
 and synthesis stored both in one register in each transmit FIFO entry and on the MAC side, so
 no spare could have set the bit alone (A1 trial on run r11). The floorplan keeps the tie cell
 and its one load through the tie repair, and A1 moves that load to the flag. This is an RTL
-change after the freeze, with the trial as its reason: it adds nine flops and about 490 cells.
+change after the freeze, with the trial as its reason. It adds nine flops and 490 cells, and
+synthesis gives 45,835 logic cells against 45,636.

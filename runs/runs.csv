@@ -10,3 +10,7 @@ r08,923f75f,3,final,45877,2258.9 x 1413.7,-13.663,-20880,-1.626,166 (CUGR; allow
 r09,923f75f,3,final,45877,2258.9 x 1413.7,-7.142,-4612,-0.184,166 (CUGR; allowed),deck clean; router 0,1110360,ECO on r08: setup -13.66 to -7.14 ns and antennas 140 to 13 nets; sign-off OPEN on the pending list
 r10,7410eb0,3,eco (stopped),45636,2258.9 x 1413.7,-1.175,-154.9,-0.507,0 (FastRoute),router 0,not kept,150 um route gap in row D and taller engine band; register arrays mapped before synthesis (rtl proof passes); stopped at the end of the ECO stage on a script edited while it ran
 r11,d793be5,3,final,45636,2258.9 x 1413.7,-1.866,-101.3,-0.008,0 (FastRoute),deck clean; router 0,1083400,row D gap and array mapping; spare flops buffered off branch nets; two ECO timing rounds; sign-off FAIL only on two stale pending rows (rtl and crossings pass)
+r12,3af2775,3,eco (stopped),45636,2258.9 x 1413.7,-1.591,-187.7,-0.561,0 (FastRoute),router 0,not kept,clock gates at their registers and early branches delayed; reset tree from a centred synchronizer (recovery +1.57 ns routed); routed clock 2.49 to 3.99 ns; ECO stopped on a wire buffer without pin access (DRT-0073)
+r13,3af2775,3,eco (stopped),45636,2258.9 x 1413.7,-4.581,-277.7,-0.635,0 (FastRoute),router 0,not kept,287 spare groups band by band and the A1 cluster; routed clock 2.42 to 3.44 ns; changed-net rerouting stopped at SRAM pins (DRT-1010); ECO stopped as r12
+r14,759b74c,3,detail_route (stopped),45835,2258.9 x 1413.7,not read,not read,not read,not read,not read,not kept,tie cell on the reserved status bit; stopped because the tie fanout repair had renamed that cell
+r15,759b74c,3,final,45821,2258.9 x 1413.7,-0.409,-1.4,-0.093,0 (FastRoute),deck clean; router 0,1038915,clock gates at their registers and early branches delayed; reset tree from a centred synchronizer; spare groups band by band (2.78%); hold repair keeps setup; sign-off open on slack, electrical, 3 antenna nets and the record
