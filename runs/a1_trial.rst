@@ -802,3 +802,38 @@ changed net's loads is 2.436 ns, on an A0 load of ``jobs_running``. The overrun 
 
 Three endpoints miss at some corner where A0 meets them, two tracker SRAM data inputs and one
 spare flop's scan input, each by less than 1 ps. None lies on a changed path.
+
+Build of record on run r15
+--------------------------
+
+``make a1-eco`` at commit 58d90d8 builds A1 from run r15's final database into
+``build/sanya_bfrx_a1``, and the steps of ``make signoff`` judge it. The first build of that
+day moved ``hold25881``, a hold delay cell between ``u_combiner.scale_product_1[8]`` and the
+next register's scan input, onto the saturating OR2 with the functional loads. The project's
+scan-shift check found it (``FAIL chain 0 ends after 716 registers:
+u_combiner.scale_product_1[8]$_DFF_P_ reaches neither a scan input nor scan_out[0]``), since
+shifting would have ORed bit 15 into the chain. The script now keeps every buffer or delay
+cell that leads only to a scan input on the register's output, and stops on one that drives
+both kinds. The second build passes the scan shift on all eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - spares
+     - saturation 18 ``sg13g2_or2_1`` (16 of the cluster, two group OR2 cells as bit-15 buffers),
+       0 flops; overrun flag 1 ``sg13g2_a21o_1`` and 1 ``sg13g2_sdfrbpq_1``
+   * - cell check
+     - 160,166 cells compared with A0, no difference
+   * - nets
+     - 45 changed, 9,900 um of wire on them against 6,936 um on the same nets in A0; the changed,
+       port and SRAM pin nets (3,824) routed again
+   * - changed paths
+     - setup at least 4.247 ns (slow), hold at least 0.078 ns (fast)
+   * - layout comparison
+     - passes: placements identical, Metal1 to Metal5 and Via1 to Via4 changed; the copy with one
+       cell moved fails
+   * - own checks
+     - scan shift (8 chains) and its self-test, four-state reset and floorplan pass; the clock
+       tree check fails as on A0

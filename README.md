@@ -55,6 +55,21 @@ the records are `runs/r15_closure.rst` and `runs/a1_trial.rst`.
 | coverage | 90% lines and branches | 99.9% lines, 98.0% branches | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off |
 
+Revision A1 is built by `make a1-eco` (commit 58d90d8) from run r15's final database: the
+LLR scales saturate at 255 on 18 spare OR2 cells, and the sticky overrun flag takes the spare
+flop and AND-OR of the A1 cluster. No cell is added, removed, moved or resized.
+
+| target | specification | A1 on run r15 (commit 58d90d8) | source |
+|---|---|---|---|
+| changes built from spares | under 30 gates and 1 flop each | 18 gates, no flop; 1 gate and 1 flop | `flow/eco_a1.tcl` report |
+| cells added, removed, moved or resized | none | none (160,166 cells compared) | sign-off frozen and goals |
+| A1 differs from A0 only in metal and vias | yes | Metal1 to Metal5 and Via1 to Via4 changed, placements identical | `make compare-layout` |
+| equivalence and RTL proof against the A1 RTL | pass | pass | sign-off equiv, rtl |
+| A1 bench cases (R6, R10) | pass | pass, with every A0 run under `+revision=a1` | sign-off bench |
+| timing, electrical, antennas | as A0 | setup -0.392 ns (8 endpoints), hold -0.081 ns slow and -0.019 ns fast at the tracker SRAM inputs, -0.045 ns in scan shift; 13 slew and 39 capacitance pins; 2 antenna nets | sign-off |
+| DRC, LVS | clean | A1_DRC | sign-off |
+| scan shift, four-state reset, floorplan | pass | pass | own checks |
+
 The SDC limits no clock-path slew with `set_max_transition -clock_path`, so the project has no
 own clock-tree slew check; sign-off's clock-pin slew limit stands. The sign-off's functional mode
 holds `scan_en` low (`flow/constraints/func_scan_off.sdc`) while the flow keeps it live, so the
@@ -64,6 +79,29 @@ step from shift to capture is timed by the flow only.
 gives a core of 2258.88 x 1413.72 um and a die of 2299.2 x 1436.4 um (3.30 mm2), which the flow
 fixes. One change has been made since, with the A1 trial as its reason (commit 759b74c): a tie
 cell drives the reserved bit of status word 1, so that revision A1 can read its overrun flag out.
+
+## Open items
+
+These are the rows of `signoff/pending`, each measured on run r15. A0 and A1 share them.
+
+| item | figure | cause |
+|---|---|---|
+| setup, slow corner | -0.409 ns (A1 -0.392 ns) | engine-to-engine arbitration through small gates on long wires |
+| hold at the tracker SRAM data inputs | -0.093 ns slow, -0.023 ns fast; -0.042 ns at scan inputs in scan shift | the flow repairs hold against the fast corner, and the SRAM's hold requirement is largest at the slow one |
+| slew and capacitance | 13 slew and 39 capacitance pins at the slow corner, 8 SRAM outputs over 64 fF at the fast corner | the SRAM output registers stand far from their pins |
+| antennas | 3 nets (A1 2) | every ECO round routes all nets again, which breaks the rule on a few new nets |
+| sign-off record | not written | written with `--record` once a run passes |
+| clock tree budgets (own check) | skew 0.882 ns, insertion 3.338 ns, port registers 0.422 ns from the mean | routing slows the branches that cross the macro rows |
+| SRAM output registers (own check) | 139 to 793 um from their pins | placement gathers them near their logic |
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this section. It holds A0 as run r15 (flow at commit
+64847cc) and A1 as its ECO (commit 58d90d8), with the hand-off views of both
+(`make handoff`). Neither revision is signed off. Closed since the first full pass: recovery,
+port-register skew, clock-pin slew, the spare share (2.78% at 56.9 um), DRC, LVS, equivalence
+and the RTL proof of both revisions, the A1 bench cases, and the layout comparison. Open: the
+items above. RELEASE_RESULT
 
 ## Layout of the repository
 
