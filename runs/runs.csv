@@ -14,3 +14,4 @@ r12,3af2775,3,eco (stopped),45636,2258.9 x 1413.7,-1.591,-187.7,-0.561,0 (FastRo
 r13,3af2775,3,eco (stopped),45636,2258.9 x 1413.7,-4.581,-277.7,-0.635,0 (FastRoute),router 0,not kept,287 spare groups band by band and the A1 cluster; routed clock 2.42 to 3.44 ns; changed-net rerouting stopped at SRAM pins (DRT-1010); ECO stopped as r12
 r14,759b74c,3,detail_route (stopped),45835,2258.9 x 1413.7,not read,not read,not read,not read,not read,not kept,tie cell on the reserved status bit; stopped because the tie fanout repair had renamed that cell
 r15,759b74c,3,final,45821,2258.9 x 1413.7,-0.409,-1.4,-0.093,0 (FastRoute),deck clean; router 0,1038915,clock gates at their registers and early branches delayed; reset tree from a centred synchronizer; spare groups band by band (2.78%); hold repair keeps setup; sign-off open on slack, electrical, 3 antenna nets and the record
+r15-a1,759b74c + eco/a1_rtl.patch,3,final (ECO on r15),45821,2258.9 x 1413.7,-0.392,-1.2,-0.081,not run (metal-only ECO),deck clean; router 0,1038915,A1 by make a1-eco at 58d90d8: 19 spare gates and one spare flop; layout comparison passes; sign-off open on slack, electrical, 2 antenna nets and the record; goal cells_removed reads 1 (the tie cell left without a net)

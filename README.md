@@ -67,8 +67,9 @@ flop and AND-OR of the A1 cluster. No cell is added, removed, moved or resized.
 | equivalence and RTL proof against the A1 RTL | pass | pass | sign-off equiv, rtl |
 | A1 bench cases (R6, R10) | pass | pass, with every A0 run under `+revision=a1` | sign-off bench |
 | timing, electrical, antennas | as A0 | setup -0.392 ns (8 endpoints), hold -0.081 ns slow and -0.019 ns fast at the tracker SRAM inputs, -0.045 ns in scan shift; 13 slew and 39 capacitance pins; 2 antenna nets | sign-off |
-| DRC, LVS | clean | A1_DRC | sign-off |
+| DRC, LVS | clean | clean | sign-off |
 | scan shift, four-state reset, floorplan | pass | pass | own checks |
+| sign-off goals | met | `cells_removed` reads 1: the reserved bit's tie cell, left with no net on its output, counts as removed, although the placement and frozen checks find every cell in place | sign-off goals |
 
 The SDC limits no clock-path slew with `set_max_transition -clock_path`, so the project has no
 own clock-tree slew check; sign-off's clock-pin slew limit stands. The sign-off's functional mode
@@ -91,6 +92,7 @@ These are the rows of `signoff/pending`, each measured on run r15. A0 and A1 sha
 | slew and capacitance | 13 slew and 39 capacitance pins at the slow corner, 8 SRAM outputs over 64 fF at the fast corner | the SRAM output registers stand far from their pins |
 | antennas | 3 nets (A1 2) | every ECO round routes all nets again, which breaks the rule on a few new nets |
 | sign-off record | not written | written with `--record` once a run passes |
+| A1 goal `cells_removed` | 1 (at most 0) | the A1 ECO removes the net of the reserved bit's tie cell, and a cell with no net reads as removed; the ECO should leave it a net of its own |
 | clock tree budgets (own check) | skew 0.882 ns, insertion 3.338 ns, port registers 0.422 ns from the mean | routing slows the branches that cross the macro rows |
 | SRAM output registers (own check) | 139 to 793 um from their pins | placement gathers them near their logic |
 
@@ -101,7 +103,10 @@ Release 1.0 is the commit that carries this section. It holds A0 as run r15 (flo
 (`make handoff`). Neither revision is signed off. Closed since the first full pass: recovery,
 port-register skew, clock-pin slew, the spare share (2.78% at 56.9 um), DRC, LVS, equivalence
 and the RTL proof of both revisions, the A1 bench cases, and the layout comparison. Open: the
-items above. RELEASE_RESULT
+items above. `signoff run signoff/sanya_bfrx.toml --release` on A0 says
+`SIGNOFF FAIL sanya_bfrx (not signed off): 26 passed; failed: antenna, slack, electrical,
+record`, since the release bars take open items as failures. On A1 it says `SIGNOFF FAIL
+sanya_bfrx_a1 (not signed off): 26 passed; failed: antenna, slack, electrical, goals, record`.
 
 ## Layout of the repository
 
