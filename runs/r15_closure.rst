@@ -78,7 +78,9 @@ A0 sign-off
 
 The clocks check failed only on its stale pending row: every item passes, with the port
 registers within 0.208 ns of the mean and the worst clock pin at 133.7 ps of slew. The row is
-removed. The worst path of each mode and corner is in ``r15_worst_paths.txt``.
+removed, and a second whole run with ``--release`` and the new pending list gives
+``SIGNOFF FAIL sanya_bfrx (not signed off): 26 passed; failed: antenna, slack, electrical,
+record``, the release bars taking the open items as failures. The worst path of each mode and corner is in ``r15_worst_paths.txt``.
 
 .. list-table::
    :header-rows: 1

@@ -15,10 +15,9 @@ square in the engine band is the process monitor's keep-out.
 ## Status
 
 Neither revision is **signed off**. Run r15 built A0 from synthesis to GDS with the flow at
-commit 64847cc and ran the steps of `make signoff`. On A0, 25 sign-off checks pass, among them
-DRC, LVS, equivalence, the RTL proof, crossings, static IR drop, gate-level runs, mutants and
-the goals (the die area fixed at RTL freeze), and so does `clocks` once its stale pending row
-is removed. Setup at the slow corner (-0.409 ns, 11 endpoints), hold at the tracker SRAMs' data
+commit 64847cc and ran the steps of `make signoff`. On A0, 26 sign-off checks pass, among them
+DRC, LVS, equivalence, the RTL proof, crossings, clocks, static IR drop, gate-level runs,
+mutants and the goals (the die area fixed at RTL freeze). Setup at the slow corner (-0.409 ns, 11 endpoints), hold at the tracker SRAMs' data
 inputs, a few slew and capacitance pins, three antenna nets and the sign-off record are open.
 The project's own scan-shift, four-state reset and floorplan checks pass on A0's final
 database, with the spare groups at 2.78% of the cell area and 56.9 um of coverage. The clock
