@@ -74,7 +74,8 @@
       "+test=resets +seed=7",
       "+test=resets +seed=8",
       "+test=backpressure +seed=9",
-      "+test=overrun +seed=10"
+      "+test=overrun +seed=10",
+      "+test=mac_reset +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

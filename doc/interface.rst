@@ -535,6 +535,12 @@ other's flag fall, and takes its own halves down at the next edge.
 The FIFO pointers cross through three flops, one more than the flags, so that the cleared
 pointers of a side in reset never reach the other side before its flag does.
 
+A word that enters an empty receive FIFO while the decoder is idle is taken at the fifth
+``clk_core`` edge after its ``clk_mac`` transfer (three edges for the pointer, one for the
+FIFO's output register and one for the decoder). The core sees the alive flag fall at the
+second ``clk_core`` edge after ``rst_mac_n`` asserts, so a MAC reset loses such a word unless
+it asserts after the third ``clk_core`` edge that follows the transfer.
+
 At the MAC ports this gives the following behaviour:
 
 - ``rst_mac_n`` or ``rst_core_n`` low: ``mac_rx_ready`` and ``mac_tx_valid`` fall at once,

@@ -161,6 +161,30 @@ without buffers and ties, 6,749 of them flops (run r05). That is above the plan'
 because each engine and the combiner came out larger than planned, and it stays under the
 sign-off ceiling of 1.5 times the locked figure.
 
+Synthesis
+---------
+
+Synthesis warns that 308 wires of ``u_jacobi_array`` are used but have no driver. They are
+inputs of the read multiplexers of the per-engine registers (``engine_slot``,
+``engine_group``, ``engine_book`` and the result buffers), which have ``NUM_ENGINES`` entries
+but are selected by 3-bit values (``t_winner``, ``q_winner``, ``write_select`` and
+``write_select_next``). At three engines Yosys builds each multiplexer for eight entries and
+leaves entries 3 to 7 undriven. No select can reach them. The round-robin pointers reset to 0,
+a winner is either a requesting engine below ``NUM_ENGINES`` or the pointer itself, and
+``following()`` steps from the last engine back to 0, so the warnings can be ignored.
+
+The assertions in ``formal/jacobi_array_index_check.sv`` state this for the four selects and
+for the T and quantizer pointers. ``scripts/prove_array_index.sh`` proves them for all inputs by
+k-induction (``formal/jacobi_array_index.sby``), with the array at three engines and the engines
+and clock gates as black boxes whose outputs are free. The pointer assertions are needed for
+the induction to close, because the quantizer pointer holds its value for as long as the
+quantizer stalls. ``scripts/prove_array_index.sh selftest`` runs the proof on a copy in which
+``following()`` steps from the last engine to ``NUM_ENGINES``, and passes only if that proof
+fails. The assertions are not bound into the testbench, because sign-off keeps the bench at the
+block's ports. There a wrong select is hard to see: with ``following()`` broken as in the
+self-test, the workload, resets, backpressure and mixed runs still passed, because the select
+only walks through the undriven entries and costs latency.
+
 Shared resources
 ----------------
 
@@ -498,3 +522,33 @@ no spare could have set the bit alone (A1 trial on run r11). The floorplan keeps
 and its one load through the tie repair, and A1 moves that load to the flag. This is an RTL
 change after the freeze, with the trial as its reason. It adds nine flops and 490 cells, and
 synthesis gives 45,835 logic cells against 45,636.
+
+Verification
+------------
+
+The self-checking testbench drives the block at its ports and compares every output with the
+reference model, and sign-off runs it on the RTL and on the netlists, measures its coverage and
+draws mutants from the RTL. Three mutants of the draw survived the first bench. Each is now
+caught by a bench run or proved to change no output, as below.
+
+Mutant 23 drops ``mac_alive_at_core`` from ``core_run`` in ``rtl/link_reset.sv``, so that the
+core goes on using its FIFO halves for one cycle after it sees the MAC side's alive flag fall.
+The interface document gives the cycle in which the core takes a received word ("Handshake
+between the domains"), and the run ``test=mac_reset`` sweeps a MAC reset across the five
+``clk_core`` edges after a control word's transfer. A status report after each reset shows
+whether the packet was executed, and the run fails on the mutant at the second edge.
+
+Mutant 24 forces bit 3 of the subtracted angle in ``theta_sum`` of ``rtl/jacobi_engine.sv`` to 1,
+and it is proved to change no output of ``jacobi_engine``. The change moves the theta index only
+at the angles 1171, 3511, 8192, 8193 and 10533, and a finished CORDIC run never ends there,
+because every final angle is 0 or 16384 plus or minus the twelve arctangent steps. The proof in
+``formal/theta_index.sby`` has three parts. For ``jacobi_cordic`` alone, with free inputs and a
+free start state, we show that after a clean load the angle equals the pre-rotation plus one
+signed arctangent for each iteration so far, and that every finished angle gives the same index
+with the stuck bit. In the engine we show that pass 1 never stalls and that the index is
+captured at step 40, when the CORDIC run loaded at step 26 has finished. A miter of the engine
+and its Yosys mutant from one shared state then shows that the outputs and the next state are
+equal whenever the captured angle keeps its index, so the two engines never diverge.
+``scripts/prove_theta_index.sh`` runs every part in about 20 seconds, and
+``scripts/prove_theta_index.sh selftest`` requires the same proofs to fail on three broken
+copies.

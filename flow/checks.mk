@@ -1,6 +1,7 @@
 # The project's own simulation checks: four-state reset run and scan shift, each with its self-test
 
-.PHONY: sim-reset-x sim-reset-x-selftest sim-scan-shift sim-scan-shift-selftest
+.PHONY: sim-reset-x sim-reset-x-selftest sim-scan-shift sim-scan-shift-selftest prove-array-index \
+  prove-theta-index
 
 sim-reset-x: $(BUILD)/synth/done $(BUILD)/final/done
 	scripts/sim_reset_x.sh rtl synth $(BUILD)/final/final.odb
@@ -16,3 +17,11 @@ sim-scan-shift: $(BUILD)/final/done
 
 sim-scan-shift-selftest: sim-scan-shift
 	scripts/sim_scan_shift.sh $(BUILD)/final/final.odb selftest
+
+# index range of the engine array's selects, proved for all inputs, and the proof's self-test
+prove-array-index:
+	scripts/prove_array_index.sh proof selftest --out $(BUILD)/ownchecks/array_index
+
+# mutant 24 of the sign-off draw changes no engine output, and the proofs fail on broken copies
+prove-theta-index:
+	scripts/prove_theta_index.sh proof selftest --out $(BUILD)/ownchecks/theta_index
