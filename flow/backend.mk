@@ -119,4 +119,7 @@ signoff: $(BUILD)/final/done
 	$(MAKE) --no-print-directory check-clock-tree FINAL_ODB=$(A1_FINAL_ODB) CLOCK_REPORTS=$(A1_BUILD)/final/clock_tree \
 	  || status=1; \
 	$(MAKE) --no-print-directory compare-layout || status=1; \
+	$(MAKE) --no-print-directory compare-netlist || status=1; \
+	$(MAKE) --no-print-directory prove-array-index || status=1; \
+	$(MAKE) --no-print-directory prove-theta-index || status=1; \
 	exit $$status

@@ -107,3 +107,18 @@ compare-layout: $(BUILD)/final/done $(A1_BUILD)/final/done
 	! $(PYTHON) scripts/compare_layout.py $(BUILD)/final/final.gds $(COMPARE)/moved_cell.gds > $(COMPARE)/moved_cell.log 2>&1
 	grep "^FAIL .* is new in" $(COMPARE)/moved_cell.log
 	@echo "the copy of A1 with one cell moved fails as it must"
+
+# A1's netlist against A0's outside the nets that the ECO lists, then a copy of A1 with one
+# engine register's input moved, which must fail. A1's RTL proof rests on this comparison
+# (signoff/pending).
+.PHONY: compare-netlist
+compare-netlist: $(BUILD)/final/done $(A1_BUILD)/final/done
+	@mkdir -p $(COMPARE)
+	$(PYTHON) scripts/compare_netlist.py $(BUILD)/final/final.v $(A1_BUILD)/final/final.v \
+	  $(A1_BUILD)/final/eco_a1.rpt > $(COMPARE)/netlist.log 2>&1; status=$$?; cat $(COMPARE)/netlist.log; exit $$status
+	$(PYTHON) scripts/compare_netlist.py --moved-pin $(A1_BUILD)/final/final.v $(A1_BUILD)/final/eco_a1.rpt \
+	  $(COMPARE)/moved_pin.v
+	! $(PYTHON) scripts/compare_netlist.py $(BUILD)/final/final.v $(COMPARE)/moved_pin.v \
+	  $(A1_BUILD)/final/eco_a1.rpt > $(COMPARE)/moved_pin.log 2>&1
+	grep "outside the changed nets$$" $(COMPARE)/moved_pin.log
+	@echo "the copy of A1 with one engine connection moved fails as it must"
