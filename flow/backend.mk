@@ -97,7 +97,8 @@ final: $(BUILD)/final/done
 
 # Whole sign-off from a clean checkout: every stage of A0 to GDS, A1 by its ECO on A0's final
 # database, the sign-off command on both, the project's own scan, reset, floorplan, SRAM output
-# and clock tree checks on both final databases, and the layout comparison of the two.
+# and clock tree checks on both final databases (floorplan and spares on the placement too), the
+# layout and netlist comparisons of the two, and the proofs of the engine logic.
 FINAL_ODB := $(BUILD)/final/final.odb
 A1_FINAL_ODB = $(A1_BUILD)/final/final.odb
 signoff: $(BUILD)/final/done
@@ -107,6 +108,7 @@ signoff: $(BUILD)/final/done
 	scripts/sim_scan_shift.sh $(FINAL_ODB) selftest || status=1; \
 	scripts/sim_reset_x.sh $(FINAL_ODB) || status=1; \
 	scripts/sim_reset_x.sh selftest || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-dout || status=1; \
 	$(MAKE) --no-print-directory check-dout-selftest || status=1; \
