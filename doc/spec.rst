@@ -552,3 +552,23 @@ equal whenever the captured angle keeps its index, so the two engines never dive
 ``scripts/prove_theta_index.sh`` runs every part in about 20 seconds, and
 ``scripts/prove_theta_index.sh selftest`` requires the same proofs to fail on three broken
 copies.
+
+Mutant 112 removes the reset of ``w_write_valid`` in the engine array. It changes nothing that
+the combiner takes, so we answer it with a proof rather than a bench case. The proof runs the
+engine array beside a copy whose ``w_write_valid`` loads at every clock edge, reset or not,
+gives both the same inputs and the same engine outputs, and requires every port of the two to
+agree. The write port's valid, slot and group may differ only while the combiner's write grant
+is low. The proof assumes that a run starts in reset, that a core reset is released only after
+a clock edge inside it, that an engine offers no result while its reset is low, and that the
+combiner grants no write before the first edge after a reset. The third assumption is proved on
+the engine in the same run. The second follows from the minimum reset length and the reset
+synchronizer, and the fourth is the combiner's write grant register, cleared by the same reset,
+which we have read but not proved. The asynchronous reset is modelled in SBY's multiclock mode,
+so a reset can begin and end between clock edges. ``scripts/prove_w_write_valid_reset.sh`` runs
+``formal/w_write_valid_reset.sby`` (the miter on ``abc pdr``, in about two and a half minutes,
+since k-induction did not close at depth 5), and its ``selftest`` requires the proof to fail when
+a reset may end without a clock edge or when the copy holds ``w_write_valid`` through the reset.
+
+Sign-off still counts mutants 24 and 112 as survivors, because it does not read these proofs.
+Its figure after the ``mac_reset`` run is 29 of 30 caught in the whole draw and 19 of 20 in
+control logic.
