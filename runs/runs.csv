@@ -19,3 +19,4 @@ r16,759b74c,3,final,45821,2258.9 x 1413.7,0.190,0,0.060,0 (FastRoute),deck clean
 r16b,759b74c,3,cts (stopped),45821,2258.9 x 1413.7,not read,not read,not read,not read,not read,not kept,clock-tree trim window 0.05 ns instead of 0.08: spread at the tree 0.446 ns against r16's 0.420; stopped
 r16c,759b74c,3,final (not kept),45821,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,three ECO timing rounds (ECO_TIMING_ROUNDS=3 on the command line): flow hold clean after the ECO (+0.022 ns) where r16 read -0.135; the fix stage of 94ecc1a ended with 0 antenna nets after antenna rounds of 6 and 2; not signed off, since r17 passed first
 r17,759b74c,3,final,45821,2258.9 x 1413.7,0.206,0,0.059,0 (FastRoute),deck clean; router 0,1042500,r16 up to the ECO with the fix stage of df6d132 (a buf_8 at each driver over an electrical limit); SIGNOFF PASS sanya_bfrx (29 passed) with --record; own checks pass but the clock tree budget (skew 0.639 ns against 0.50)
+r18,759b74c,3,final,45821,2258.9 x 1413.7,0.206,0,0.059,0 (FastRoute),deck clean; router 0,1042500,one make signoff from a clean checkout of 7c1edbb (3 h 17 min; exit 2 from the clock tree budget check); final DEF and netlist equal to r17 byte for byte; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 SIGNOFF OPEN on its tool: rtl row; own checks as r17 plus the netlist comparison and three proofs

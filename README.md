@@ -6,27 +6,29 @@ on three CORDIC Jacobi engines, feeds back a codebook index for the precoder and
 data tone with W = S^-1 U^H and two LLR scales. It is closed flat in IHP SG13G2 at 137.5 MHz
 with 14 single-port SRAMs, as revision A0, with spare cells for a metal-only revision A1.
 
-![routed layout, run r17](runs/r17_routed.png)
+![routed layout, runs r17 and r18](runs/r17_routed.png)
 
-The picture shows the routed block of run r17 in the kit's layer colours. Row D, north-west,
-has a route gap between T2 and T3, and row E holds CB and FB in the north-east. The small
+The picture shows the routed block of runs r17 and r18, whose final DEF and netlist are the
+same byte for byte, in the kit's layer colours. Row D, north-west, has a route gap between T2
+and T3, and row E holds CB and FB in the north-east. The small
 square in the engine band is the process monitor's keep-out. The red bands along the SRAM pin
 edges are the SRAM output registers, placed beside their pins.
 
 ## Status
 
-Revision A0 is **signed off**: on run r17 (flow at commit df6d132), `signoff run
-signoff/sanya_bfrx.toml --record` says `SIGNOFF PASS sanya_bfrx: 29 passed; not applicable:
-frozen, rebuilt, levels, faults, record`, with setup +0.206 ns and hold +0.059 ns at their
-worst corners, no slew, capacitance or fanout miss, no antenna net, and DRC and LVS clean; its
-figures are in `runs/signoff.csv`. The project's own scan-shift, four-state reset, floorplan
-and SRAM output checks pass on A0's final database; the project's own clock tree budget check
-fails (skew 0.639 ns against 0.50 at the slow corner). Revision A1 is built by its ECO from
-A0's final database and is **not signed off**: `signoff run signoff/sanya_bfrx_a1.toml
---record` passes every check but `rtl` (below). Every open item stands in `signoff/pending`
-with its figure, and the record is `runs/r16_r17_closure.rst`.
+Revision A0 is **signed off**. Run r18 is one `make signoff` from a clean checkout of commit
+7c1edbb with an empty `build/`, and its sign-off of A0 says `SIGNOFF PASS sanya_bfrx: 30 passed`,
+with setup +0.206 ns and hold +0.059 ns at their worst corners, no slew, capacitance or fanout
+miss, no antenna net, and DRC and LVS clean. Its figures equal those recorded in
+`runs/signoff.csv` (run r17). The project's own scan-shift, four-state reset, floorplan, SRAM
+output, netlist and layout comparison checks and the proofs pass, and its clock tree budget
+check fails (skew 0.639 ns against 0.50 at the slow corner). Revision A1 is built by its ECO
+from A0's final database and is **not signed off**. Its sign-off passes every check but `rtl`,
+which cannot pair A1's ECO netlist with the A1 RTL (below), and A1's RTL proof rests on the
+project's own netlist comparison with A0 (`make compare-netlist`). Every open item stands in
+`signoff/pending` with its figure, and the record is `runs/r18_release.rst`.
 
-| target | specification | A0, run r17 (commit df6d132) | source |
+| target | specification | A0, run r18 (commit 7c1edbb) | source |
 |---|---|---|---|
 | core clock, setup, slow corner | 137.5 MHz (7.2727 ns) | +0.206 ns WNS (worst path in an engine's CORDIC) | sign-off |
 | hold, every corner and mode | no violation | met: +0.059 ns fast, +0.183 ns slow, +0.129 ns typical; +0.069 ns in scan shift | sign-off |
@@ -43,7 +45,7 @@ with its figure, and the record is `runs/r16_r17_closure.rst`.
 | static IR drop | 3% per rail | 0.075% (0.90 mV) at the assumed TopMetal2 feed points | sign-off |
 | outline | 1.6:1, 53% starting utilization | 2299.2 x 1436.4 um (3,302,571 um2), within the locked goal | sign-off goals |
 | pins, keep-out, macro rows and orientation | plan | floorplan check passes | `make check-floorplan-final` |
-| spare groups, share of cell area | 3% | 2.78% (287 groups and the A1 cluster) | `make check-floorplan-final` |
+| spare groups, share of cell area | 3% | 3.09% at insertion (a listed miss), 2.78% on the final layout (287 groups and the A1 cluster) | `make check-floorplan`, `make check-floorplan-final` |
 | spare groups, coverage | 60 um | 56.9 um | `make check-floorplan-final` |
 | scan chains | every chain shifts | 8 chains pass | `scripts/sim_scan_shift.sh` |
 | power | none set | 79.5 mW on the workload run | sign-off |
@@ -53,19 +55,24 @@ with its figure, and the record is `runs/r16_r17_closure.rst`.
 | tone latency | 8 cycles | 8 | bench `test=workload` |
 | size | about 31,000 cells | 45,821 logic cells at 3 engines, without buffers and ties | sign-off size |
 | coverage | 90% lines and branches | 99.9% lines, 98.0% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 24 and 112 are proved to change no output (112 with the combiner's write grant, cleared by the same reset, taken from its RTL) | sign-off, `make prove-theta-index`, `make prove-w-write-valid-reset` |
 
-Revision A1 is built by `make a1-eco` (commit df6d132) from run r17's final database: the
+The specification treats 3% as the budget inside which the 60 um coverage must fit, so
+coverage is kept and the share at insertion, 28,887 um2 or 3.09% of the placed cell area, is
+listed as a miss. Once the clock tree and repair have added cells, the same groups are 2.78% of
+the final layout's cell area.
+
+Revision A1 is built by `make a1-eco` (commit 7c1edbb) from run r18's final database: the
 LLR scales saturate at 255 on 18 spare OR2 cells, and the sticky overrun flag takes the spare
 flop and AND-OR of the A1 cluster. No cell is added, removed, moved or resized.
 
-| target | specification | A1 on run r17 (commit df6d132) | source |
+| target | specification | A1 on run r18 (commit 7c1edbb) | source |
 |---|---|---|---|
 | changes built from spares | under 30 gates and 1 flop each | 18 gates, no flop; 1 gate and 1 flop | `flow/eco_a1.tcl` report |
 | cells added, removed, moved or resized | none | none (159,572 cells compared) | sign-off frozen and goals |
 | A1 differs from A0 only in metal and vias | yes | Metal1 to Metal5 and Via1 to Via4 changed, placements identical | `make compare-layout` |
 | equivalence with A1's synthesis | pass | pass | sign-off equiv |
-| RTL proof against the A1 RTL | pass | a miss: 30 of 6,768 registers read as differing (see the open items) | sign-off rtl |
+| RTL proof against the A1 RTL | pass | open on a fault of the check (see the open items); the stand-in passes: every cell and connection outside the ECO's 46 changed nets equals A0's | sign-off rtl, `make compare-netlist` |
 | A1 bench cases (R6, R10) | pass | pass, with every A0 run under `+revision=a1` | sign-off bench |
 | timing, electrical, antennas | as A0 | setup and hold met at every corner and mode, no slew, capacitance or fanout miss, no antenna net | sign-off |
 | DRC, LVS | clean | clean | sign-off |
@@ -82,39 +89,46 @@ gives a core of 2258.88 x 1413.72 um and a die of 2299.2 x 1436.4 um (3.30 mm2),
 fixes. One change has been made since, with the A1 trial as its reason (commit 759b74c): a tie
 cell drives the reserved bit of status word 1, so that revision A1 can read its overrun flag out.
 
-**How the figures were made.** Run r17 is the flow from global placement to the ECO as run
-r16 ran it (commit 6f1cdd3), then the fix stage and the final stage of commit df6d132; a `make
-final` at df6d132 or later reruns none of its stages. The sign-off runs, the own checks, the A1
-ECO and the hand-off views were run step by step on r17 (the steps of `make signoff`, side by
-side for time); `make signoff` as one command ran on r16 through A0's sign-off and own checks
-and was stopped at its A1 step when r17 replaced r16. The record is `runs/r16_r17_closure.rst`.
+**How the figures were made.** Run r18 is `make signoff` run once, as a new user would run it,
+from a clean checkout of commit 7c1edbb with `build/` linked to an empty folder, OpenROAD
+pinned at 8 threads on a 15-core machine. It built every stage of A0 to GDS, A1 by its ECO, ran
+the sign-off command on both revisions and every own check, and exited with status 2 after
+3 h 17 min (11,799 s). The clock tree budget check, failing on both revisions, is what makes it
+fail. A1's sign-off ends `SIGNOFF OPEN` on its listed `rtl` item, which exits 0. The proof of
+mutant 112 (`make prove-w-write-valid-reset`, commit 026828e) came after that checkout and was
+run on its own; it reads only the RTL. Both `--release` runs and `make handoff` then ran on
+r18's build. The record is `runs/r18_release.rst`.
 
 ## Open items
 
-These are the rows of `signoff/pending`, each measured on run r17.
+These are the rows of `signoff/pending`, each measured on run r18.
 
 | item | figure | cause |
 |---|---|---|
 | clock tree budgets (own check) | skew 0.639 ns against 0.50 at the slow corner, unit skews up to 0.639 ns against 0.30; insertion 2.934 ns passes | the earliest registers sit on short branches and routing lengthens the branches to the latest; three attempts are recorded (r12, r15, r16b) |
-| A1 RTL proof (sign-off `rtl`) | 30 of 6,768 registers read as differing from the A1 RTL (`row_two_shift` and `scale_shift` of the three engines) | each reaches them through registers that synthesis removes as constants (`power_exponent[3]`, the combiner's `reduced[*][66..67]`); the same engine netlist passes A0's `rtl` check, A1 passes `equiv` against its own synthesis and the gate-level bench runs; A1's proof ran at a conflict limit of 100 where A0's ran at 3,000 |
+| A1 RTL proof (sign-off `rtl`, a `tool:` row) | 30 of 6,768 registers read as differing from the A1 RTL (`row_two_shift` and `scale_shift` of the three engines), through 7 registers that synthesis removes as constants | the check passes each half of the ECO against its RTL and the A1 RTL against A1's own synthesis, but not the union of the halves, which is the A1 netlist pin for pin (`runs/a1_rtl_proof.rst`); `make compare-netlist` stands in and passes, and its copy with one engine connection moved fails |
+| spare share at insertion (own check) | 3.09% of the placed cell area against 3% | coverage comes first (56.9 um against 60); 2.78% on the final layout |
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It holds revision A0 as run r17 (flow at
-commit df6d132), which is **signed off**, and revision A1 as its metal-only ECO (same commit),
-which is not, with the hand-off views of both (`make handoff`). A first candidate at commit
-a1be78d, on run r15, was signed off for neither revision; run r17 replaces it.
+Release 1.0 is the commit that carries this section. It holds revision A0 as run r18 (commit
+7c1edbb), which is **signed off**, and revision A1 as its metal-only ECO on the same build,
+which is not, with the hand-off views of both (`make handoff`). It replaces the cut on run r17
+(commit 5460225), whose figures r18 repeats, and a first candidate at commit a1be78d on run
+r15, which was signed off for neither revision.
 
-- `signoff run signoff/sanya_bfrx.toml --release` on A0 says `SIGNOFF PASS sanya_bfrx: 30
-  passed; not applicable: frozen, rebuilt, levels, faults`, the record check comparing the run
-  with `runs/signoff.csv` (19 of 19 figures).
-- `signoff run signoff/sanya_bfrx_a1.toml --release` on A1 says `SIGNOFF FAIL sanya_bfrx_a1
-  (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, faults`.
-- Closed since run r15: setup and hold at every corner and mode, slew, capacitance and fanout,
-  antennas, the SRAM output registers at their pins, the sign-off record, and A1's
-  `cells_removed` goal. Earlier: recovery, port-register skew, clock-pin slew, the spare share,
-  DRC, LVS, equivalence and the RTL proof of A0, the A1 bench cases and the layout comparison.
-- Open: the clock tree budgets of the project's own check, on both revisions, and A1's RTL proof (the
+- `signoff run signoff/sanya_bfrx.toml --release` on r18's A0 says `SIGNOFF PASS sanya_bfrx: 30
+  passed; not applicable: frozen, rebuilt, levels, faults`, its record check agreeing with
+  `runs/signoff.csv` on 19 of 19 figures.
+- `signoff run signoff/sanya_bfrx_a1.toml --release` on r18's A1 says `SIGNOFF FAIL sanya_bfrx_a1
+  (not signed off): 30 passed; failed: rtl; not applicable: rebuilt, levels, faults`, since a
+  release admits no pending row, the `tool:` row included.
+- Closed since the cut on r17: the cause of A1's `rtl` miss is traced to the check, with its own
+  stand-in; the three mutants that survived the bench are caught (23) or proved to change no
+  output (24, 112); the synthesis warnings on the engine array's reads are explained and proved
+  harmless; the whole sign-off runs as one command from a clean checkout.
+- Open: the clock tree budgets of the project's own check, on both revisions, A1's RTL proof
+  (a fault of the check, with the stand-in passing), and the spare share at insertion (the
   table above).
 
 ## Layout of the repository
@@ -126,16 +140,17 @@ a1be78d, on run r15, was signed off for neither revision; run r17 replaces it.
 | `model/` | the bit-accurate reference model and the test-case generator |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `doc/` | specification, interface, algorithm, integration notes and design review |
+| `formal/` | SBY proofs of the engine array's select range and of the two mutants that no bench can catch |
 | `flow/` | the Yosys and OpenROAD scripts, one per stage, and the constraints by mode |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
-| `scripts/` | the project's own checks (floorplan, SRAM outputs, clock tree, scan shift, four-state reset, layout comparison, test cases) |
+| `scripts/` | the project's own checks (floorplan, SRAM outputs, clock tree, scan shift, four-state reset, layout and netlist comparison, proofs, test cases) |
 | `eco/` | the revision A1 patch of the RTL and bench, and its make rules |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 and the IHP SG13G2
+read_slang, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, SBY with z3 and ABC, Python 3 and the IHP SG13G2
 kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.toml` (A0) and
 `signoff run signoff/sanya_bfrx_a1.toml` (A1) counts as signed off.
 
@@ -143,7 +158,7 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage, mutants, test cases, the flow through placement, the early sign-off, the floorplan check, the four-state reset run and the scan shift, each with its self-test |
+| `bash .ci/run` | the test command: bench, coverage, mutants, test cases, the three proofs, the flow through placement, the early sign-off, the floorplan check, the four-state reset run and the scan shift, each with its self-test |
 | `make place` | synthesis to legal placement in `build/sanya_bfrx` |
 | `make final` | every stage of A0 to the final database and GDS |
 | `make a1-eco` | revision A1 by its metal-only ECO on A0's final database, in `build/sanya_bfrx_a1` |
@@ -152,6 +167,9 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 | `make check-dout` | every SRAM output register within about 100 um of its pin, on the final database |
 | `make check-clock-tree` | clock insertion and skew by clock, corner and unit, and the port registers against the mean arrival |
 | `make compare-layout` | A0 against A1: only metal and via layers may differ, and a copy with one cell moved must fail |
+| `make compare-netlist` | A0 against A1: every cell and connection outside the ECO's changed nets must be the same, and a copy with one engine connection moved must fail |
+| `make prove-array-index` | every select of the engine array stays below NUM_ENGINES, and the proof fails on a broken copy |
+| `make prove-theta-index`, `make prove-w-write-valid-reset` | mutants 24 and 112 change no output, and the proofs fail on broken copies |
 | `make signoff` | both revisions from a clean checkout, the sign-off command on each and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 
