@@ -37,7 +37,7 @@ place_PREVIOUS        := detail_place
 synth_TOOL        = yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl >/dev/null
 OPENROAD_TOOL     = $(OPENROAD) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
 
-.PHONY: all ci tcl clean check-floorplan check-floorplan-copies check-floorplan-final check-dout check-dout-selftest early $(STAGES) FORCE
+.PHONY: all ci tcl clean power-split power-split-selftest check-floorplan check-floorplan-copies check-floorplan-final check-dout check-dout-selftest early $(STAGES) FORCE
 all: place
 
 # A stage reruns when the hash of its scripts, its settings and the stage before it changes, not on file dates.
@@ -120,6 +120,24 @@ check-dout-selftest: $(BUILD)/final/done
 	! $(CHECK_FLOORPLAN) --dout --odb $(BUILD)/final/far_dout.odb > $(BUILD)/final/far_dout.log 2>&1
 	grep "um from its A_DOUT pin, target 100" $(BUILD)/final/far_dout.log
 	@echo "the copy with an SRAM output register moved away fails as it must"
+
+# workload power of the last sign-off run by kind and unit, from its instance table and the final
+# netlist; and a copy of the table with one row of an unknown cell, which must fail
+POWER_RUN     ?= build/signoff/$(DESIGN)
+POWER_NETLIST ?= $(BUILD)/final/final.v
+POWER_SPLIT    = $(PYTHON) scripts/power_split.py --report $(POWER_RUN)/report.json --netlist $(POWER_NETLIST) \
+  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+power-split:
+	$(POWER_SPLIT) --instances $(POWER_RUN)/power/instances.tsv
+
+power-split-selftest:
+	@mkdir -p $(BUILD)/power
+	awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$2 = "sg13g2_unknown_1" } { print }' \
+	  $(POWER_RUN)/power/instances.tsv > $(BUILD)/power/unknown_cell.tsv
+	! $(POWER_SPLIT) --instances $(BUILD)/power/unknown_cell.tsv 2> $(BUILD)/power/unknown_cell.log
+	grep "is in no Liberty file" $(BUILD)/power/unknown_cell.log
+	@echo "the table with a row of an unknown cell fails as it must"
 
 early: $(BUILD)/detail_place/done
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/detail_place.odb

@@ -9,10 +9,15 @@ CTS_BUFFER_DISTANCE  := 200
 CTS_TRIM_WINDOW      := 0.08
 CTS_TRIM_CELLS       := 0:sg13g2_buf_1 0.22:sg13g2_dlygate4sd1_1 0.45:sg13g2_dlygate4sd3_1
 CTS_SINK_SLEW        := 0.10
+CTS_LEAF_SLEW        := 0.20
+CTS_LEAF_BUFFERS     := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_BRANCH_SLEW      := 0.10
+CTS_BRANCH_BUFFERS   := sg13g2_buf_8 sg13g2_buf_16
 CTS_REPAIR_PASSES    := 10
 HOLD_MARGIN          := 0.04
 cts_VARS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_TRIM_WINDOW \
-            CTS_TRIM_CELLS CTS_SINK_SLEW CTS_REPAIR_PASSES HOLD_MARGIN SETUP_MARGIN TNS_END_PERCENT
+            CTS_TRIM_CELLS CTS_SINK_SLEW CTS_LEAF_SLEW CTS_LEAF_BUFFERS CTS_BRANCH_SLEW CTS_BRANCH_BUFFERS \
+            CTS_REPAIR_PASSES HOLD_MARGIN SETUP_MARGIN TNS_END_PERCENT
 
 # extraction after routing as sign-off extracts: nominal rules, fixed cut resistance, and
 # capacitance scaled per corner
@@ -62,7 +67,7 @@ export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/cts.tcl $(SDC_FILE)
 global_route_FILES  := flow/common.tcl flow/backend.tcl flow/global_route.tcl
 detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
-eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco.tcl
+eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/eco.tcl
 fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/fix.tcl
 final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place

@@ -281,3 +281,56 @@ proc trim_lone_sinks {clock window slew_limit cells} {
   estimate_parasitics -placement
   puts "$clock: lone sinks delayed $delayed, buffered for slew $buffered"
 }
+
+proc max_sink_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Leaf buffers drive eight sinks and a short wire, which the tree builder's buffer_16 drives at
+# a fraction of the slew allowed, for four times a buffer_4's input capacitance and internal
+# energy. Each leaf takes the smallest buffer that keeps its sinks within the leaf slew at the
+# slow corner; the levels above keep the builder's size.
+proc size_clock_leaves {target sizes} {
+  estimate_parasitics -placement
+  set chosen [dict create]
+  set worst 0
+  foreach net [clock_leaf_nets] {
+    set inst [clock_driver $net]
+    set cell [get_cells [$inst getName]]
+    foreach size $sizes {
+      replace_cell $cell $size
+      set slew [max_sink_slew $net]
+      if {$slew <= $target} break
+    }
+    dict incr chosen $size
+    if {$slew > $worst} { set worst $slew }
+  }
+  puts [format "leaf buffers sized for %.3f ns at the slow corner: %s, worst sink slew %.3f ns" $target $chosen $worst]
+}
+
+# Buffers above the leaves now drive small leaf inputs, so they too take the smallest size that
+# keeps the next level's input slew within the branch target at the slow corner.
+proc size_clock_branches {target sizes} {
+  set leaves [clock_leaf_nets]
+  set chosen [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net in $leaves} continue
+    set inst [clock_driver $net]
+    if {$inst eq "" || ![string match clkbuf_* [$inst getName]]
+        || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set cell [get_cells [$inst getName]]
+    foreach size $sizes {
+      replace_cell $cell $size
+      if {[max_sink_slew $net] <= $target} break
+    }
+    dict incr chosen $size
+  }
+  puts [format "branch buffers sized for %.3f ns at the slow corner: %s" $target $chosen]
+}

@@ -43,6 +43,8 @@ foreach item $sram_pins {
   puts [format "%s on a leaf whose driver is %.1f um away" [[$pin getInst] getName] $distance]
 }
 split_wide_clock_nets $::env(CTS_CLUSTER_SIZE)
+size_clock_leaves $::env(CTS_LEAF_SLEW) $::env(CTS_LEAF_BUFFERS)
+size_clock_branches $::env(CTS_BRANCH_SLEW) $::env(CTS_BRANCH_BUFFERS)
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1

@@ -1,4 +1,5 @@
-# Steps of a repair round on a routed database, for the last-fix stage (flow/fix.tcl)
+# Steps of a repair round on a routed database, for the ECO (flow/eco.tcl) and the last fixes
+# (flow/fix.tcl)
 
 # Each net is known by its pins and where they stand, to count the nets that a repair or
 # legalization touched.
@@ -38,6 +39,14 @@ proc legalize_new_cells {old_cells} {
   check_placement -verbose
 }
 
+# The incremental global route gives new guides to the changed nets and keeps the others. In a
+# timing round the router then routes every net again from its guides. Reading back its own
+# wires stopped it at ports and at the SRAMs' off-grid pins (DRT-1010, a non-orthogonal wire it
+# had written itself), and with those nets routed again too, a round with about 1,000 changed
+# nets left nets open (DRT-0206, run r15) after 20 minutes. An antenna round changes a few nets
+# only, as the A1 ECO does: there the changed nets, the port nets and the SRAM nets are routed
+# again and every other wire stays, so that the round does not break the rule on new nets, with
+# a full route as the fallback if the router stops.
 proc macro_net {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
@@ -45,10 +54,7 @@ proc macro_net {net} {
   return 0
 }
 
-# Only the nets whose pins changed or moved are routed again, with the port nets and the SRAM
-# nets: the router cannot read back its own wires at ports and at the SRAMs' off-grid pins
-# (DRT-1010). Every other wire stays. If the router stops all the same, every net is routed.
-proc route_changed_nets_only {before} {
+proc route_changed_nets {before scope} {
   set changed {}
   dict for {name items} [net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
@@ -60,30 +66,40 @@ proc route_changed_nets_only {before} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} continue
-    if {[lsearch -exact -sorted $changed [$net getName]] < 0 && ![llength [$net getBTerms]]
-        && ![macro_net $net]} continue
+    if {$scope eq "changed" && [lsearch -exact -sorted $changed [$net getName]] < 0
+        && ![llength [$net getBTerms]] && ![macro_net $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr cleared
     }
   }
-  puts "nets routed again: $cleared"
+  puts "nets routed again: $cleared ($scope)"
   set route {detailed_route -output_drc $::stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1}
-  if {![catch $route message]} return
-  puts "route of the changed nets stopped ($message), every net routed again"
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$scope eq "changed"} {
+    if {![catch $route message]} return
+    puts "route of the changed nets stopped ($message), every net routed again"
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
   }
   eval $route
 }
 
-# A driver left over its slew or capacitance limit gets a strong buffer at its output, which
-# drives the long wire; the ECO's timing rounds do the same (flow/eco.tcl). The new buffers stay
-# held until the round's repairs are done, since their nets carry no parasitics until routed.
-proc buffer_electrical_violators {buffer_cell prefix} {
+# A driver left over its slew or capacitance limit by a long wire, or spending more than
+# stage_delay ns on one stage of a failing setup path, gets a strong buffer at its output.
+# Repair places its own buffers along the straight line from driver to load, and where that line
+# crosses an SRAM it fails (RSZ-0075 "makeBufferedNet failed", run r15): there a nand3_1 drove
+# 197 fF of wire routed round a macro row, 2.2 ns of the worst setup path and a slew miss at
+# sign-off. Clock nets, macro outputs and ports are left to the tree and to repair. The tool
+# appends a number to each buffer and net name given.
+#
+# Until the round's wires are routed, the new nets carry no parasitics and the long wire reads
+# as free, so timing repair would take the buffers out again: they are held through repair, and
+# the caller frees the cells returned.
+proc buffer_long_drivers {prefix stage_delay} {
   set drivers [dict create]
   sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
   foreach line [split $text "\n"] {
@@ -95,24 +111,38 @@ proc buffer_electrical_violators {buffer_cell prefix} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 1} { dict set drivers [get_full_name $driver] $driver }
   }
-  set added {}
+  set electrical [dict size $drivers]
+  if {$stage_delay > 0} {
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $::env(ECO_STAGE_PATHS) \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set points [get_property $path points]
+      for {set i 1} {$i < [llength $points] - 1} {incr i} {
+        set pin [get_property [lindex $points $i] pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set delay [expr {[get_property [lindex $points [expr {$i + 1}]] arrival]
+                         - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+        if {$delay > $stage_delay} { dict set drivers [get_full_name $pin] $pin }
+      }
+    }
+  }
+  set added 0
   dict for {name driver} $drivers {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[$master isBlock] || [$inst isDoNotTouch] || [$master getName] eq $::env(ECO_WIRE_BUFFER)} continue
     set iterm [sta::sta_to_db_pin $driver]
     set db_net [$iterm getNet]
     if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} continue
     lassign [$iterm getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $driver] \
+    if {[catch {insert_buffer -buffer_cell $::env(ECO_WIRE_BUFFER) -net [get_nets -of_objects $driver] \
                   -location $location -buffer_name ${prefix}buf_ -net_name ${prefix}net_} message]} {
       puts "no buffer after $name: $message"
       continue
     }
-    lappend added $name
+    incr added
   }
-  puts "[dict size $drivers] drivers over a slew or capacitance limit, [llength $added] wire buffers added"
+  puts "$prefix: [dict size $drivers] drivers ($electrical over a limit), $added wire buffers added"
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ${prefix}buf_* [$inst getName]]} {

@@ -28,12 +28,12 @@ global_route -start_incremental
 # Electrical misses get a strong buffer at their driver rather than repair_design's buffering:
 # repair sizes the buffers it adds on nets that carry no parasitics yet, and in run r16 a buf_1
 # that it added to drive two SRAM inputs 600 um apart left them at 1.88 ns of slew against 0.60.
-set held [buffer_electrical_violators $::env(ECO_WIRE_BUFFER) fix_]
+set held [buffer_long_drivers fix_ 0]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 foreach inst $held { $inst setDoNotTouch 0 }
 legalize_new_cells $old_cells
-route_changed_nets_only $before
+route_changed_nets $before changed
 
 for {set round 1} {$round <= $::env(FIX_ANTENNA_ROUNDS)} {incr round} {
   set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
@@ -44,7 +44,7 @@ for {set round 1} {$round <= $::env(FIX_ANTENNA_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   legalize_new_cells $old_cells
-  route_changed_nets_only $before
+  route_changed_nets $before changed
 }
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "after the fix: $antennas antenna nets"
