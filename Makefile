@@ -102,6 +102,10 @@ check-floorplan-copies:
 	grep "FAIL Metal1 shape of VSS in the keep-out" $(COPIES)/stray_wires.log
 	grep "FAIL signal wires on \['TopMetal1'\]" $(COPIES)/stray_wires.log
 	@echo "the copy with wires in the keep-out and on TopMetal1 fails as it must"
+	$(OPENROAD_PY) scripts/bad_copy.py gate_test_pin $(SOURCE_ODB) $(COPIES)/gate_test_pin.odb
+	! $(CHECK_FLOORPLAN) --odb $(COPIES)/gate_test_pin.odb > $(COPIES)/gate_test_pin.log 2>&1
+	grep "FAIL clock gate .* has its test enable on .*, not scan_en" $(COPIES)/gate_test_pin.log
+	@echo "the copy with a clock gate's test enable on test_mode fails as it must"
 
 # the same on the final database, where the cut falls behind a hold delay cell
 check-floorplan-final: $(BUILD)/final/done

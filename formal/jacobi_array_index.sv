@@ -2,7 +2,7 @@
 module jacobi_array_index (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        job_valid,
   input  logic [1:0]  job_slot,
   input  logic [7:0]  job_group,

@@ -3,7 +3,7 @@
 module w_write_valid_reset (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        job_valid,
   input  logic [1:0]  job_slot,
   input  logic [7:0]  job_group,
@@ -62,7 +62,7 @@ module w_write_valid_reset (
   ) original (
     .clk               (clk),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_ready         (original_job_ready),
     .job_slot          (job_slot),
@@ -98,7 +98,7 @@ module w_write_valid_reset (
   ) mutant (
     .clk               (clk),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_ready         (mutant_job_ready),
     .job_slot          (job_slot),
@@ -212,6 +212,12 @@ module w_write_valid_reset (
       assume (original.result_scales[e] == mutant.result_scales[e]);
     end
 
+    // Both copies see one clock for each result buffer. Each gate's enable is result_valid and
+    // result_ready of its engine, assumed and asserted equal here.
+    assume (original.g_buffer[0].buffer_clk == mutant.g_buffer[0].buffer_clk);
+    assume (original.g_buffer[1].buffer_clk == mutant.g_buffer[1].buffer_clk);
+    assume (original.g_buffer[2].buffer_clk == mutant.g_buffer[2].buffer_clk);
+
     // engines in reset, proved by the engine task
     if (!rst_n) begin
       assume (original.result_valid == '0);
@@ -229,6 +235,7 @@ module w_write_valid_reset (
     assert (original.q_grant == mutant.q_grant);
     assert (original.q_response_valid == mutant.q_response_valid);
     assert (original.result_ready == mutant.result_ready);
+    assert (original.buffer_load == mutant.buffer_load);
 
     // ports
     assert (original_job_ready == mutant_job_ready);

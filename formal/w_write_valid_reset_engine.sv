@@ -2,6 +2,7 @@
 module w_write_valid_reset_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        t_grant,
   input  logic        t_data_valid,

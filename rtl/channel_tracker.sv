@@ -7,6 +7,7 @@ module channel_tracker (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        est_valid,
   output logic        est_ready,
@@ -80,10 +81,10 @@ module channel_tracker (
   logic estimate_clk;
 
   clock_gate u_estimate_gate (
-    .clk       (clk),
-    .enable    (estimate_accept),
-    .test_mode (test_mode),
-    .gated_clk (estimate_clk)
+    .clk         (clk),
+    .enable      (estimate_accept),
+    .scan_enable (scan_en),
+    .gated_clk   (estimate_clk)
   );
 
   always_ff @(posedge estimate_clk) begin
@@ -155,10 +156,10 @@ module channel_tracker (
                        | estimate_read | access_valid | select_valid | update_valid;
 
   clock_gate u_datapath_gate (
-    .clk       (clk),
-    .enable    (datapath_busy),
-    .test_mode (test_mode),
-    .gated_clk (datapath_clk)
+    .clk         (clk),
+    .enable      (datapath_busy),
+    .scan_enable (scan_en),
+    .gated_clk   (datapath_clk)
   );
 
   // The counters move on the read edge, so the sounding flags are taken only then.
@@ -228,10 +229,10 @@ module channel_tracker (
     logic        last_held;
 
     clock_gate u_gate (
-      .clk       (clk),
-      .enable    (update_valid & (queue_tail == 2'(entry))),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
+      .clk         (clk),
+      .enable      (update_valid & (queue_tail == 2'(entry))),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin

@@ -1,15 +1,15 @@
-// Integrated clock gate, forced on in test mode
+// Integrated clock gate, held open while scan_enable is high
 module clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_enable,
   output logic gated_clk
 );
 
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (scan_enable),
     .GCLK (gated_clk)
   );
 

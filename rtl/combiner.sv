@@ -11,6 +11,7 @@ module combiner (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        fft_valid,
   output logic        fft_ready,
@@ -52,10 +53,10 @@ module combiner (
   assign pipeline_busy = |valid[5:0];
 
   clock_gate u_datapath_gate (
-    .clk       (clk),
-    .enable    (pipeline_busy),
-    .test_mode (test_mode),
-    .gated_clk (datapath_clk)
+    .clk         (clk),
+    .enable      (pipeline_busy),
+    .scan_enable (scan_en),
+    .gated_clk   (datapath_clk)
   );
 
   // input register, clocked only by a transfer
@@ -64,10 +65,10 @@ module combiner (
   logic [12:0] tag_0;
 
   clock_gate u_input_gate (
-    .clk       (clk),
-    .enable    (fft_valid & fft_ready),
-    .test_mode (test_mode),
-    .gated_clk (input_clk)
+    .clk         (clk),
+    .enable      (fft_valid & fft_ready),
+    .scan_enable (scan_en),
+    .gated_clk   (input_clk)
   );
 
   always_ff @(posedge input_clk) begin
@@ -217,7 +218,7 @@ module combiner (
   ) u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .fft_valid    (fft_valid),
     .fft_ready    (fft_ready),
     .result_valid (valid[6]),

@@ -7,7 +7,7 @@ module combiner_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             fft_valid,
   output logic             fft_ready,
@@ -93,10 +93,10 @@ module combiner_queue #(
     logic [WIDTH-1:0] stored;
 
     clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push & (write_pointer == 2'(index))),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
+      .clk         (clk),
+      .enable      (push & (write_pointer == 2'(index))),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
@@ -118,10 +118,10 @@ module combiner_queue #(
   logic head_clk;
 
   clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (from_queue | bypass),
-    .test_mode (test_mode),
-    .gated_clk (head_clk)
+    .clk         (clk),
+    .enable      (from_queue | bypass),
+    .scan_enable (scan_en),
+    .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin

@@ -6,6 +6,7 @@ module config_decoder (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        link_rst_n,
+  input  logic        scan_en,
 
   input  logic        word_valid,
   input  logic        word_first,
@@ -139,10 +140,18 @@ module config_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_word && (state == ENTRY_LOW)) begin
-      entry_low <= word_data;
-    end
+  // Codebook loads are rare, so the entry registers run on clocks of their own.
+  logic entry_low_clk;
+
+  clock_gate u_entry_low_gate (
+    .clk         (clk),
+    .enable      (entry_word & (state == ENTRY_LOW)),
+    .scan_enable (scan_en),
+    .gated_clk   (entry_low_clk)
+  );
+
+  always_ff @(posedge entry_low_clk) begin
+    entry_low <= word_data;
   end
 
   // codebook entry write
@@ -156,11 +165,18 @@ module config_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_write) begin
-      cb_load_address <= entry_address;
-      cb_load_data    <= {word_data, entry_low};
-    end
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_write),
+    .scan_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    cb_load_address <= entry_address;
+    cb_load_data    <= {word_data, entry_low};
   end
 
   // slot and control registers

@@ -10,6 +10,7 @@ module config_sequencer (
   input  logic        rst_mac_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        mac_rx_valid,
   output logic        mac_rx_ready,
@@ -130,6 +131,7 @@ module config_sequencer (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .link_rst_n       (core_link_rst_n),
+    .scan_en          (scan_en),
     .word_valid       (rx_valid),
     .word_first       (rx_word[32]),
     .word_data        (rx_word[31:0]),
@@ -163,6 +165,7 @@ module config_sequencer (
   slot_sequencer u_sequencer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .tracking_enable   (tracking_enable),
     .slot_book         (slot_book),
     .sounding_done     (sounding_done),
@@ -205,6 +208,7 @@ module config_sequencer (
   report_builder u_report_builder (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .link_run           (core_run),
     .request_push       (request_push),
     .request_feedback   (request_feedback),

@@ -7,7 +7,7 @@ module jacobi_array #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        job_valid,
   output logic        job_ready,
@@ -106,15 +106,16 @@ module jacobi_array #(
 
   for (genvar e = 0; e < N; e++) begin : g_engine
     clock_gate u_gate (
-      .clk       (clk),
-      .enable    (busy[e]),
-      .test_mode (test_mode),
-      .gated_clk (engine_clock[e])
+      .clk         (clk),
+      .enable      (busy[e]),
+      .scan_enable (scan_en),
+      .gated_clk   (engine_clock[e])
     );
 
     jacobi_engine u_engine (
       .clk               (engine_clock[e]),
       .rst_n             (rst_n),
+      .scan_en           (scan_en),
       .start             (busy[e]),
       .t_request         (t_request[e]),
       .t_grant           (t_grant[e]),
@@ -314,13 +315,37 @@ module jacobi_array #(
     w_write_group <= head_group_next;
   end
 
+  // Each buffer takes its result on a clock of its own, which runs only in the cycle of the load.
+  for (genvar e = 0; e < N; e++) begin : g_buffer
+    logic        buffer_clk;
+    logic [1:0]  slot_held;
+    logic [7:0]  group_held;
+    logic [63:0] matrix_held;
+    logic [15:0] scales_held;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[e]),
+      .scan_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      slot_held <= engine_slot[e];
+      group_held <= engine_group[e];
+      matrix_held <= result_matrix[e];
+      scales_held <= result_scales[e];
+    end
+
+    assign buffer_slot[e] = slot_held;
+    assign buffer_group[e] = group_held;
+    assign buffer_matrix[e] = matrix_held;
+    assign buffer_scales[e] = scales_held;
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (result_valid[e] && result_ready[e]) begin
-        buffer_slot[e] <= engine_slot[e];
-        buffer_group[e] <= engine_group[e];
-        buffer_matrix[e] <= result_matrix[e];
-        buffer_scales[e] <= result_scales[e];
         buffer_cycles[e] <= (engine_cycles[e] == 16'hffff) ? 16'hffff : engine_cycles[e] + 16'd1;
       end else if (buffer_full[e] && buffer_cycles[e] != 16'hffff) begin
         buffer_cycles[e] <= buffer_cycles[e] + 16'd1;

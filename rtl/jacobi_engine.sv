@@ -8,6 +8,7 @@
 module jacobi_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
 
   output logic        t_request,
@@ -193,22 +194,37 @@ module jacobi_engine (
   assign q_request = (state == PRECODER_REQUEST);
   assign result_valid = (state == RESULT);
 
-  // Channel and precoder words, eight codes each in matrix order. Both are taken in every
-  // cycle of their wait state, which ends with the valid word, so the late valid inputs
-  // drive no register enables.
+  // Channel and precoder words, eight codes each in matrix order. Each is clocked in every
+  // cycle of its wait state, which ends with the valid word, so the late valid inputs
+  // reach no clock gate.
   logic signed [7:0] h [8];
   logic signed [7:0] v [8];
+  logic              channel_clk;
+  logic              precoder_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == CHANNEL_WAIT) begin
-      for (int k = 0; k < 8; k++) begin
-        h[k] <= t_data[8*k +: 8];
-      end
+  clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (state == CHANNEL_WAIT),
+    .scan_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  clock_gate u_precoder_gate (
+    .clk         (clk),
+    .enable      (state == PRECODER_WAIT),
+    .scan_enable (scan_en),
+    .gated_clk   (precoder_clk)
+  );
+
+  always_ff @(posedge channel_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      h[k] <= t_data[8*k +: 8];
     end
-    if (state == PRECODER_WAIT) begin
-      for (int k = 0; k < 8; k++) begin
-        v[k] <= q_response_matrix[8*k +: 8];
-      end
+  end
+
+  always_ff @(posedge precoder_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      v[k] <= q_response_matrix[8*k +: 8];
     end
   end
 
@@ -928,20 +944,6 @@ module jacobi_engine (
       TO_G5:         g[5] <= g_next;
       TO_G6:         g[6] <= g_next;
       TO_G7:         g[7] <= g_next;
-      TO_NORM: begin
-        norm_value <= accumulator[23:0];
-        norm_zeros <= value_zeros;
-        row_one_shift <= (value_zeros > 5'd21) ? 5'd0 : 5'(5'd21 - value_zeros);
-        scale0 <= scale0_full ? 8'd255 : accumulator[18:11] + 8'(accumulator[10]);
-      end
-      TO_DET_RE: begin
-        det_re_size <= size_next;
-        det_re_negative <= accumulator[25];
-      end
-      TO_DET_IM: begin
-        det_im_size <= size_next;
-        det_im_negative <= accumulator[25];
-      end
       TO_POWER: begin
         // |D|^2 is zero or at least 2^20
         if (accumulator[22]) begin
@@ -980,6 +982,49 @@ module jacobi_engine (
       default: begin
       end
     endcase
+  end
+
+  // n^2 and the two parts of det G, each on a clock that runs only for its target
+  logic norm_clk;
+  logic det_re_clk;
+  logic det_im_clk;
+
+  clock_gate u_norm_gate (
+    .clk         (clk),
+    .enable      (finish_target == TO_NORM),
+    .scan_enable (scan_en),
+    .gated_clk   (norm_clk)
+  );
+
+  clock_gate u_det_re_gate (
+    .clk         (clk),
+    .enable      (finish_target == TO_DET_RE),
+    .scan_enable (scan_en),
+    .gated_clk   (det_re_clk)
+  );
+
+  clock_gate u_det_im_gate (
+    .clk         (clk),
+    .enable      (finish_target == TO_DET_IM),
+    .scan_enable (scan_en),
+    .gated_clk   (det_im_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_value <= accumulator[23:0];
+    norm_zeros <= value_zeros;
+    row_one_shift <= (value_zeros > 5'd21) ? 5'd0 : 5'(5'd21 - value_zeros);
+    scale0 <= scale0_full ? 8'd255 : accumulator[18:11] + 8'(accumulator[10]);
+  end
+
+  always_ff @(posedge det_re_clk) begin
+    det_re_size <= size_next;
+    det_re_negative <= accumulator[25];
+  end
+
+  always_ff @(posedge det_im_clk) begin
+    det_im_size <= size_next;
+    det_im_negative <= accumulator[25];
   end
 
   // one normalizer for n^2 and the two parts of the determinant

@@ -7,6 +7,7 @@
 module report_builder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_run,
 
   input  logic        request_push,
@@ -193,10 +194,17 @@ module report_builder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fb_read_data_valid) begin
-      response <= fb_read_data;
-    end
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (fb_read_data_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response <= fb_read_data;
   end
 
   assign response_byte = {2'b00, response[8*report_slot +: 6]};
@@ -219,10 +227,19 @@ module report_builder (
 
   // The packing register also holds the second status word, taken in the same cycle as
   // the first one leaves, so both words describe one moment.
-  always_ff @(posedge clk) begin
+  logic packed_clk;
+
+  clock_gate u_packed_gate (
+    .clk         (clk),
+    .enable      ((state == STATUS_FIRST) | response_valid),
+    .scan_enable (scan_en),
+    .gated_clk   (packed_clk)
+  );
+
+  always_ff @(posedge packed_clk) begin
     if (state == STATUS_FIRST) begin
       packed_word <= status_word2;
-    end else if (response_valid) begin
+    end else begin
       packed_word <= {response_byte, packed_word[31:8]};
     end
   end

@@ -48,7 +48,7 @@ module sanya_bfrx #(
   output logic [7:0]  scan_out
 );
 
-  // Chains are stitched after placement; the RTL only reserves the ports.
+  // Chains are stitched after placement, so scan_out is tied low here.
   assign scan_out = 8'd0;
 
   logic core_rst_n;
@@ -109,6 +109,7 @@ module sanya_bfrx #(
     .rst_mac_n          (rst_mac_n),
     .core_rst_n         (core_rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .mac_rx_valid       (mac_rx_valid),
     .mac_rx_ready       (mac_rx_ready),
     .mac_rx_first       (mac_rx_first),
@@ -144,6 +145,7 @@ module sanya_bfrx #(
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .est_valid         (est_valid),
     .est_ready         (est_ready),
     .est_data          (est_data),
@@ -175,7 +177,7 @@ module sanya_bfrx #(
   ) u_jacobi_array (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job_slot          (job_slot),
@@ -235,6 +237,7 @@ module sanya_bfrx #(
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .fft_valid      (fft_valid),
     .fft_ready      (fft_ready),
     .fft_data       (fft_data),

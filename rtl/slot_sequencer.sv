@@ -5,6 +5,7 @@
 module slot_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tracking_enable,
   input  logic [7:0]  slot_book,
@@ -139,17 +140,33 @@ module slot_sequencer (
     if (!rst_n) begin
       slot_valid        <= 4'b0000;
       completed         <= 1'b0;
-      completed_slot    <= 2'd0;
-      completed_cycles  <= 16'd0;
-      completed_longest <= 16'd0;
     end else begin
       completed <= last_result;
       if (last_result) begin
         slot_valid[tracked_slot] <= 1'b1;
-        completed_slot           <= tracked_slot;
-        completed_cycles         <= (slot_cycles == 16'hFFFF) ? slot_cycles : slot_cycles + 16'd1;
-        completed_longest        <= longest_next;
       end
+    end
+  end
+
+  // times of the completed slot, clocked only by its last result
+  logic completed_clk;
+
+  clock_gate u_completed_gate (
+    .clk         (clk),
+    .enable      (last_result),
+    .scan_enable (scan_en),
+    .gated_clk   (completed_clk)
+  );
+
+  always_ff @(posedge completed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      completed_slot    <= 2'd0;
+      completed_cycles  <= 16'd0;
+      completed_longest <= 16'd0;
+    end else begin
+      completed_slot    <= tracked_slot;
+      completed_cycles  <= (slot_cycles == 16'hFFFF) ? slot_cycles : slot_cycles + 16'd1;
+      completed_longest <= longest_next;
     end
   end
 

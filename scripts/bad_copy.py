@@ -1,6 +1,6 @@
 """Copies of a database with one fault each, for the floorplan check to show what it catches.
 
-openroad -python -exit scripts/bad_copy.py {broken_chain|stray_wires|chain_repeaters|far_dout} SOURCE.odb COPY.odb
+openroad -python -exit scripts/bad_copy.py {broken_chain|stray_wires|chain_repeaters|far_dout|gate_test_pin} SOURCE.odb COPY.odb
 """
 import sys
 
@@ -89,6 +89,14 @@ elif fault == "far_dout":
     step = 300 * tech.getDbUnitsPerMicron()
     load.setLocation(x + step if x + step < block.getCoreArea().xMax() else x - step, y)
     print(f"moved {load.getName()} behind {sram.getName()}/{pin.getMTerm().getName()} by 300 um")
+
+# One clock gate's test enable moved from scan_en to test_mode.
+elif fault == "gate_test_pin":
+    gate = next(inst for inst in block.getInsts() if "gcp" in inst.getMaster().getName())
+    pin = gate.findITerm("SCE")
+    pin.disconnect()
+    pin.connect(block.findBTerm("test_mode").getNet())
+    print(f"moved {gate.getName()}/SCE to test_mode")
 
 else:
     sys.exit(f"unknown fault {fault}")

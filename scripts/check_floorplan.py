@@ -478,6 +478,14 @@ for chain in range(8):
             fail(f"chain {chain} ends on the synchronizer first stage {last.getName()}")
     notes.append(f"chain {chain}: {length} registers on {want}, {passed_total} repeaters on its links"
                  + (", inverted" if inversions % 2 else ""))
+# Every clock gate's test enable is scan_en, so that gates are on in shift and follow their
+# enables in capture.
+gates = [inst for inst in block.getInsts() if "gcp" in inst.getMaster().getName()]
+for inst in gates:
+    if inst.getName() not in scan_en_loads:
+        net = inst.findITerm("SCE").getNet()
+        fail(f"clock gate {inst.getName()} has its test enable on {net.getName() if net else 'no net'}, not scan_en")
+notes.append(f"clock gates: {len(gates)}, test enables on scan_en: {sum(g.getName() in scan_en_loads for g in gates)}")
 missing = [name for name in scan_flops if name not in on_chain]
 if missing:
     fail(f"{len(missing)} scan registers on no chain, e.g. {missing[:3]}")
