@@ -102,13 +102,15 @@ final: $(BUILD)/final/done
 
 # Whole sign-off from a clean checkout: every stage of A0 to GDS, A1 by its ECO on A0's final
 # database, the sign-off command on both, the project's own scan, reset, floorplan, SRAM output
-# and clock tree checks on both final databases (floorplan and spares on the placement too), the
+# and clock tree checks on both final databases, the power split of both (floorplan and spares on the placement too), the
 # layout and netlist comparisons of the two, and the proofs of the engine logic.
 FINAL_ODB := $(BUILD)/final/final.odb
 A1_FINAL_ODB = $(A1_BUILD)/final/final.odb
 signoff: $(BUILD)/final/done
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
+	$(MAKE) --no-print-directory power-split-selftest || status=1; \
 	scripts/sim_scan_shift.sh $(FINAL_ODB) || status=1; \
 	scripts/sim_scan_shift.sh $(FINAL_ODB) selftest || status=1; \
 	scripts/sim_reset_x.sh $(FINAL_ODB) || status=1; \
@@ -120,6 +122,8 @@ signoff: $(BUILD)/final/done
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
 	$(MAKE) --no-print-directory a1-signoff || status=1; \
+	$(MAKE) --no-print-directory power-split POWER_RUN=build/signoff/$(DESIGN)_a1 POWER_NETLIST=$(A1_BUILD)/final/final.v \
+	  || status=1; \
 	scripts/sim_scan_shift.sh $(A1_FINAL_ODB) || status=1; \
 	scripts/sim_reset_x.sh $(A1_FINAL_ODB) || status=1; \
 	$(CHECK_FLOORPLAN) --odb $(A1_FINAL_ODB) || status=1; \
