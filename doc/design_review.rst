@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the customer's statement
 and the plan, and who worked concrete cases through it. A second reading of the plan later
-added two cases (R12 and R13). Each row gives the failing case, its severity, what was done,
+added two cases (R12 and R13), and the reading of the plan for release 1.1 (power recovery)
+added R14 to R17. Each row gives the failing case, its severity, what was done,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -130,3 +131,40 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - ``test=tracking,seed=3`` meets H = +5 and -5 with repeated estimates of -3 and +3 at
        k = 4 (groups 250 to 252). The case generator stops if a filter without the one-LSB step
        would leave the last tracking unchanged (205 groups differ).
+   * - R14
+     - The levers as estimated miss the power target. 79.5 mW less the tree's expected saving
+       leaves 66 to 68 mW, and register gating had no figure. Slower leaf edges also raise the
+       flops' own clock-pin energy.
+     - serious
+     - Measured before any RTL change. The r18 tree was resized on r18's wires and read in the
+       five kinds, the gating groups were listed from the workload with size, load rate and
+       saving, and the SRAM Liberty was read. The specification sums the levers against
+       64.0 mW before the RTL (section Power).
+     - The record of run r18's power split (79.49 mW before, 63.86 mW with the sized tree, the
+       leaf slew chosen on the total), and the split of every later run by ``make power-split``.
+   * - R15
+     - The target was stated two ways (a fifth below 79.5 mW is 63.6 mW), and the split added up
+       to 79.2 mW.
+     - minor
+     - The target is stated once, as 64.0 mW, and the split names every kind, the clock gates
+       among them.
+     - The ``power_mw`` goal of 64.0 in both revisions' sign-off configurations, and
+       ``make power-split``, which fails unless its kinds add up to sign-off's ``power_mw``
+       within 0.01 mW (``make power-split-selftest`` shows it failing on an unknown cell).
+   * - R16
+     - Counting load rates over the whole run makes a group inside a unit gate look idle when
+       it loads in most of the cycles in which its clock runs, and gating it then costs power.
+     - minor
+     - A group is a candidate only when it loads in fewer than half of the cycles in which its
+       clock runs, and its saving is computed over those cycles.
+     - The candidate table in the specification (section Power, Register groups), with each
+       group's load rate over its clocked cycles, from ``scripts/load_rates.sh``.
+   * - R17
+     - Gates forced on by ``test_mode`` hide their enables from scan test, since capture then
+       loads every gated register whatever its enable.
+     - minor
+     - ``scan_en`` drives the test pin of every gate, the 15 of release 1.0 too, so a gate is on
+       in shift and follows its enable in capture.
+     - The scan shift run through all eight chains, and the floorplan check, which fails a gate
+       whose test pin does not reach ``scan_en`` (all 15 on run r18's database, and a copy with
+       one gate moved to ``test_mode``).

@@ -166,9 +166,11 @@ the core chains already.
      - 1
      - both 25 MHz
 
-``test_mode`` high opens every clock gate, bypasses the reset synchronizers (the reset ports
-then reach the registers directly) and holds every SRAM disabled. It stays high for a whole
-scan session. Capture runs with ``scan_en`` low and ``test_mode`` high. The hand-off
+``test_mode`` high bypasses the reset synchronizers (the reset ports then reach the registers
+directly) and holds every SRAM disabled. It stays high for a whole scan session. ``scan_en``
+drives the test pin of every clock gate, so the gates are on during shift. Capture runs with
+``scan_en`` low and ``test_mode`` high, and then each gate follows its enable, so a stuck enable
+shows in the captured data. The hand-off
 constraints cover mission and scan shift, and the step from shift to capture is not timed as
 a mode of its own.
 

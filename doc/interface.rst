@@ -124,12 +124,12 @@ ready are both high. A source holds valid and its data until the transfer.
      - in
      - 1
      -
-     - scan shift enable
+     - scan shift enable; also turns every clock gate on
    * - ``test_mode``
      - in
      - 1
      -
-     - held high for scan: clock gates open, reset synchronizers bypassed, SRAMs disabled
+     - held high for scan: reset synchronizers bypassed, SRAMs disabled
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8

@@ -299,6 +299,12 @@ Metal4 supply pins to TopMetal1. TopMetal1 carries the block's supply pins. TopM
 empty for the chip. The static drop is judged against 3% per rail with the block fed only at
 the points where the chip's TopMetal2 grid would reach it, as the integration notes assume.
 
+The plan also had Metal5 straps between the macro rows. The grid generator would not build them
+beside the macro grids (PDN-0179), and they are not needed. Between the macro rows every
+standard-cell row is fed through its Metal1 followpins from TopMetal1 straps 50 um apart, so no
+cell is more than 25 um of followpin from a via stack. Sign-off measured a worst static drop of
+0.075% (0.90 mV) on the workload in run r18, against the 3% limit.
+
 Spare groups
 ------------
 
@@ -436,8 +442,10 @@ Scan
 Every flop is a scan flop. There are eight chains, stitched in placement order after global
 placement: chains 0 to 6 on ``clk_core`` (965 registers each in run r05) and chain 7 on
 ``clk_mac`` (341), so no chain mixes the clocks. The spare flops are on the core chains, and no
-chain ends on a synchronizer's first stage. ``test_mode`` opens every clock gate, bypasses the
-reset synchronizers and holds every SRAM disabled.
+chain ends on a synchronizer's first stage. ``scan_en`` drives the test pin of every clock gate,
+so the gates are on during shift and follow their enables in capture, where the enable logic is
+under test like any other. ``test_mode`` bypasses the reset synchronizers and holds every SRAM
+disabled. The floorplan check fails a clock gate whose test pin does not reach ``scan_en``.
 
 Clocks and resets
 -----------------
@@ -459,7 +467,7 @@ Clocks and resets
      - scan shift with ``scan_en`` and ``test_mode`` high
 
 The engine array, the tracker and the combiner have their own clock gates, and an idle engine
-is gated. Both resets assert asynchronously and release synchronously in their own domain.
+is gated. Register groups that seldom load have gates of their own (see Power). Both resets assert asynchronously and release synchronously in their own domain.
 
 Clock tree
 ~~~~~~~~~~
@@ -500,6 +508,242 @@ every clock path that launch and capture do not share, so 3 ns of insertion cost
 
 ``make signoff`` measures these on the final layout with extracted parasitics
 (``scripts/check_clock_tree.tcl``), and fails over a budget.
+
+Power
+-----
+
+Power is sign-off's figure on the workload run (``test=workload``) at the typical corner, and
+release 1.1 must draw 64.0 mW or less. Release 1.0 drew 79.49 mW (run r18), split by
+``make power-split`` as below. A cell on the clock network traced from the clock ports counts
+as a clock buffer, so the tree builder's dummy loads and the trim delay cells do too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.0 (run r18)
+     - tree sized, on r18's wires
+   * - clock buffers
+     - 33.12 mW
+     - 18.03 mW
+   * - clock gates
+     - 0.06 mW
+     - 0.06 mW
+   * - registers
+     - 29.07 mW
+     - 28.54 mW
+   * - logic
+     - 8.70 mW
+     - 8.70 mW
+   * - SRAMs
+     - 8.53 mW
+     - 8.53 mW
+   * - total
+     - 79.49 mW
+     - 63.86 mW
+
+Three levers were weighed, and two are taken.
+
+1. Clock tree sizing. Every one of r18's 1,503 clock buffers was a ``buf_16``. Each leaf now
+   takes the smallest buffer that keeps its sinks within 0.20 ns of slew at the slow corner
+   (0.12 ns at the typical corner, against sign-off's limit of 0.150 ns), and each buffer above
+   the smallest of ``buf_8`` and ``buf_16`` that keeps the next level within 0.10 ns. The tree
+   is then trimmed as before. Resized in place on r18's wires, this gives 63.86 mW, 15.63 mW
+   less (clock buffers 33.12 to 18.03 mW, registers 29.07 to 28.54 mW). Leaves sized alone
+   give 67.74 mW, and ``buf_4`` branches a further 2 mW at 0.5 ns more insertion, over its
+   budget. The record is run r18's power split.
+2. Register clock gating, 4.63 mW by the load rates below.
+3. SRAM clock gating is not taken. The SRAM Liberty charges no clock-pin energy with
+   ``A_MEN``, ``A_WEN`` and ``A_REN`` all low, and 0.31 to 1.94 pJ a cycle with ``A_MEN`` low
+   and either of the others high, which the wrappers give (``A_REN`` is the inverse of the
+   write). All 14 SRAMs idle in every cycle would cost at most 0.62 mW, against 49.6 pJ for a
+   read of a 256x64 macro.
+
+The expected total is 79.49 - 15.63 - 4.63 = 59.2 mW, 4.8 mW under the target. Both estimates
+keep r18's wires and the workload's activity, so the rebuilt layout is measured again.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+``scripts/load_rates.sh`` runs the workload on the RTL (57,630 ``clk_core`` and 41,909
+``clk_mac`` cycles) and counts, for every group of registers under one load enable, the
+cycles in which its clock runs and those in which it loads. A group is a candidate with 16 or
+more registers that load in fewer than half of their clocked cycles. Inside an engine only the
+cycles in which the engine's gate is on count (65.2% of the run). A group's saving is its
+registers' clock-pin power in the cycles in which they no longer clock, less the new gate's
+own cost of about two and a half clock pins while its clock runs, at 5.5 uW a clock pin on
+``clk_core`` and 4.0 uW on ``clk_mac``.
+
+.. list-table:: Groups gated in release 1.1
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - enable
+     - clocked
+     - load rate
+     - saving
+   * - engine array
+     - result buffer of each engine (slot, group, matrix, scales)
+     - 3 x 90
+     - ``buffer_load[e]``
+     - 100%
+     - 0.59%
+     - 1,435 uW
+   * - engine
+     - ``v``
+     - 3 x 64
+     - state ``PRECODER_WAIT``
+     - 65.2%
+     - 3.64%
+     - 636 uW
+   * - engine
+     - ``h``
+     - 3 x 64
+     - state ``CHANNEL_WAIT``
+     - 65.2%
+     - 3.64%
+     - 636 uW
+   * - engine
+     - ``norm_value``, ``norm_zeros``, ``row_one_shift``, ``scale0``
+     - 3 x 42
+     - target ``TO_NORM``
+     - 65.2%
+     - 0.91%
+     - 421 uW
+   * - configuration decoder
+     - ``cb_load_address``, ``cb_load_data``
+     - 72
+     - ``entry_write``
+     - 100%
+     - 0.44%
+     - 381 uW
+   * - engine
+     - ``det_re_size``, ``det_re_negative``
+     - 3 x 25
+     - target ``TO_DET_RE``
+     - 65.2%
+     - 0.91%
+     - 239 uW
+   * - engine
+     - ``det_im_size``, ``det_im_negative``
+     - 3 x 25
+     - target ``TO_DET_IM``
+     - 65.2%
+     - 0.91%
+     - 239 uW
+   * - slot sequencer
+     - ``completed_slot``, ``completed_cycles``, ``completed_longest``
+     - 34
+     - ``last_result``
+     - 100%
+     - 0.01%
+     - 173 uW
+   * - configuration decoder
+     - ``entry_low``
+     - 32
+     - first word of an entry
+     - 100%
+     - 0.44%
+     - 162 uW
+   * - report builder
+     - ``response``
+     - 32
+     - ``fb_read_data_valid``
+     - 100%
+     - 3.55%
+     - 156 uW
+   * - report builder
+     - ``packed_word``
+     - 32
+     - status word or response
+     - 100%
+     - 3.56%
+     - 156 uW
+
+Every enable is a register or a decode of a state or target register, so it settles early in
+the cycle, as the gate needs: the gate's clock pin sits ahead of its registers by its
+subtree's delay. Synthesis keeps 24 bits of ``response`` and 30 of ``packed_word``, which
+brings the sum from 4,634 to about 4,581 uW.
+
+Candidates that are not gated, with their savings by the same rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - load rate
+     - saving
+     - why not
+   * - transmit FIFO
+     - ``memory`` entries
+     - 8 x 33
+     - 0.12%
+     - 1,340 uW
+     - the crossing is declared on ``memory``, and Yosys cannot map one memory written on eight
+       gated clocks; the write enable is eight levels deep
+   * - receive FIFO (``clk_mac``)
+     - ``memory`` entries
+     - 8 x 33
+     - 0.16%
+     - 974 uW
+     - as above, and the enable starts at the ``mac_rx_valid`` port
+   * - CORDIC
+     - ``x``, ``y``, ``z``
+     - 3 x 60
+     - 24.5%
+     - 460 uW
+     - the subject of the proof of mutant 24
+   * - divider
+     - ``held_divisor``, ``triple_divisor``; ``remainder``, ``bits``
+     - 3 x 26; 3 x 24
+     - 1.82%; 12.7%
+     - 248 uW; 198 uW
+     - not needed for the target
+   * - engine array
+     - ``buffer_cycles``
+     - 3 x 16
+     - 2.01%
+     - 217 uW
+     - not needed for the target
+   * - receive FIFO
+     - ``read_data``
+     - 33
+     - 0.91%
+     - 166 uW
+     - enable six levels deep
+   * - engine
+     - ``b_re``, ``difference``, ``power_exponent``, ``power_mantissa``, ``phi``
+     - 3 x 16 to 18 each
+     - 0.91%
+     - 144 to 165 uW each
+     - not needed for the target; ``phi`` is in the proof of mutant 24
+   * - transmit FIFO (``clk_mac``)
+     - ``read_data``
+     - 33
+     - 1.28%
+     - 120 uW
+     - enable from the ``mac_tx_ready`` port
+   * - smaller groups
+     - slot sequencer results, quantizer and array request fields, decoder entry address,
+       array result cycles
+     - 16 to 24
+     - 0.45 to 1.78%
+     - 74 to 116 uW each
+     - not needed for the target
+
+Left out by the rule are every group under 16 registers (``g``, ``w``, the inverse and
+determinant mantissas, the slot fields and the job registers among them) and two that load in
+more than half of their clocked cycles (``engine_cycles`` with the job registers at 65.7%,
+``slot_cycles`` at 66.3%).
+
+Each new gate is a ``clock_gate`` instance in the RTL whose enable is the group's existing load
+enable, so no state is added and the group's enable multiplexers go. The flow places every gate
+at the centre of its registers. The spare flops, the A1 flag's flop among them, stay on
+ungated ``clk_core`` leaves, so that an ECO can use them in every cycle.
 
 Revision A1
 -----------
