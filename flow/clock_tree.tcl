@@ -81,7 +81,7 @@ proc clock_domain {net} {
 }
 
 # A clock pin goes to the nearest leaf net of its own tree that has room under the fanout limit.
-proc hang_on_leaf {iterm leaves limit} {
+proc hang_on_leaf {iterm leaves limit {reach 1e30}} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e30
@@ -95,7 +95,7 @@ proc hang_on_leaf {iterm leaves limit} {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { return -1 }
+  if {$best eq "" || $best_distance / 1000.0 > $reach} { return -1 }
   $iterm disconnect
   $iterm connect $best
   return [expr {$best_distance / 1000.0}]
@@ -333,4 +333,58 @@ proc size_clock_branches {target sizes} {
     dict incr chosen $size
   }
   puts [format "branch buffers sized for %.3f ns at the slow corner: %s" $target $chosen]
+}
+
+# Nets of one ungated tree that drive leaf buffers and still have room under the fanout limit,
+# so that a leaf added there arrives with the other leaves
+proc clock_branch_nets {domain limit} {
+  set leaf_drivers [dict create]
+  foreach net [clock_leaf_nets] { dict set leaf_drivers [[clock_driver $net] getName] 1 }
+  set branches {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    if {[llength [$net getITerms]] - 1 >= $limit || [clock_domain $net] ne $domain} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $leaf_drivers [[$iterm getInst] getName]]} {
+        lappend branches $net
+        break
+      }
+    }
+  }
+  return $branches
+}
+
+# With most registers behind gates, the nearest ungated leaf with room can be 700 um from an
+# SRAM, and its long wire then reaches the clock pin with a slow edge that no leaf size mends.
+# Such an SRAM gets a leaf buffer of its own beside its pin, on the nearest branch net of the
+# ungated tree with room, so that it arrives with the other leaves.
+set ::macro_leaf_count 0
+proc hang_on_new_leaf {iterm branches master_name} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach net $branches {
+    if {[llength [$net getITerms]] - 1 >= $::env(CTS_CLUSTER_SIZE)} continue
+    lassign [inst_centre [clock_driver $net]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { return -1 }
+  set block [ord::get_db_block]
+  set name "clkbuf_macro_[incr ::macro_leaf_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set leaf [odb::dbNet_create $block "${name}_net"]
+  $leaf setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $leaf
+  $iterm disconnect
+  $iterm connect $leaf
+  return [expr {$best_distance / 1000.0}]
 }

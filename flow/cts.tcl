@@ -31,16 +31,24 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
 
-# Each SRAM goes to the nearest register leaf of its clock that still has room under the fanout limit.
+# Each SRAM goes to the nearest register leaf of its clock that still has room under the fanout
+# limit, or onto a leaf of its own where there is none within reach.
+set domain [lindex $sram_pins 0 1]
 set leaves {}
 foreach net [clock_leaf_nets] {
-  if {[clock_domain $net] eq [lindex $sram_pins 0 1]} { lappend leaves $net }
+  if {[clock_domain $net] eq $domain} { lappend leaves $net }
 }
+set branches [clock_branch_nets $domain $::env(CTS_CLUSTER_SIZE)]
 foreach item $sram_pins {
   set pin [lindex $item 0]
-  set distance [hang_on_leaf $pin $leaves $::env(CTS_CLUSTER_SIZE)]
-  if {$distance < 0} { error "no clock leaf with room for [[$pin getInst] getName]" }
-  puts [format "%s on a leaf whose driver is %.1f um away" [[$pin getInst] getName] $distance]
+  set distance [hang_on_leaf $pin $leaves $::env(CTS_CLUSTER_SIZE) $::env(CTS_MACRO_REACH)]
+  if {$distance >= 0} {
+    puts [format "%s on a leaf whose driver is %.1f um away" [[$pin getInst] getName] $distance]
+    continue
+  }
+  set distance [hang_on_new_leaf $pin $branches $::env(CTS_MACRO_BUFFER)]
+  if {$distance < 0} { error "no clock leaf or branch with room for [[$pin getInst] getName]" }
+  puts [format "%s on a leaf of its own, on a branch whose driver is %.1f um away" [[$pin getInst] getName] $distance]
 }
 split_wide_clock_nets $::env(CTS_CLUSTER_SIZE)
 size_clock_leaves $::env(CTS_LEAF_SLEW) $::env(CTS_LEAF_BUFFERS)
