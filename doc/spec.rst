@@ -813,6 +813,21 @@ so a reset can begin and end between clock edges. ``scripts/prove_w_write_valid_
 since k-induction did not close at depth 5), and its ``selftest`` requires the proof to fail when
 a reset may end without a clock edge or when the copy holds ``w_write_valid`` through the reset.
 
-Sign-off still counts mutants 24 and 112 as survivors, because it does not read these proofs.
-Its figure after the ``mac_reset`` run is 29 of 30 caught in the whole draw and 19 of 20 in
-control logic.
+Release 1.1 gated the engine's n^2 registers on the target ``TO_NORM``, and the draw on that
+RTL has a new survivor: bit 3 of ``finish_target`` forced to 1 in the gate's enable, so that the
+n^2 registers also load at the ``TO_G0`` finish of pass 2. ``TO_NORM`` loads them again before
+any reader, so nothing the engine array takes changes. The mutant does show on the engine's
+``result_scales`` while ``result_valid`` is low, and the array takes the scales only with
+``result_valid`` high, so no bench case can catch it. ``formal/norm_window.sby`` runs a miter of
+the engine and its Yosys mutant from zeros, with the kit's gate model turned into load enables,
+and proves by k-induction that every output but the scales is equal in every cycle, that the
+scales are equal while ``result_valid`` is high, and that every register is equal outside the
+window from a ``TO_G0`` finish to the next ``TO_NORM`` finish. A second task proves on the engine
+alone that no reader of those registers acts inside the window. ``scripts/prove_norm_window.sh``
+takes about 8 seconds, and its ``selftest`` requires the proofs to fail on copies whose gate
+also opens at ``TO_W0``, whose normalizer reads inside the window, or whose gate is always on.
+
+Sign-off counts these mutants as survivors, because it does not read the proofs. Its figure
+after the ``mac_reset`` run was 29 of 30 caught in the whole draw and 19 of 20 in control logic,
+and on the release 1.1 RTL it is 28 of 30 and 19 of 20. The draw moved with the RTL, so there
+the gate mutant is number 25, the former mutant 24 is number 26, and 112 keeps its number.

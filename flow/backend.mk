@@ -135,5 +135,6 @@ signoff: $(BUILD)/final/done
 	$(MAKE) --no-print-directory compare-netlist || status=1; \
 	$(MAKE) --no-print-directory prove-array-index || status=1; \
 	$(MAKE) --no-print-directory prove-theta-index || status=1; \
+	$(MAKE) --no-print-directory prove-norm-window || status=1; \
 	$(MAKE) --no-print-directory prove-w-write-valid-reset || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 # The project's own simulation checks: four-state reset run and scan shift, each with its self-test
 
 .PHONY: sim-reset-x sim-reset-x-selftest sim-scan-shift sim-scan-shift-selftest prove-array-index \
-  prove-theta-index prove-w-write-valid-reset
+  prove-theta-index prove-norm-window prove-w-write-valid-reset
 
 sim-reset-x: $(BUILD)/synth/done $(BUILD)/final/done
 	scripts/sim_reset_x.sh rtl synth $(BUILD)/final/final.odb
@@ -25,6 +25,10 @@ prove-array-index:
 # mutant 24 of the sign-off draw changes no engine output, and the proofs fail on broken copies
 prove-theta-index:
 	scripts/prove_theta_index.sh proof selftest --out $(BUILD)/ownchecks/theta_index
+
+# norm gate also open at TO_G0 changes nothing the engine array takes, and broken copies fail
+prove-norm-window:
+	scripts/prove_norm_window.sh proof selftest --out $(BUILD)/ownchecks/norm_window
 
 # mutant 112 of the sign-off draw changes no engine array output, and the proof fails on broken copies
 prove-w-write-valid-reset:

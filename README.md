@@ -86,8 +86,13 @@ step from shift to capture is timed by the flow only.
 
 **RTL freeze.** The RTL was frozen at commit 3af2775. At 53% starting utilization and 1.6:1 it
 gives a core of 2258.88 x 1413.72 um and a die of 2299.2 x 1436.4 um (3.30 mm2), which the flow
-fixes. One change has been made since, with the A1 trial as its reason (commit 759b74c): a tie
-cell drives the reserved bit of status word 1, so that revision A1 can read its overrun flag out.
+fixes. Two changes have been made since. A tie cell drives the reserved bit of status word 1, so
+that revision A1 can read its overrun flag out, with the A1 trial as its reason (commit 759b74c).
+For release 1.1, eleven register groups that seldom load are clocked through gates on their
+load enables, and `scan_en` drives the test pin of every clock gate, the 15 of release 1.0 too
+(commit 8209ad9). The reasons are release 1.0's workload power of 79.5 mW against the 64.0 mW
+target of release 1.1 (`runs/r18_power_split.rst`), and review case R17, since gates forced on
+by `test_mode` hid their enables from scan test.
 
 **How the figures were made.** Run r18 is `make signoff` run once, as a new user would run it,
 from a clean checkout of commit 7c1edbb with `build/` linked to an empty folder, OpenROAD
@@ -169,7 +174,9 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 | `make compare-layout` | A0 against A1: only metal and via layers may differ, and a copy with one cell moved must fail |
 | `make compare-netlist` | A0 against A1: every cell and connection outside the ECO's changed nets must be the same, and a copy with one engine connection moved must fail |
 | `make prove-array-index` | every select of the engine array stays below NUM_ENGINES, and the proof fails on a broken copy |
-| `make prove-theta-index`, `make prove-w-write-valid-reset` | mutants 24 and 112 change no output, and the proofs fail on broken copies |
+| `make prove-theta-index`, `make prove-norm-window`, `make prove-w-write-valid-reset` | the bench's surviving mutants change no output that the engine array takes, and the proofs fail on broken copies |
+| `make power-split` | the last sign-off's workload power by kind and unit; `make power-split-selftest` shows it failing on an unknown cell |
+| `scripts/load_rates.sh` | load rates of the register groups on the workload run, for the clock gating plan |
 | `make signoff` | both revisions from a clean checkout, the sign-off command on each and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 
