@@ -234,7 +234,10 @@ the synthesized cells without ABC's buffers and the macros:
 
 The RTL is frozen at commit 3af2775, and the flow now fixes the outline by its core width
 and height (2258.88 x 1413.72 um) instead of deriving it from the cells. From the freeze on,
-an RTL change needs a reason from a report, a review or a failing test. The macros
+an RTL change needs a reason from a report, a review or a failing test. The register clock
+gating of release 1.1 removed enable multiplexers, so the same outline now starts at 52.27%
+(run r21), and the floorplan check holds the core to its frozen size and reports the starting
+utilization. The macros
 form five rows, and each row's pin edge faces the logic band of its main user. The IHP SRAMs
 have all their signal pins on the bottom edge, so a macro in R0 faces south and one in MX
 faces north. No macro is turned, because its supply pins run upright on Metal4 and the

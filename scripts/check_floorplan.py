@@ -48,7 +48,7 @@ die_w, die_h = um(die.dx()), um(die.dy())
 core_w, core_h = um(core.dx()), um(core.dy())
 settings = os.environ
 
-# outline: a rectangle of 1.6 to 1, 53% starting utilization
+# outline: a rectangle of 1.6 to 1, fixed at the RTL freeze
 if abs(core_w / core_h - 1.6) > 0.01:
     fail(f"core aspect {core_w / core_h:.3f}, target 1.6")
 if abs(die_w / die_h - 1.6) > 0.005:
@@ -57,12 +57,15 @@ if float(settings.get("ASPECT_RATIO", 0)) != 1.6:
     fail(f"flow setting ASPECT_RATIO {settings.get('ASPECT_RATIO')}, target 1.6")
 if float(settings.get("CORE_UTILIZATION", 0)) != 53:
     fail(f"flow setting CORE_UTILIZATION {settings.get('CORE_UTILIZATION')}, target 53")
+# The outline was sized for 53% at the RTL freeze and is fixed from then on, so the starting
+# utilization of a later RTL is only reported.
+frozen = (float(settings.get("CORE_WIDTH") or 0), float(settings.get("CORE_HEIGHT") or 0))
+if abs(core_w - frozen[0]) > 0.01 or abs(core_h - frozen[1]) > 0.01:
+    fail(f"core {core_w:.2f} x {core_h:.2f} um, frozen at {frozen[0]:.2f} x {frozen[1]:.2f} um")
 if args.floorplan_report:
     figures = dict(line.split(None, 1) for line in open(args.floorplan_report) if line.strip())
     start = float(figures["utilization_pct"])
-    notes.append(f"starting utilization {start:.2f}%")
-    if abs(start - 53.0) > 0.5:
-        fail(f"starting utilization {start:.2f}%, target 53%")
+    notes.append(f"starting utilization {start:.2f}% (53% at the RTL freeze)")
 
 def area_of(insts):
     return sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in insts)
