@@ -52,8 +52,12 @@ eco_VARS := ECO_PASSES ECO_TIMING_ROUNDS ANTENNA_ROUNDS ECO_ELECTRICAL_MARGIN EC
             ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN EXTRACT_C_FACTORS EXTRACT_CUT_RES
 
 # last fixes on the routed database, routing again only the nets that change
-FIX_ANTENNA_ROUNDS   := 2
-fix_VARS := FIX_ANTENNA_ROUNDS ECO_PASSES ECO_WIRE_BUFFER HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS LAYER_ADJUSTMENTS \
+FIX_ANTENNA_ROUNDS   := 4
+FIX_PORT_INTERFACES  := fft est dmp mac_rx mac_tx
+FIX_PORT_SPREAD      := 0.30
+FIX_LEAF_SLEW        := 0.22
+fix_VARS := FIX_ANTENNA_ROUNDS FIX_PORT_INTERFACES FIX_PORT_SPREAD FIX_LEAF_SLEW CTS_LEAF_BUFFERS ECO_PASSES \
+            ECO_WIRE_BUFFER HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS LAYER_ADJUSTMENTS \
             ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN EXTRACT_C_FACTORS EXTRACT_CUT_RES
 
 # fill, final database and GDS
@@ -70,7 +74,8 @@ cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow
 global_route_FILES  := flow/common.tcl flow/backend.tcl flow/global_route.tcl
 detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
 eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/eco.tcl
-fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/fix.tcl
+fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/clock_tree.tcl flow/clock_fix.tcl \
+                       flow/fix.tcl
 final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place
 global_route_PREVIOUS := cts

@@ -12,6 +12,8 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
 source flow/eco_lib.tcl
+source flow/clock_tree.tcl
+source flow/clock_fix.tcl
 load_stage eco
 hold_spares
 apply_route_settings
@@ -25,6 +27,8 @@ puts "before the fix: setup $setup ns, hold $hold ns (worse of both corners)"
 set before [net_pins]
 set old_cells [cell_masters]
 global_route -start_incremental
+upsize_slow_leaves $::env(FIX_LEAF_SLEW) $::env(CTS_LEAF_BUFFERS)
+speed_up_late_port_registers clk_core $::env(FIX_PORT_INTERFACES) $::env(FIX_PORT_SPREAD) $::env(CTS_LEAF_BUFFERS)
 # Electrical misses get a strong buffer at their driver rather than repair_design's buffering:
 # repair sizes the buffers it adds on nets that carry no parasitics yet, and in run r16 a buf_1
 # that it added to drive two SRAM inputs 600 um apart left them at 1.88 ns of slew against 0.60.
