@@ -25,16 +25,17 @@ instance is not in the netlist or whose master differs from the netlist's stops 
    SRAMs                8.53   10.7%
 
    unit                             clock buffers   clock gates     registers         logic         SRAMs    total
-   u_combiner                                6.05          0.04          7.46          5.92          7.44    26.91
+   u_combiner                                6.05          0.04          7.46          5.88          7.44    26.87
    u_config_sequencer                        6.55          0.00          5.28          0.08          0.00    11.90
-   u_jacobi_array.engine0                    3.78          0.01          3.92          0.80          0.00     8.50
+   u_jacobi_array.engine0                    3.78          0.01          3.92          0.79          0.00     8.50
    u_jacobi_array.engine1                    4.03          0.01          3.52          0.81          0.00     8.37
    u_jacobi_array.engine2                    3.66          0.01          3.56          0.82          0.00     8.05
-   spares                                    4.26          0.00          2.01          0.07          0.00     6.34
+   spares                                    4.26          0.00          2.01          0.06          0.00     6.32
    u_jacobi_array                            3.71          0.00          2.41          0.10          0.00     6.22
    u_channel_tracker                         0.80          0.01          0.63          0.10          0.59     2.12
    u_precoder_quantizer                      0.22          0.00          0.26          0.01          0.50     0.99
    u_core_reset                              0.06          0.00          0.01          0.00          0.00     0.08
+   top ports                                 0.00          0.00          0.00          0.07          0.00     0.07
 
 The clock kind (33.12 mW with the gates' 0.06 mW) equals sign-off's own ``clock_power_mw`` of
 33.19 mW. The split in the plan (31.1 mW of tree buffers and 10.5 mW of other logic) counted the

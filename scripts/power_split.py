@@ -71,9 +71,16 @@ def read_netlist(path, cells):
         fail(f"{path}: no module")
     body = module.group(0)
     ports = {}
-    for direction, names in re.findall(r"^\s*(input|output|inout)\s+(?:\[[^\]]*\]\s*)?([^;]+);", body, re.M):
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);",
+                                              body, re.M):
         for name in names.split(","):
-            ports[identifier(name)] = direction
+            name = identifier(name)
+            if width:
+                high, low = sorted(int(bound) for bound in re.findall(r"\d+", width))[::-1]
+                for bit in range(low, high + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
     pattern = re.compile(r"^\s*([\w$]+)\s+(\\\S+|[\w$\[\]\.]+)\s*\((.*?)\);", re.M | re.S)
     for master, name, connections in pattern.findall(body):
         if master in ("module", "input", "output", "inout", "wire", "assign"):
