@@ -20,3 +20,8 @@ r16b,759b74c,3,cts (stopped),45821,2258.9 x 1413.7,not read,not read,not read,no
 r16c,759b74c,3,final (not kept),45821,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,three ECO timing rounds (ECO_TIMING_ROUNDS=3 on the command line): flow hold clean after the ECO (+0.022 ns) where r16 read -0.135; the fix stage of 94ecc1a ended with 0 antenna nets after antenna rounds of 6 and 2; not signed off, since r17 passed first
 r17,759b74c,3,final,45821,2258.9 x 1413.7,0.206,0,0.059,0 (FastRoute),deck clean; router 0,1042500,r16 up to the ECO with the fix stage of df6d132 (a buf_8 at each driver over an electrical limit); SIGNOFF PASS sanya_bfrx (29 passed) with --record; own checks pass but the clock tree budget (skew 0.639 ns against 0.50)
 r18,759b74c,3,final,45821,2258.9 x 1413.7,0.206,0,0.059,0 (FastRoute),deck clean; router 0,1042500,one make signoff from a clean checkout of 7c1edbb (3 h 17 min; exit 2 from the clock tree budget check); final DEF and netlist equal to r17 byte for byte; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 SIGNOFF OPEN on its tool: rtl row; own checks as r17 plus the netlist comparison and three proofs
+r19,759b74c,3,final,45821,2258.9 x 1413.7,0.170,0,0.023,0 (FastRoute),deck clean; router 0,997247,tree sized to its loads on the release 1.0 RTL (commit 402dbae): 63.12 mW; sign-off of A0 fails clocks on port-register skew (0.578 ns) and record
+r20,8209ad9,3,detail route (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,sized tree with register gating (commit a93c740): two SRAM clock pins at 0.32 and 0.34 ns of slew after the tree; stopped
+r21,8209ad9,3,final,43251,2258.9 x 1413.7,0.037,0,0.054,0 (FastRoute),deck clean; router 0,994335,SRAMs without an ungated leaf in reach get a leaf of their own (commit 0d527a5): 58.60 mW; sign-off of A0 fails antenna (2 nets) and clocks (port-register skew 0.622 ns and clock-pin slew 152 ps) and record; stopped after it
+r22,8209ad9,3,fix (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,r21 to its ECO with a fix stage upsizing slow leaves and late port registers' clock paths on the flow's own mean (commit 2b776c9); the port registers did not come in; stopped
+r23,8209ad9,3,final,43251,2258.9 x 1413.7,0.058,0,0.053,0 (FastRoute),deck clean; router 0,994600,r21 to its ECO with the fix stage of 08cd566 (sign-off's latencies; five delay buffers out; 38 leaves upsized; four antenna rounds): 58.53 mW; sign-off of A0 passes every check but record

@@ -16,6 +16,13 @@ edges are the SRAM output registers, placed beside their pins.
 
 ## Status
 
+Release 1.1, the power recovery, is built but not yet released. Its revision A0 (run r23, commit
+08cd566) draws **58.53 mW** on the workload run against the target of 64.0 mW, and its sign-off
+passes every check but `record`, whose figures are release 1.0's until `--record` renews them
+(below). The release run, one `make signoff` from a clean checkout of the final commit, has not
+been made yet, and A1 on the new A0 is described under "Release 1.1". The rest of this section
+is release 1.0.
+
 Revision A0 is **signed off**. Run r18 is one `make signoff` from a clean checkout of commit
 7c1edbb with an empty `build/`, and its sign-off of A0 says `SIGNOFF PASS sanya_bfrx: 30 passed`,
 with setup +0.206 ns and hold +0.059 ns at their worst corners, no slew, capacitance or fanout
@@ -135,6 +142,37 @@ r15, which was signed off for neither revision.
 - Open: the clock tree budgets of the project's own check, on both revisions, A1's RTL proof
   (a fault of the check, with the stand-in passing), and the spare share at insertion (the
   table above).
+
+## Release 1.1
+
+Release 1.1 sizes the clock tree to its loads and gates eleven register groups that seldom load,
+with `scan_en` on the test pin of every clock gate; outline, macro places, pins, keep-out, power
+grid, spare groups and chain count are release 1.0's. Run r23 is built from commit 08cd566: the
+stages up to the ECO are run r21's (a clean checkout of 0d527a5, whose inputs r23 hashed as
+unchanged), and the last-fix stage and everything after were run afresh. The record is
+`runs/r19_r23_power.rst`, and the tree's own share was measured first on the release 1.0 RTL
+(run r19, 63.12 mW).
+
+| figure | specification | release 1.0, run r18 (7c1edbb) | release 1.1 candidate, run r23 (08cd566) | source |
+|---|---|---|---|---|
+| workload power | 64.0 mW (1.1) | 79.49 mW | 58.53 mW | sign-off |
+| clock buffers | | 33.12 mW | 16.54 mW | `make power-split` |
+| clock gates | | 0.06 mW (15 gates) | 0.11 mW (38 gates) | `make power-split` |
+| registers | | 29.07 mW | 24.23 mW | `make power-split` |
+| logic | | 8.70 mW | 9.12 mW | `make power-split` |
+| SRAMs | | 8.53 mW | 8.53 mW | `make power-split` |
+| setup, worst corner | met | +0.206 ns | +0.058 ns | sign-off |
+| hold, worst corner | met | +0.059 ns | +0.053 ns | sign-off |
+| port-register skew | 0.5 ns | 0.289 ns | 0.256 ns | sign-off |
+| clock-pin slew, typical | 150 ps | 77.5 ps | 127.2 ps | sign-off |
+| slew, capacitance, fanout, antennas | none over | none | none | sign-off |
+| DRC, LVS | clean | clean | clean | sign-off |
+| static IR drop | 3% | 0.075% | 0.070% | sign-off |
+| logic cells | about 31,000 | 45,821 | 43,251 | sign-off size |
+| starting utilization on the frozen outline | 53% at the freeze | 52.89% | 52.27% | floorplan report |
+| spare share at insertion | 3% | 3.09% | 3.17% (a listed miss) | `make check-floorplan` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (survivors proved, see the specification's Verification) | sign-off, `make prove-*` |
+| throughput and latency | 200, 12,800, 4,104, 8 cycles | 115, 9,550, 4,102, 8 | 115, 9,550, 4,102, 8 | bench `test=workload` |
 
 ## Layout of the repository
 
