@@ -3,19 +3,19 @@ sanya_bfrx,bench_group_cycles,115
 sanya_bfrx,bench_slot_cycles,9550
 sanya_bfrx,bench_symbol_cycles,4102
 sanya_bfrx,bench_tone_latency,8
-sanya_bfrx,cell_area_um2,1.0425e+06
+sanya_bfrx,cell_area_um2,994600
 sanya_bfrx,core_area_um2,3.19342e+06
 sanya_bfrx,die_area_um2,3.30257e+06
 sanya_bfrx,excepted_endpoints,2306
 sanya_bfrx,exceptions,18
-sanya_bfrx,hold_slack_ns,0.059395
+sanya_bfrx,hold_slack_ns,0.053191
 sanya_bfrx,max_delays_ns,17.2727
 sanya_bfrx,period_ns,7.2727
-sanya_bfrx,power_mw,79.4866
-sanya_bfrx,setup_slack_ns,0.205663
-sanya_bfrx,synth_cells,83449
-sanya_bfrx,timed_endpoints,30679
-sanya_bfrx,wire_length_um,3.83099e+06
+sanya_bfrx,power_mw,58.5302
+sanya_bfrx,setup_slack_ns,0.058238
+sanya_bfrx,synth_cells,78548
+sanya_bfrx,timed_endpoints,30725
+sanya_bfrx,wire_length_um,3.89169e+06
 sanya_bfrx_a1,bench_group_cycles,115
 sanya_bfrx_a1,bench_slot_cycles,9550
 sanya_bfrx_a1,bench_symbol_cycles,4102

@@ -17,11 +17,12 @@ edges are the SRAM output registers, placed beside their pins.
 ## Status
 
 Release 1.1, the power recovery, is built but not yet released. Its revision A0 (run r23, commit
-08cd566) draws **58.53 mW** on the workload run against the target of 64.0 mW, and its sign-off
-passes every check but `record`, whose figures are release 1.0's until `--record` renews them
+08cd566) is **signed off** at **58.53 mW** on the workload run, against the target of 64.0 mW:
+`signoff run signoff/sanya_bfrx.toml --record` on r23 says `SIGNOFF PASS sanya_bfrx: 29 passed`,
+and `--release` then says `SIGNOFF PASS sanya_bfrx: 30 passed`, its record agreeing with the
+renewed `runs/signoff.csv`. A1 on the new A0 now passes the RTL proof that failed on release 1.0
 (below). The release run, one `make signoff` from a clean checkout of the final commit, has not
-been made yet, and A1 on the new A0 is described under "Release 1.1". The rest of this section
-is release 1.0.
+been made yet. The rest of this section is release 1.0.
 
 Revision A0 is **signed off**. Run r18 is one `make signoff` from a clean checkout of commit
 7c1edbb with an empty `build/`, and its sign-off of A0 says `SIGNOFF PASS sanya_bfrx: 30 passed`,
@@ -113,13 +114,15 @@ r18's build. The record is `runs/r18_release.rst`.
 
 ## Open items
 
-These are the rows of `signoff/pending`, each measured on run r18.
+These are the rows of `signoff/pending`, each measured on run r23 (release 1.1).
 
 | item | figure | cause |
 |---|---|---|
-| clock tree budgets (own check) | skew 0.639 ns against 0.50 at the slow corner, unit skews up to 0.639 ns against 0.30; insertion 2.934 ns passes | the earliest registers sit on short branches and routing lengthens the branches to the latest; three attempts are recorded (r12, r15, r16b) |
-| A1 RTL proof (sign-off `rtl`, a `tool:` row) | 30 of 6,768 registers read as differing from the A1 RTL (`row_two_shift` and `scale_shift` of the three engines), through 7 registers that synthesis removes as constants | the check passes each half of the ECO against its RTL and the A1 RTL against A1's own synthesis, but not the union of the halves, which is the A1 netlist pin for pin (`runs/a1_rtl_proof.rst`); `make compare-netlist` stands in and passes, and its copy with one engine connection moved fails |
-| spare share at insertion (own check) | 3.09% of the placed cell area against 3% | coverage comes first (56.9 um against 60); 2.78% on the final layout |
+| clock tree budgets (own check) | skew 1.056 ns against 0.50 and insertion 3.885 ns against 3.0 at the slow corner, unit skews up to 0.976 ns against 0.30; port registers within 0.268 ns of the mean pass | the new gates' subtrees (the engine array's result buffers latest) sit deeper than the ungated leaves, and the sized leaves and branches are slower; this is a fourth, structurally different tree, after r12, r15 and r16b on release 1.0 (skew 0.639 ns, insertion 2.934 ns) |
+| spare share at insertion (own check) | 3.17% of the placed cell area against 3% | coverage comes first (56.9 um against 60), and release 1.1 has less logic on the same outline; 2.91% on the final layout |
+
+The A1 RTL proof, a `tool:` row in release 1.0, passes on run r23's A1 (7 of 7 items), so its
+row is gone. `make compare-netlist` still runs as before.
 
 ## Release 1.0
 
