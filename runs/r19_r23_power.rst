@@ -139,6 +139,9 @@ transient state inside the router and the routes are complete.
 Run r23
 -------
 
+.. image:: r23_routed.png
+
+
 Run r23 is ``make signoff`` in a clean checkout of 08cd566 whose ``build/`` held r21's stages
 up to the ECO, copied, whose input hashes make found unchanged. The fix stage took 38 leaves up
 one size, took five delay buffers out of the combiner queue's head-gate branch, and needed all
@@ -214,6 +217,19 @@ utilization on the frozen outline is 52.27% (52.89% in release 1.0), and the spa
 which the script of 08cd566 could not place in a unit, since it read bus ports as whole names.
 The script was corrected (commit b34cc96) and run again on r23's sign-off, giving the table
 above.
+
+On the same database ``signoff run signoff/sanya_bfrx.toml --record`` then said
+``SIGNOFF PASS sanya_bfrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``
+and renewed ``runs/signoff.csv``, and ``--release`` said ``SIGNOFF PASS sanya_bfrx: 30 passed;
+not applicable: frozen, rebuilt, levels, faults``.
+
+The project's own checks in r23's ``make signoff`` on A0: scan shift through all eight chains
+passes (1,278 cycles at 40 ns) and its cut-chain copy fails; the four-state reset run passes and
+its cut-reset copy fails; the floorplan check passes on the placement and on the final layout,
+with 38 clock gates whose test enables all reach ``scan_en``, and each bad copy fails, the copy
+with one gate on ``test_mode`` among them; the SRAM output registers lie 30.9 to 38.9 um from
+their pins. The clock tree budget check fails at both corners (slow: skew 1.056 ns, insertion
+3.885 ns; fast: skew 0.541 ns), and its row in ``signoff/pending`` names this tree.
 
 Not done in this session
 ------------------------

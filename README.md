@@ -156,6 +156,8 @@ unchanged), and the last-fix stage and everything after were run afresh. The rec
 `runs/r19_r23_power.rst`, and the tree's own share was measured first on the release 1.0 RTL
 (run r19, 63.12 mW).
 
+![routed layout of run r23](runs/r23_routed.png)
+
 | figure | specification | release 1.0, run r18 (7c1edbb) | release 1.1 candidate, run r23 (08cd566) | source |
 |---|---|---|---|---|
 | workload power | 64.0 mW (1.1) | 79.49 mW | 58.53 mW | sign-off |
