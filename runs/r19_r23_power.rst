@@ -231,6 +231,22 @@ with one gate on ``test_mode`` among them; the SRAM output registers lie 30.9 to
 their pins. The clock tree budget check fails at both corners (slow: skew 1.056 ns, insertion
 3.885 ns; fast: skew 0.541 ns), and its row in ``signoff/pending`` names this tree.
 
+Revision A1 was rebuilt by ``make a1-eco`` on r23's final database (18 OR2, one AND-OR and
+one flop from spares; 161,363 cells compared, no difference in master or place). Its sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  record       15 of 19 items passed
+           fail power_mw: 58.532, recorded as 79.487 (within 1.59)
+   SIGNOFF FAIL sanya_bfrx_a1 (not signed off): 30 passed; failed: record
+
+The RTL proof that failed on release 1.0's A1 (a ``tool:`` row, ``runs/a1_rtl_proof.rst``) passes
+here, so the row is removed. The 30 engine registers that it could not pair read through
+registers that synthesis removed as constants, and the release 1.1 RTL's engines no longer leave
+them so; we have not traced which change did it.
+
 Not done in this session
 ------------------------
 

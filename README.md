@@ -158,6 +158,13 @@ unchanged), and the last-fix stage and everything after were run afresh. The rec
 
 ![routed layout of run r23](runs/r23_routed.png)
 
+Revision A1 is rebuilt by `make a1-eco` on r23's final database with the same changes from
+spares as release 1.0 (18 OR2 for the saturation, an AND-OR and a flop for the overrun flag),
+and no cell added, removed, moved or resized (161,363 cells compared). Its sign-off in r23's
+`make signoff` passes 30 checks, `rtl` among them (7 of 7 items), and fails only `record`,
+whose A1 figures are release 1.0's (power 79.49 mW recorded, 58.53 mW now); setup +0.057 ns,
+hold +0.055 ns, port-register skew 0.258 ns, clock-pin slew 129.8 ps.
+
 | figure | specification | release 1.0, run r18 (7c1edbb) | release 1.1 candidate, run r23 (08cd566) | source |
 |---|---|---|---|---|
 | workload power | 64.0 mW (1.1) | 79.49 mW | 58.53 mW | sign-off |
