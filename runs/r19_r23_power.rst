@@ -243,9 +243,8 @@ one flop from spares; 161,363 cells compared, no difference in master or place).
    SIGNOFF FAIL sanya_bfrx_a1 (not signed off): 30 passed; failed: record
 
 The RTL proof that failed on release 1.0's A1 (a ``tool:`` row, ``runs/a1_rtl_proof.rst``) passes
-here, so the row is removed. The 30 engine registers that it could not pair read through
-registers that synthesis removed as constants, and the release 1.1 RTL's engines no longer leave
-them so; we have not traced which change did it.
+here, so the row is removed. The engines' RTL changed with the gating, and we have not traced
+why the proof pairs the two now.
 
 Not done in this session
 ------------------------
