@@ -201,10 +201,11 @@ proc scan_only {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set output [repeater_output [$iterm getInst]]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
+    set kind [expr {$output ne "" && $output ne "NULL" ? [scan_only $output] : 0}]
+    if {[[$iterm getMTerm] getName] eq "SCD" || $kind == 1} {
       incr scan
-    } elseif {$output ne "" && $output ne "NULL" && [scan_only $output] == 1} {
-      incr scan
+    } elseif {$kind < 0} {
+      return -1
     } else {
       incr other
     }
