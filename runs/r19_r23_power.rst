@@ -246,6 +246,15 @@ The RTL proof that failed on release 1.0's A1 (a ``tool:`` row, ``runs/a1_rtl_pr
 here, so the row is removed. The engines' RTL changed with the gating, and we have not traced
 why the proof pairs the two now.
 
+The project's scan shift run fails on A1, and so does the floorplan check: chain 0 stops after
+361 registers at ``u_combiner.scale_product_0[7]``. Its output drives two hold delay cells
+(``hold25033``, ``hold25032``) that feed the next link's SCD and four functional loads, and the
+ECO's test for a scan-only repeater counted such a shared chain as functional, so it moved the
+pair onto the saturation OR2. Release 1.0 had no shared chain there. The ECO now stops on a
+repeater that serves both kinds; giving the scan link its own connection is left open, so A1 of
+release 1.1 is not signed off. The layout comparison of A0 and A1 passes (placements of 161,363
+cells identical, only Metal1 to Metal5 and Via1 to Via4 changed).
+
 Not done in this session
 ------------------------
 
