@@ -259,4 +259,6 @@ Not done in this session
 ------------------------
 
 ``make signoff`` has not yet run once from a clean checkout of the final commit. r23 reuses
-r21's stages up to the ECO, whose inputs it hashed as unchanged.
+r21's stages up to the ECO, whose inputs it hashed as unchanged. A1's figures were not recorded
+again, so its ``record`` item still fails, and A1's scan link is not yet split from the shared
+hold delay cells.
