@@ -253,7 +253,12 @@ ECO's test for a scan-only repeater counted such a shared chain as functional, s
 pair onto the saturation OR2. Release 1.0 had no shared chain there. The ECO now stops on a
 repeater that serves both kinds; giving the scan link its own connection is left open, so A1 of
 release 1.1 is not signed off. The layout comparison of A0 and A1 passes (placements of 161,363
-cells identical, only Metal1 to Metal5 and Via1 to Via4 changed).
+cells identical, only Metal1 to Metal5 and Via1 to Via4 changed), and so does the netlist
+comparison (161,363 cells and 194,847 pin connections of A0, every difference on the 46 nets
+that the ECO lists), whose copies with a moved cell or a moved engine connection fail. The netlist
+comparison cannot see the broken scan link, since the moved delay cell's input is on one of the
+listed nets. r23's ``make signoff`` was still running the proofs when the session ended; they
+pass in the CI run of commit 528d8ac on the same RTL.
 
 Not done in this session
 ------------------------
