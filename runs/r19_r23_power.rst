@@ -257,8 +257,10 @@ cells identical, only Metal1 to Metal5 and Via1 to Via4 changed), and so does th
 comparison (161,363 cells and 194,847 pin connections of A0, every difference on the 46 nets
 that the ECO lists), whose copies with a moved cell or a moved engine connection fail. The netlist
 comparison cannot see the broken scan link, since the moved delay cell's input is on one of the
-listed nets. r23's ``make signoff`` was still running the proofs when the session ended; they
-pass in the CI run of commit 528d8ac on the same RTL.
+listed nets. The four proofs pass with their self-tests. r23's ``make signoff`` took 2 h 16 min
+(8,154 s) from the fix stage on and exited with status 2, from the power-split step, A1's
+``record`` and scan shift and floorplan checks, and the clock tree budget check of both
+revisions.
 
 Not done in this session
 ------------------------
