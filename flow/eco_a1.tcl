@@ -188,7 +188,9 @@ proc create_net {name} {
 
 # Functional loads of a register output: every pin but the scan input of the next chain link,
 # which can sit behind hold delay cells or buffers. Such a repeater belongs to the chain when
-# everything that it drives does, and a repeater that drives both kinds stops the ECO.
+# everything that it drives does; behind a chain of repeaters that drive both kinds
+# (mixed_chain below) the functional loads are taken at the chain's end, and functional_loads
+# stops on such a repeater.
 proc repeater_output {inst} {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return "" }
@@ -227,6 +229,54 @@ proc functional_loads {net} {
     lappend loads $iterm
   }
   return $loads
+}
+# A register output whose loads sit behind a chain of repeaters (hold delay cells) that each
+# feed both the next chain link's scan input and functional loads: the nets from the register's
+# output to the last such repeater's output. A register without one gives its output alone. A
+# net with functional loads both before and behind such a repeater stops the ECO.
+proc mixed_chain {net} {
+  set chain [list $net]
+  while 1 {
+    set mixed {}
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+      set output [repeater_output [$iterm getInst]]
+      set kind [expr {$output ne "" && $output ne "NULL" ? [scan_only $output] : 0}]
+      if {$kind < 0} {
+        lappend mixed $iterm
+      } elseif {$kind == 0} {
+        incr direct
+      }
+    }
+    if {![llength $mixed]} { return $chain }
+    if {[llength $mixed] > 1 || $direct} {
+      error "[$net getName] has functional loads both before and behind a repeater that also feeds a scan input"
+    }
+    set net [repeater_output [[lindex $mixed 0] getInst]]
+    lappend chain $net
+  }
+}
+
+# The hold delay that the repeaters of such a chain give the functional loads stays with the
+# scan link, and the functional loads move behind the new gate, which reads the product bit from
+# the chain's end. Bit 15 then reaches those loads without delay, so the gate reads it through
+# A1_HOLD_GROUPS spare groups in series, each an OR2 as a buffer (its B input left on the tie
+# net), an INV and a NOR2 as an inverter (the same), nearest the register first.
+proc delayed_overflow {stream overflow point} {
+  set net $overflow
+  for {set index 0} {$index < $::env(A1_HOLD_GROUPS)} {incr index} {
+    lassign [nearest_group $point {or2_1 inv_1 nor2_1}] group distance
+    set buffered [create_net a1_scale_overflow_delay_$stream\_$index\_buffered]
+    set inverted [create_net a1_scale_overflow_delay_$stream\_$index\_inverted]
+    set output [create_net a1_scale_overflow_delay_$stream\_$index]
+    take_group_spare saturation $group or2_1 [list A $net] $buffered $point
+    take_group_spare saturation $group inv_1 [list A $buffered] $inverted $point
+    take_group_spare saturation $group nor2_1 [list A $inverted] $output $point
+    set net $output
+    set point [centre [dict get $::groups $group tielo]]
+  }
+  return $net
 }
 proc move_functional_loads {from to} {
   set loads [functional_loads $from]
@@ -267,19 +317,29 @@ if {"saturation" in $changes} {
       set flop [register u_combiner.scale_product_$stream\[$bit\]]
       set product [output_net $flop]
       set saturated [create_net a1_scale_byte_$stream\_[expr {$bit - 7}]]
-      move_functional_loads $product $saturated
+      set chain [mixed_chain $product]
       set point [centre $flop]
+      set or_input $overflow
+      if {[llength $chain] > 1} {
+        set product [lindex $chain end]
+        if {![info exists delayed($stream)]} { set delayed($stream) [delayed_overflow $stream $overflow $point] }
+        set or_input $delayed($stream)
+        set line "chain [[lindex $chain 0] getName]: scan link keeps [expr {[llength $chain] - 1}] delay cells, the gate reads [$product getName] and [$or_input getName]"
+        puts $line
+        puts $report $line
+      }
+      move_functional_loads $product $saturated
       if {[dict exists $assigned $bit]} {
-        take_spare saturation [dict get $assigned $bit] [list A $product B $overflow] $saturated $point
+        take_spare saturation [dict get $assigned $bit] [list A $product B $or_input] $saturated $point
         continue
       }
       lassign [nearest_group $point {or2_1}] single single_distance
       lassign [nearest_group $point {nor2_1 inv_1}] pair pair_distance
       if {$single_distance <= $pair_distance + $::env(A1_OR2_PREFERENCE)} {
-        take_group_spare saturation $single or2_1 [list A $product B $overflow] $saturated $point
+        take_group_spare saturation $single or2_1 [list A $product B $or_input] $saturated $point
       } else {
         set inverted [create_net a1_scale_byte_$stream\_[expr {$bit - 7}]_n]
-        take_group_spare saturation $pair nor2_1 [list A $product B $overflow] $inverted $point
+        take_group_spare saturation $pair nor2_1 [list A $product B $or_input] $inverted $point
         take_group_spare saturation $pair inv_1 [list A $inverted] $saturated $point
       }
     }

@@ -120,7 +120,6 @@ These are the rows of `signoff/pending`, each measured on run r23 (release 1.1).
 |---|---|---|
 | clock tree budgets (own check) | skew 1.056 ns against 0.50 and insertion 3.885 ns against 3.0 at the slow corner, unit skews up to 0.976 ns against 0.30; port registers within 0.268 ns of the mean pass | the new gates' subtrees (the engine array's result buffers latest) sit deeper than the ungated leaves, and the sized leaves and branches are slower; this is a fourth, structurally different tree, after r12, r15 and r16b on release 1.0 (skew 0.639 ns, insertion 2.934 ns) |
 | spare share at insertion (own check) | 3.17% of the placed cell area against 3% | coverage comes first (56.9 um against 60), and release 1.1 has less logic on the same outline; 2.91% on the final layout |
-| A1 scan shift (own check) | chain 0 of r23's A1 stops after 361 registers, 958 off the chain | the A1 ECO moved a hold delay pair that serves both a scan link and functional loads; it now stops on such a cell, and the split is to be built |
 
 The A1 RTL proof, a `tool:` row in release 1.0, passes on run r23's A1 (7 of 7 items), so its
 row is gone. `make compare-netlist` still runs as before.
@@ -167,8 +166,15 @@ whose A1 figures are release 1.0's (power 79.49 mW recorded, 58.53 mW now); setu
 hold +0.055 ns, port-register skew 0.258 ns, clock-pin slew 129.8 ps. A1 is **not signed off**:
 the project's scan shift run breaks on chain 0. A pair of hold delay cells after
 `u_combiner.scale_product_0[7]` feeds both the next scan link and four functional loads, and
-the ECO moved the pair onto the saturation OR2 with the functional loads. The ECO now stops on
-such a cell, and the fix (a scan link of its own) is open in `signoff/pending`.
+the ECO moved the pair onto the saturation OR2 with the functional loads.
+
+The ECO now leaves such a chain of hold delay cells to the scan link, and the saturation gate
+reads the product bit at the chain's end and bit 15 through two spare groups in series (an OR2
+as a buffer, an INV and a NOR2 as an inverter in each), so that the functional loads keep their
+hold delay (`flow/eco_a1.tcl`, `A1_HOLD_GROUPS`). On r23's final database this takes 23 gates
+for the saturation (limit 30): three bits of stream 0 sit behind such chains, and the ECO's own
+fast-corner hold estimate over the changed nets is +0.090 ns at worst (it read -0.202 ns with
+bit 15 undelayed). The scan shift run (8 chains) and the floorplan check pass on that A1.
 
 | figure | specification | release 1.0, run r18 (7c1edbb) | release 1.1 candidate, run r23 (08cd566) | source |
 |---|---|---|---|---|
