@@ -516,6 +516,44 @@ if {[catch {detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter
   detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
+# The router's repair passes can move untouched nets beside the changed ones, and such a net
+# can break an antenna rule (run r23's second A1 build: one engine register's D net at 516 on
+# Metal3). A metal-only revision has no diode to add, so each round gives the nets over the
+# ratio jumpers to a higher layer in their global routes, destroys their wires and routes them
+# again, up to A1_ANTENNA_ROUNDS rounds. A net still over the ratio shows at sign-off.
+proc antenna_nets {path} {
+  set names {}
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} { lappend names [string map {\\ ""} $name] }
+  }
+  close $file
+  return $names
+}
+for {set round 1} {$round <= $::env(A1_ANTENNA_ROUNDS)} {incr round} {
+  set antennas [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+  set names [antenna_nets $stage_dir/antenna_$round.rpt]
+  set line "antenna round $round: $antennas nets over the ratio: [join $names { }]"
+  puts $line
+  puts $report $line
+  if {[llength $names] != $antennas} { error "the antenna report lists [llength $names] nets, check_antennas counted $antennas" }
+  if {$antennas == 0} break
+  global_route -start_incremental
+  repair_antennas $::env(ANTENNA_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_antenna_$round.rpt
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+}
+if {$round > $::env(A1_ANTENNA_ROUNDS)} {
+  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+  puts $report "after $::env(A1_ANTENNA_ROUNDS) antenna rounds: $antennas nets over the ratio"
+}
+
 # no cell added, removed, moved or resized
 set differences [placement_differences $cells_before [placement_snapshot $block]]
 foreach line $differences { puts $line }
