@@ -837,3 +837,75 @@ both kinds. The second build passes the scan shift on all eight chains.
    * - own checks
      - scan shift (8 chains) and its self-test, four-state reset and floorplan pass; the clock
        tree check fails as on A0
+
+Builds on run r23 (release 1.1)
+-------------------------------
+
+``make a1-eco`` on run r23's final database, at four versions of ``flow/eco_a1.tcl``. Each
+build starts from the same A0 database, which it only reads; the second to fourth ran in
+scratch checkouts beside r23's A0 build, with r23's A1 synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build (commit)
+     - what the ECO did with a hold delay chain that feeds both a scan link and functional loads
+     - result
+   * - 1 (08cd566, in r23's ``make signoff``)
+     - moved the chain onto the saturation OR2 with the functional loads
+     - chain 0 of the scan shift run stops after 361 registers at
+       ``u_combiner.scale_product_0[7]``, and the floorplan check fails; sign-off of A1 passes
+       30 checks, failing only ``record``
+   * - 2 (working copy)
+     - the scan link kept the whole chain; the OR2 read the product bit at the chain's end and
+       bit 15 straight from its register
+     - the ECO's fast-corner hold estimate over the changed nets reads -0.202 ns at worst
+       (``a1_scale_byte_0_1``): bit 15 reaches the queue registers with no delay
+   * - 3 (working copy)
+     - the chain split: the scan link behind its first delay cell, the functional loads behind
+       the rest, after the OR2
+     - functional nets +0.104 ns at worst, but the scan links -0.132 ns
+       (``u_combiner.u_queue.entry[205]``), -0.037 and -0.004 ns: one delay cell is too little
+       for either side
+   * - 4 (0ada21e)
+     - as build 2, with bit 15 reaching those OR2 through two spare groups in series (OR2 as a
+       buffer, INV, NOR2 as an inverter in each; ``A1_HOLD_GROUPS``)
+     - hold estimate +0.090 ns at worst, setup +1.563 ns; scan shift (8 chains) and floorplan
+       check pass; sign-off fails ``antenna`` alone: ``_000063_``, an engine register's D net
+       that the router's repair passes moved, at 516 on Metal3 (limit 200)
+   * - 5 (668129e)
+     - as build 4, with up to three rounds that give nets over the antenna ratio jumpers in
+       their global routes and route them again (``A1_ANTENNA_ROUNDS``)
+     - round 1 finds ``_000063_``, round 2 finds none; ``signoff run
+       signoff/sanya_bfrx_a1.toml --record`` says ``SIGNOFF PASS sanya_bfrx_a1: 29 passed; not
+       applicable: lock, rebuilt, levels, faults, record`` (the scratch checkout has no lock to
+       compare), and its 17 figures are A1's rows of ``runs/signoff.csv``
+
+Three bits of stream 0 (7, 8 and 9) sit behind such chains on r23; every other product bit has
+its functional delay pair alone on the register's output, which moves behind the OR2 as before.
+Build 5 in figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - spares
+     - saturation 23 gates (19 ``sg13g2_or2_1``, 2 ``sg13g2_inv_1``, 2 ``sg13g2_nor2_1``) of 30,
+       no flop; overrun flag 1 ``sg13g2_a21o_1`` and 1 ``sg13g2_sdfrbpq_1``
+   * - cell check
+     - 161,363 cells compared with A0, no difference
+   * - nets
+     - 51 changed, 3,633 um of wire on them against 1,503 um on the same nets in A0; the
+       changed, port and SRAM pin nets (3,798) routed again; one antenna round
+   * - changed paths (the ECO's own estimate)
+     - setup at least 1.563 ns (slow), hold at least 0.090 ns (fast)
+   * - sign-off
+     - setup +0.057 ns, hold +0.061 ns, power 58.54 mW; every check passes
+   * - netlist comparison
+     - passes: 161,363 cells and 194,847 pin connections of A0, every difference on the 52 nets
+       that the ECO lists; the copy with one engine connection moved fails
+   * - layout comparison
+     - passes; the copy with one cell moved fails
+   * - own checks
+     - scan shift (8 chains) and floorplan pass

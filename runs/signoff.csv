@@ -20,16 +20,16 @@ sanya_bfrx_a1,bench_group_cycles,115
 sanya_bfrx_a1,bench_slot_cycles,9550
 sanya_bfrx_a1,bench_symbol_cycles,4102
 sanya_bfrx_a1,bench_tone_latency,8
-sanya_bfrx_a1,cell_area_um2,1.0425e+06
+sanya_bfrx_a1,cell_area_um2,994600
 sanya_bfrx_a1,core_area_um2,3.19342e+06
 sanya_bfrx_a1,die_area_um2,3.30257e+06
 sanya_bfrx_a1,excepted_endpoints,2306
 sanya_bfrx_a1,exceptions,18
-sanya_bfrx_a1,hold_slack_ns,0.059626
+sanya_bfrx_a1,hold_slack_ns,0.060559
 sanya_bfrx_a1,max_delays_ns,17.2727
 sanya_bfrx_a1,period_ns,7.2727
-sanya_bfrx_a1,power_mw,79.4866
-sanya_bfrx_a1,setup_slack_ns,0.205177
-sanya_bfrx_a1,synth_cells,83407
-sanya_bfrx_a1,timed_endpoints,30681
-sanya_bfrx_a1,wire_length_um,3.83261e+06
+sanya_bfrx_a1,power_mw,58.5356
+sanya_bfrx_a1,setup_slack_ns,0.056889
+sanya_bfrx_a1,synth_cells,78770
+sanya_bfrx_a1,timed_endpoints,30727
+sanya_bfrx_a1,wire_length_um,3.8938e+06
