@@ -141,7 +141,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        saving, and the SRAM Liberty was read. The specification sums the levers against
        64.0 mW before the RTL (section Power).
      - The record of run r18's power split (79.49 mW before, 63.86 mW with the sized tree, the
-       leaf slew chosen on the total), and the split of every later run by ``make power-split``.
+       leaf slew chosen on the total), and the split of every later run by ``make power-split``;
+       the release run r24 reads 58.53 mW.
    * - R15
      - The target was stated two ways (a fifth below 79.5 mW is 63.6 mW), and the split added up
        to 79.2 mW.

@@ -565,8 +565,8 @@ Three levers were weighed, and two are taken.
 The expected total is 79.49 - 15.63 - 4.63 = 59.2 mW, 4.8 mW under the target. Both estimates
 keep r18's wires and the workload's activity, so the rebuilt layout is measured again. Sign-off
 read 63.12 mW for the sized tree alone on the release 1.0 RTL (run r19) and 58.53 mW with the
-gating (run r23): clock buffers 16.54 mW, clock gates 0.11 mW, registers 24.23 mW, logic
-9.12 mW and SRAMs 8.53 mW.
+gating (run r23, and the release run r24, whose final layout is r23's byte for byte): clock
+buffers 16.54 mW, clock gates 0.11 mW, registers 24.23 mW, logic 9.12 mW and SRAMs 8.53 mW.
 
 Register groups
 ~~~~~~~~~~~~~~~

@@ -262,10 +262,11 @@ listed nets. The four proofs pass with their self-tests. r23's ``make signoff`` 
 ``record`` and scan shift and floorplan checks, and the clock tree budget check of both
 revisions.
 
-Not done in this session
-------------------------
+Left open by run r23
+--------------------
 
-``make signoff`` has not yet run once from a clean checkout of the final commit. r23 reuses
+``make signoff`` had not yet run once from a clean checkout of the final commit. r23 reuses
 r21's stages up to the ECO, whose inputs it hashed as unchanged. A1's figures were not recorded
-again, so its ``record`` item still fails, and A1's scan link is not yet split from the shared
-hold delay cells.
+again, so its ``record`` item still failed, and A1's scan link was not yet split from the shared
+hold delay cells. All three are closed since: the A1 builds on r23 are in
+``runs/a1_trial.rst``, and run r24, the release 1.1 run, in ``runs/r24_release.rst``.

@@ -25,3 +25,4 @@ r20,8209ad9,3,detail route (stopped),43251,2258.9 x 1413.7,not read,not read,not
 r21,8209ad9,3,final,43251,2258.9 x 1413.7,0.037,0,0.054,0 (FastRoute),deck clean; router 0,994335,SRAMs without an ungated leaf in reach get a leaf of their own (commit 0d527a5): 58.60 mW; sign-off of A0 fails antenna (2 nets) and clocks (port-register skew 0.622 ns and clock-pin slew 152 ps) and record; stopped after it
 r22,8209ad9,3,fix (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,r21 to its ECO with a fix stage upsizing slow leaves and late port registers' clock paths on the flow's own mean (commit 2b776c9); the port registers did not come in; stopped
 r23,8209ad9,3,final,43251,2258.9 x 1413.7,0.058,0,0.053,0 (FastRoute),deck clean; router 0,994600,r21 to its ECO with the fix stage of 08cd566 (sign-off's latencies; five delay buffers out; 38 leaves upsized; four antenna rounds): 58.53 mW; A0 SIGNOFF PASS with --record (29 passed) and --release (30 passed); A1 fails only record at sign-off (rtl passes) but its ECO broke scan chain 0
+r24,8209ad9,3,final,43251,2258.9 x 1413.7,0.058,0,0.053,0 (FastRoute),deck clean; router 0,994600,release 1.1: one make signoff from a clean checkout of 668129e (3 h 46 min; exit 2 from the clock tree budget check and A1's record of release 1.0); every stage and the final DEF and netlist equal to r23 byte for byte: 58.53 mW; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 rebuilt with its scan links kept (23 saturation gates; one antenna round): --release PASS (31 passed) at e044778; own checks pass but the clock tree budgets

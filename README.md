@@ -16,13 +16,12 @@ edges are the SRAM output registers, placed beside their pins.
 
 ## Status
 
-Release 1.1, the power recovery, is built but not yet released. Its revision A0 (run r23, commit
-08cd566) is **signed off** at **58.53 mW** on the workload run, against the target of 64.0 mW:
-`signoff run signoff/sanya_bfrx.toml --record` on r23 says `SIGNOFF PASS sanya_bfrx: 29 passed`,
-and `--release` then says `SIGNOFF PASS sanya_bfrx: 30 passed`, its record agreeing with the
-renewed `runs/signoff.csv`. A1 on the new A0 now passes the RTL proof that failed on release 1.0
-(below). The release run, one `make signoff` from a clean checkout of the final commit, has not
-been made yet. The rest of this section is release 1.0.
+Release 1.1, the power recovery, is **released**, both revisions **signed off**. Its revision A0
+draws **58.53 mW** on the workload run against the target of 64.0 mW (79.49 mW in release 1.0).
+Run r24 is one `make signoff` from a clean checkout of commit 668129e with an empty `build/`;
+its final database equals run r23's byte for byte. `signoff run ... --release` on r24's build, at
+commit e044778 (668129e with A1's figures recorded), says `SIGNOFF PASS` for A0 and for A1
+(section Release 1.1 below). The rest of this section is release 1.0.
 
 Revision A0 is **signed off**. Run r18 is one `make signoff` from a clean checkout of commit
 7c1edbb with an empty `build/`, and its sign-off of A0 says `SIGNOFF PASS sanya_bfrx: 30 passed`,
@@ -114,20 +113,21 @@ r18's build. The record is `runs/r18_release.rst`.
 
 ## Open items
 
-These are the rows of `signoff/pending`, each measured on run r23 (release 1.1).
+These are the rows of `signoff/pending`, each measured on run r23 (release 1.1); the release run
+r24 reads the same figures, its final database being r23's byte for byte.
 
 | item | figure | cause |
 |---|---|---|
 | clock tree budgets (own check) | skew 1.056 ns against 0.50 and insertion 3.885 ns against 3.0 at the slow corner, unit skews up to 0.976 ns against 0.30; port registers within 0.268 ns of the mean pass | the new gates' subtrees (the engine array's result buffers latest) sit deeper than the ungated leaves, and the sized leaves and branches are slower; this is a fourth, structurally different tree, after r12, r15 and r16b on release 1.0 (skew 0.639 ns, insertion 2.934 ns) |
 | spare share at insertion (own check) | 3.17% of the placed cell area against 3% | coverage comes first (56.9 um against 60), and release 1.1 has less logic on the same outline; 2.91% on the final layout |
 
-The A1 RTL proof, a `tool:` row in release 1.0, passes on run r23's A1 (7 of 7 items), so its
+The A1 RTL proof, a `tool:` row in release 1.0, passes on runs r23 and r24 (7 of 7 items), so its
 row is gone. `make compare-netlist` still runs as before.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. It holds revision A0 as run r18 (commit
-7c1edbb), which is **signed off**, and revision A1 as its metal-only ECO on the same build,
+Release 1.0 is commit be5164d, and it is rebuilt from a checkout of that commit. It holds
+revision A0 as run r18 (commit 7c1edbb), which is **signed off**, and revision A1 as its metal-only ECO on the same build,
 which is not, with the hand-off views of both (`make handoff`). It replaces the cut on run r17
 (commit 5460225), whose figures r18 repeats, and a first candidate at commit a1be78d on run
 r15, which was signed off for neither revision.
@@ -150,33 +150,48 @@ r15, which was signed off for neither revision.
 
 Release 1.1 sizes the clock tree to its loads and gates eleven register groups that seldom load,
 with `scan_en` on the test pin of every clock gate; outline, macro places, pins, keep-out, power
-grid, spare groups and chain count are release 1.0's. Run r23 is built from commit 08cd566: the
-stages up to the ECO are run r21's (a clean checkout of 0d527a5, whose inputs r23 hashed as
-unchanged), and the last-fix stage and everything after were run afresh. The record is
-`runs/r19_r23_power.rst`, and the tree's own share was measured first on the release 1.0 RTL
-(run r19, 63.12 mW).
+grid, spare groups and chain count are release 1.0's. It is built from commit e044778; later
+commits add only its records and documents. Run r24 is
+`make signoff` run once from a clean checkout of commit 668129e, which differs from e044778
+only in A1's rows of `runs/signoff.csv` and the A1 run record, with `build/` linked to an empty
+folder and OpenROAD at 8 threads: it built every stage of A0 to GDS and A1 by its ECO, ran the
+sign-off command on both and every own check, and exited with status 2 after 3 h 46 min
+(13,539 s). Every stage's figures and the final DEF and netlist equal run r23's, the candidate on which the work was
+closed (`runs/r19_r23_power.rst`). The record is `runs/r24_release.rst`.
 
-![routed layout of run r23](runs/r23_routed.png)
+![routed layout of runs r23 and r24](runs/r23_routed.png)
 
-Revision A1 is rebuilt by `make a1-eco` on r23's final database with the same changes from
-spares as release 1.0 (18 OR2 for the saturation, an AND-OR and a flop for the overrun flag),
-and no cell added, removed, moved or resized (161,363 cells compared). Its sign-off in r23's
-`make signoff` passes 30 checks, `rtl` among them (7 of 7 items), and fails only `record`,
-whose A1 figures are release 1.0's (power 79.49 mW recorded, 58.53 mW now); setup +0.057 ns,
-hold +0.055 ns, port-register skew 0.258 ns, clock-pin slew 129.8 ps. A1 is **not signed off**:
-the project's scan shift run breaks on chain 0. A pair of hold delay cells after
-`u_combiner.scale_product_0[7]` feeds both the next scan link and four functional loads, and
-the ECO moved the pair onto the saturation OR2 with the functional loads.
+The picture, made by `flow/gds_picture.py` from r24's GDS, equals r23's byte for byte.
 
-The ECO now leaves such a chain of hold delay cells to the scan link, and the saturation gate
-reads the product bit at the chain's end and bit 15 through two spare groups in series (an OR2
-as a buffer, an INV and a NOR2 as an inverter in each), so that the functional loads keep their
-hold delay (`flow/eco_a1.tcl`, `A1_HOLD_GROUPS`). On r23's final database this takes 23 gates
-for the saturation (limit 30): three bits of stream 0 sit behind such chains, and the ECO's own
-fast-corner hold estimate over the changed nets is +0.090 ns at worst (it read -0.202 ns with
-bit 15 undelayed). The scan shift run (8 chains) and the floorplan check pass on that A1.
+- `signoff run signoff/sanya_bfrx.toml --release` on r24's A0 says `SIGNOFF PASS sanya_bfrx: 30
+  passed; not applicable: frozen, rebuilt, levels, faults`, its record agreeing with
+  `runs/signoff.csv` on 19 of 19 figures.
+- `signoff run signoff/sanya_bfrx_a1.toml --release` on r24's A1 says `SIGNOFF PASS
+  sanya_bfrx_a1: 31 passed; not applicable: rebuilt, levels, faults`, its record agreeing on 19
+  of 19 figures and its RTL proof passing (7 of 7 items).
+- `make handoff` on r24's build wrote GDS, LEF, netlist, Liberty and SPEF at the slow, typical
+  and fast corners and the SDC of both modes at each corner, for both revisions, one OpenROAD
+  session a corner, and exited 0.
+- In r24's `make signoff` itself, A0 says `SIGNOFF PASS sanya_bfrx: 30 passed`, and A1 says
+  `SIGNOFF FAIL sanya_bfrx_a1 (not signed off): 30 passed; failed: record`, since A1's figures
+  in `runs/signoff.csv` were still release 1.0's at commit 668129e (15 of 19 agree). The exit
+  status comes from that and from the clock tree budget check on both revisions, a listed
+  miss. Every other own check passes: scan shift (8 chains), four-state reset, floorplan and
+  power split on both revisions, SRAM output registers on A0, the layout and netlist
+  comparisons and the four proofs; each check's bad copy fails.
 
-| figure | specification | release 1.0, run r18 (7c1edbb) | release 1.1 candidate, run r23 (08cd566) | source |
+Revision A1 is rebuilt by `make a1-eco` on the new A0 with the two changes of release 1.0 from
+spares, and no cell added, removed, moved or resized (161,363 cells compared). Where a chain of
+hold delay cells after a product register feeds both the next scan link and functional loads
+(bits 7 to 9 of stream 0), the chain stays with the scan link, and the saturation gate reads
+the product bit at the chain's end and bit 15 through two spare groups in series (an OR2 as a
+buffer, an INV and a NOR2 as an inverter in each), so that the queue registers keep their hold
+delay. The saturation takes 23 gates (limit 30), the overrun flag one gate and one flop. One
+net that the router's repair passes moved broke the antenna rule (516 on Metal3) and one jumper
+round cleared it. A first build on r23, which moved such a chain onto the OR2, broke scan chain
+0; the five builds are in `runs/a1_trial.rst`.
+
+| figure | specification | release 1.0, run r18 (7c1edbb) | release 1.1, run r24 (668129e) | source |
 |---|---|---|---|---|
 | workload power | 64.0 mW (1.1) | 79.49 mW | 58.53 mW | sign-off |
 | clock buffers | | 33.12 mW | 16.54 mW | `make power-split` |
@@ -194,8 +209,10 @@ bit 15 undelayed). The scan shift run (8 chains) and the floorplan check pass on
 | logic cells | about 31,000 | 45,821 | 43,251 | sign-off size |
 | starting utilization on the frozen outline | 53% at the freeze | 52.89% | 52.27% | floorplan report |
 | spare share at insertion | 3% | 3.09% | 3.17% (a listed miss) | `make check-floorplan` |
+| clock tree skew and insertion, slow (own budget) | 0.5 ns, 3.0 ns | 0.639 ns, 2.934 ns | 1.056 ns, 3.885 ns (a listed miss) | `make check-clock-tree` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (survivors proved, see the specification's Verification) | sign-off, `make prove-*` |
 | throughput and latency | 200, 12,800, 4,104, 8 cycles | 115, 9,550, 4,102, 8 | 115, 9,550, 4,102, 8 | bench `test=workload` |
+| A1 power, setup, hold | as A0 | 79.49 mW, +0.205 ns, +0.060 ns | 58.54 mW, +0.057 ns, +0.061 ns | sign-off of A1 |
 
 ## Layout of the repository
 
