@@ -4,17 +4,18 @@ r24: release 1.1 from one make signoff
 Run r24 is ``make signoff`` run once from a clean checkout of commit 668129e, in a folder beside
 the project's working copy, with ``build/`` linked to an empty folder and OpenROAD at the 8
 threads that ``flow/config.mk`` pins, on a 15-core machine. It started at 14:15 UTC and ended
-after 3 h 46 min (13,539 s) with exit status 2, which comes from the clock tree budget check failing on both
-revisions (a listed miss) and from A1's ``record`` item, since A1's rows of
-``runs/signoff.csv`` were still release 1.0's at 668129e. Beside it ran, each into a folder of its own: A1's builds on run
-r23 (``runs/a1_trial.rst``, until 14:52), a clean-clone run of ``.ci/run`` at commit e044778
-(11 passed, 0 failed) and a trial of ``make handoff`` on r23's build (which passed); and, once the final database that they read was written, A0's
+after 3 h 46 min (13,539 s) with exit status 2, which comes from the clock tree budget check
+failing on both revisions (a listed miss) and from A1's ``record`` item, since A1's rows of
+``runs/signoff.csv`` were still release 1.0's at 668129e. Beside it ran, each into a folder of
+its own: A1's builds on run r23 (``runs/a1_trial.rst``, until 14:52), a clean-clone run of
+``.ci/run`` at commit e044778 (11 passed, 0 failed) and a trial of ``make handoff`` on r23's
+build (which passed); and, once the final database that they read was written, A0's
 ``--release`` run, ``make handoff`` and A1's ``--release`` run, from a second checkout at
 commit e044778 linked to r24's build. Commit e044778 differs from 668129e only in A1's rows of
 ``runs/signoff.csv`` and the A1 run record.
 
-Two earlier starts at commit 0ada21e were stopped: one in a folder with no specification lock
-beside it, after seconds, and one in detailed routing, 31 minutes in, when A1's sign-off on
+Two earlier starts at commit 0ada21e were stopped: one in a folder where the sign-off command's lock check
+could not run, after seconds, and one in detailed routing, 31 minutes in, when A1's sign-off on
 r23 found an antenna net that that commit's ECO left (``runs/a1_trial.rst``, build 4).
 Commit 668129e adds the antenna rounds.
 
