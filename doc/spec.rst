@@ -517,11 +517,15 @@ insertion. On global routes at the tree stage, repeaters every 800 um put four s
 the far end of the combiner band, left the latest pin at 2.92 ns and needed 749 balancing
 stages, while without them the latest pin was at 2.57 ns before balancing and 2.66 ns after
 it, with 369 (run record r25). Those figures came from the kit's estimate, which gives Metal5
-less than half its extracted capacitance. On the fitted estimate that the flow now uses (run
-record r26), this tree reads 2.807 to 3.523 ns after balancing, past the insertion budget, and
-repeaters every 800 um with ``sg13g2_buf_16`` above the leaves read 2.284 to 2.833 ns on a trial
-of the tree stage. That tree stopped in ``repair_design`` after balancing with an inconsistent
-parasitics state (EST-0104, run record r28) and is not yet the flow's tree.
+less than half its extracted capacitance; the flow estimates with it. An estimate with Metal2 to
+Metal5 values fitted to the extraction (run record r26) brought detailed routing to within
+0.41 ns of the global routes, but this tree then read 2.807 to 3.523 ns after balancing, past
+the insertion budget, and sign-off hold failed by 0.079 ns at the fast corner on three SRAM
+address paths (run r28). Repeaters every 800 um with ``sg13g2_buf_16`` above the leaves read
+2.284 to 2.833 ns on a trial of the tree stage on that estimate, and stopped in
+``repair_design`` after balancing with an inconsistent parasitics state (EST-0104, run record
+r28). Neither is the flow's: release 1.2 is built with the kit's estimate and the tree of run
+r27.
 
 The tree is then balanced on global routes, at the tree stage: the placement estimate reads the
 long branches up to 0.5 ns slower than their routes. A branch whose latest pin is 0.2 ns or

@@ -21,38 +21,9 @@ proc read_timing_views {} {
   foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 }
 
-# Parasitics estimate. The kit's values give Metal5 under half the capacitance that the
-# extraction finds, and Metal2 to Metal5 several times its resistance, so the long nets that
-# global routing puts on Metal5 read up to 1.1 ns faster than once routed and extracted (run
-# record r26). Metal2 to Metal5 take values fitted to run r26's extracted nets, nominal, with
-# capacitance scaled per corner as the extraction scales it. Metal1 and the vias' own
-# capacitance keep the kit's values.
-set estimate_layers {Metal2 0.99E-04 Metal3 1.56E-04 Metal4 1.35E-04 Metal5 1.98E-04}
-set estimate_resistance 4.4E-04
-set estimate_via_resistance 2.0E-02
-set estimate_wire {5.0E-04 1.70E-04}
-proc set_wire_parasitics {{corners {slow fast}}} {
+# parasitics estimate from the kit's layer values
+proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
-  set factors [dict create]
-  foreach item $::env(EXTRACT_C_FACTORS) {
-    lassign [split $item :] corner factor
-    dict set factors $corner $factor
-  }
-  if {![llength $corners]} { set corners {""} }
-  foreach corner $corners {
-    set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
-    set factor [expr {[dict exists $factors $corner] ? [dict get $factors $corner] : 1.0}]
-    foreach {layer capacitance} $::estimate_layers {
-      set_layer_rc {*}$option -layer $layer -resistance $::estimate_resistance \
-        -capacitance [expr {$capacitance * $factor}]
-    }
-    foreach via {Via1 Via2 Via3 Via4} {
-      set_layer_rc {*}$option -via $via -resistance $::estimate_via_resistance
-    }
-    lassign $::estimate_wire resistance capacitance
-    set_wire_rc {*}$option -signal -resistance $resistance -capacitance [expr {$capacitance * $factor}]
-    set_wire_rc {*}$option -clock -resistance $resistance -capacitance [expr {$capacitance * $factor}]
-  }
 }
 
 proc load_stage {previous} {

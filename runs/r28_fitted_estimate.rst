@@ -144,3 +144,13 @@ Setup comes out 0.23 ns better than run r27's with the estimate that follows the
 and three hold paths into SRAM C0's address miss, which the fix stage left at -0.112 ns in the
 flow's own reading. The scan shift run passes on the final database. The run was stopped before
 A1.
+
+Flow for release 1.2
+--------------------
+
+With the fitted estimate the tree reads 0.5 ns later at its latest pin than run r27's and A0's
+sign-off fails hold, while run r27 at commit b39c633, with the kit's estimate, passes every
+sign-off check of both revisions but the record. The flow of release 1.2 is therefore commit
+b39c633's: ``flow/common.tcl``, the ``Makefile`` and ``scripts/check_clock_tree.tcl`` are back
+to that commit, and the fitted values stay in this record and in commit ce00ad8. The hold
+misses above were not repaired, and the cause of EST-0104 is not found.

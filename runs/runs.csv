@@ -13,11 +13,11 @@ r11,d793be5,3,final,45636,2258.9 x 1413.7,-1.866,-101.3,-0.008,0 (FastRoute),dec
 r12,3af2775,3,eco (stopped),45636,2258.9 x 1413.7,-1.591,-187.7,-0.561,0 (FastRoute),router 0,not kept,clock gates at their registers and early branches delayed; reset tree from a centred synchronizer (recovery +1.57 ns routed); routed clock 2.49 to 3.99 ns; ECO stopped on a wire buffer without pin access (DRT-0073)
 r13,3af2775,3,eco (stopped),45636,2258.9 x 1413.7,-4.581,-277.7,-0.635,0 (FastRoute),router 0,not kept,287 spare groups band by band and the A1 cluster; routed clock 2.42 to 3.44 ns; changed-net rerouting stopped at SRAM pins (DRT-1010); ECO stopped as r12
 r14,759b74c,3,detail_route (stopped),45835,2258.9 x 1413.7,not read,not read,not read,not read,not read,not kept,tie cell on the reserved status bit; stopped because the tie fanout repair had renamed that cell
-r15,759b74c,3,final,45821,2258.9 x 1413.7,-0.409,-1.4,-0.093,0 (FastRoute),deck clean; router 0,1038915,clock gates at their registers and early branches delayed; reset tree from a centred synchronizer; spare groups band by band (2.78%); hold repair keeps setup; sign-off open on slack, electrical, 3 antenna nets and the record
-r15-a1,759b74c + eco/a1_rtl.patch,3,final (ECO on r15),45821,2258.9 x 1413.7,-0.392,-1.2,-0.081,not run (metal-only ECO),deck clean; router 0,1038915,A1 by make a1-eco at 58d90d8: 19 spare gates and one spare flop; layout comparison passes; sign-off open on slack, electrical, 2 antenna nets and the record; goal cells_removed reads 1 (the tie cell left without a net)
+r15,759b74c,3,final,45821,2258.9 x 1413.7,-0.409,-1.4,-0.093,0 (FastRoute),deck clean; router 0,1038915,"clock gates at their registers and early branches delayed; reset tree from a centred synchronizer; spare groups band by band (2.78%); hold repair keeps setup; sign-off open on slack, electrical, 3 antenna nets and the record"
+r15-a1,759b74c + eco/a1_rtl.patch,3,final (ECO on r15),45821,2258.9 x 1413.7,-0.392,-1.2,-0.081,not run (metal-only ECO),deck clean; router 0,1038915,"A1 by make a1-eco at 58d90d8: 19 spare gates and one spare flop; layout comparison passes; sign-off open on slack, electrical, 2 antenna nets and the record; goal cells_removed reads 1 (the tie cell left without a net)"
 r16,759b74c,3,final,45821,2258.9 x 1413.7,0.190,0,0.060,0 (FastRoute),deck clean; router 0,1042500,flow 6f1cdd3 (fix stage 94ecc1a): extraction as sign-off's; SRAM output registers at their pins; wire buffers at long drivers; 26 sign-off checks pass; slack and antenna clean (stale pending rows failed); electrical open on two scale SRAM A_DIN[2] pins (1.875 ns) from a buf_1 added by the fix stage's repair_design
 r16b,759b74c,3,cts (stopped),45821,2258.9 x 1413.7,not read,not read,not read,not read,not read,not kept,clock-tree trim window 0.05 ns instead of 0.08: spread at the tree 0.446 ns against r16's 0.420; stopped
-r16c,759b74c,3,final (not kept),45821,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,three ECO timing rounds (ECO_TIMING_ROUNDS=3 on the command line): flow hold clean after the ECO (+0.022 ns) where r16 read -0.135; the fix stage of 94ecc1a ended with 0 antenna nets after antenna rounds of 6 and 2; not signed off, since r17 passed first
+r16c,759b74c,3,final (not kept),45821,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,"three ECO timing rounds (ECO_TIMING_ROUNDS=3 on the command line): flow hold clean after the ECO (+0.022 ns) where r16 read -0.135; the fix stage of 94ecc1a ended with 0 antenna nets after antenna rounds of 6 and 2; not signed off, since r17 passed first"
 r17,759b74c,3,final,45821,2258.9 x 1413.7,0.206,0,0.059,0 (FastRoute),deck clean; router 0,1042500,r16 up to the ECO with the fix stage of df6d132 (a buf_8 at each driver over an electrical limit); SIGNOFF PASS sanya_bfrx (29 passed) with --record; own checks pass but the clock tree budget (skew 0.639 ns against 0.50)
 r18,759b74c,3,final,45821,2258.9 x 1413.7,0.206,0,0.059,0 (FastRoute),deck clean; router 0,1042500,one make signoff from a clean checkout of 7c1edbb (3 h 17 min; exit 2 from the clock tree budget check); final DEF and netlist equal to r17 byte for byte; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 SIGNOFF OPEN on its tool: rtl row; own checks as r17 plus the netlist comparison and three proofs
 r19,759b74c,3,final,45821,2258.9 x 1413.7,0.170,0,0.023,0 (FastRoute),deck clean; router 0,997247,tree sized to its loads on the release 1.0 RTL (commit 402dbae): 63.12 mW; sign-off of A0 fails clocks on port-register skew (0.578 ns) and record
@@ -26,3 +26,8 @@ r21,8209ad9,3,final,43251,2258.9 x 1413.7,0.037,0,0.054,0 (FastRoute),deck clean
 r22,8209ad9,3,fix (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,r21 to its ECO with a fix stage upsizing slow leaves and late port registers' clock paths on the flow's own mean (commit 2b776c9); the port registers did not come in; stopped
 r23,8209ad9,3,final,43251,2258.9 x 1413.7,0.058,0,0.053,0 (FastRoute),deck clean; router 0,994600,r21 to its ECO with the fix stage of 08cd566 (sign-off's latencies; five delay buffers out; 38 leaves upsized; four antenna rounds): 58.53 mW; A0 SIGNOFF PASS with --record (29 passed) and --release (30 passed); A1 fails only record at sign-off (rtl passes) but its ECO broke scan chain 0
 r24,8209ad9,3,final,43251,2258.9 x 1413.7,0.058,0,0.053,0 (FastRoute),deck clean; router 0,994600,release 1.1: one make signoff from a clean checkout of 668129e (3 h 46 min; exit 2 from the clock tree budget check and A1's record of release 1.0); every stage and the final DEF and netlist equal to r23 byte for byte: 58.53 mW; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 rebuilt with its scan links kept (23 saturation gates; one antenna round): --release PASS (31 passed) at e044778; own checks pass but the clock tree budgets
+r25,8209ad9,3,eco (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,release 1.1's placement through the planned clock tree and the repair on global routes (commit 0e43a27) and its tree-stage trials; stopped in the ECO stage once r26 ran
+r26,8209ad9,3,eco (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,spare lattice fitted to the bands and the planned tree with repeaters every 800 um (commit f8976b8); detailed routing lost 1.1 ns of setup against global routes from the estimate's Metal5 capacitance; stopped in the ECO stage
+r27,8209ad9,3,final,43251,2258.9 x 1413.7,0.117,0,0.038,0 (FastRoute),deck clean; router 0,969376,release 1.2 flow: one make signoff from a clean checkout of b39c633 (3 h 17 min; exit 2 from both records of release 1.1 and the clock tree budget check): 52.74 mW; A0 and A1 pass every sign-off check but record; clock tree 2.287 to 3.026 ns at the slow corner; figures recorded with --record as release 1.2's
+r28,8209ad9,3,final,43251,2258.9 x 1413.7,0.348,0,-0.079,0 (FastRoute),deck clean; router 0,965745,r27's flow with the parasitics estimate fitted to the extraction (commit ce00ad8): detailed routing 0.41 ns off global route; A0 sign-off fails hold on three SRAM address paths; clock tree 2.807 to 3.523 ns at the tree stage; stopped before A1
+r29,8209ad9,3,clock tree (stopped),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,repeaters every 800 um and buf_16 above the leaves on the fitted estimate (commit 4a82dfa): the tree stage stopped with EST-0104 in repair_design after balancing

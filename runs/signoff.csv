@@ -3,33 +3,33 @@ sanya_bfrx,bench_group_cycles,115
 sanya_bfrx,bench_slot_cycles,9550
 sanya_bfrx,bench_symbol_cycles,4102
 sanya_bfrx,bench_tone_latency,8
-sanya_bfrx,cell_area_um2,994600
+sanya_bfrx,cell_area_um2,969376
 sanya_bfrx,core_area_um2,3.19342e+06
 sanya_bfrx,die_area_um2,3.30257e+06
-sanya_bfrx,excepted_endpoints,2306
+sanya_bfrx,excepted_endpoints,2278
 sanya_bfrx,exceptions,18
-sanya_bfrx,hold_slack_ns,0.053191
+sanya_bfrx,hold_slack_ns,0.037875
 sanya_bfrx,max_delays_ns,17.2727
 sanya_bfrx,period_ns,7.2727
-sanya_bfrx,power_mw,58.5302
-sanya_bfrx,setup_slack_ns,0.058238
+sanya_bfrx,power_mw,52.7378
+sanya_bfrx,setup_slack_ns,0.117371
 sanya_bfrx,synth_cells,78548
-sanya_bfrx,timed_endpoints,30725
-sanya_bfrx,wire_length_um,3.89169e+06
+sanya_bfrx,timed_endpoints,30651
+sanya_bfrx,wire_length_um,3.79558e+06
 sanya_bfrx_a1,bench_group_cycles,115
 sanya_bfrx_a1,bench_slot_cycles,9550
 sanya_bfrx_a1,bench_symbol_cycles,4102
 sanya_bfrx_a1,bench_tone_latency,8
-sanya_bfrx_a1,cell_area_um2,994600
+sanya_bfrx_a1,cell_area_um2,969376
 sanya_bfrx_a1,core_area_um2,3.19342e+06
 sanya_bfrx_a1,die_area_um2,3.30257e+06
-sanya_bfrx_a1,excepted_endpoints,2306
+sanya_bfrx_a1,excepted_endpoints,2278
 sanya_bfrx_a1,exceptions,18
-sanya_bfrx_a1,hold_slack_ns,0.060559
+sanya_bfrx_a1,hold_slack_ns,0.037878
 sanya_bfrx_a1,max_delays_ns,17.2727
 sanya_bfrx_a1,period_ns,7.2727
-sanya_bfrx_a1,power_mw,58.5356
-sanya_bfrx_a1,setup_slack_ns,0.056889
+sanya_bfrx_a1,power_mw,52.7447
+sanya_bfrx_a1,setup_slack_ns,0.1283
 sanya_bfrx_a1,synth_cells,78770
-sanya_bfrx_a1,timed_endpoints,30727
-sanya_bfrx_a1,wire_length_um,3.8938e+06
+sanya_bfrx_a1,timed_endpoints,30653
+sanya_bfrx_a1,wire_length_um,3.7976e+06

@@ -34,7 +34,7 @@ foreach sdc $::env(CLOCK_CHECK_SDC) { read_sdc $sdc }
 
 # parasitics
 if {$::env(CLOCK_CHECK_PARASITICS) eq "placement"} {
-  set_wire_parasitics {}
+  set_wire_parasitics
   estimate_parasitics -placement
   set title "clock tree of $::env(CLOCK_CHECK_ODB), $corner corner, placement estimate of the parasitics"
 } else {

@@ -125,7 +125,7 @@ b39c633).
 
 | item | figure | cause |
 |---|---|---|
-| clock tree budgets (own check) | skew 0.740 ns against 0.50 and insertion 3.026 ns against 3.0 at the slow corner, unit skews up to 0.715 ns against 0.30; at the fast corner skew 0.428 ns and insertion 1.351 ns pass; port registers within 0.193 ns of the mean pass | a fifth, structurally different tree, planned by the flow; it was balanced on the kit's parasitics estimate, which gives Metal5 less than half its extracted capacitance, so the long branches to the east end of the combiner band arrive up to 0.33 ns later once extracted (run records r26 and r27); the flow now estimates with fitted values, on which this tree reads 2.807 to 3.523 ns at the tree stage, and a tree with repeaters every 800 um and buf_16 above the leaves 2.284 to 2.833 ns on a trial, which then stops the stage with a parasitics error (run record r28) |
+| clock tree budgets (own check) | skew 0.740 ns against 0.50 and insertion 3.026 ns against 3.0 at the slow corner, unit skews up to 0.715 ns against 0.30; at the fast corner skew 0.428 ns and insertion 1.351 ns pass; port registers within 0.193 ns of the mean pass | a fifth, structurally different tree, planned by the flow; it was balanced on the kit's parasitics estimate, which gives Metal5 less than half its extracted capacitance, so the long branches to the east end of the combiner band arrive up to 0.33 ns later once extracted (run records r26 and r27); on an estimate fitted to the extraction this tree reads 2.807 to 3.523 ns at the tree stage (run r28), and a tree with repeaters every 800 um and buf_16 above the leaves 2.284 to 2.833 ns on a trial, which then stops the stage with a parasitics error (run record r28) |
 
 The spare share, a listed miss in release 1.1 (3.17% at insertion), is met by the lattice fitted
 to the bands: 2.97% at insertion and 57.0 um of coverage on run r27, so its row is gone. The A1
@@ -235,9 +235,11 @@ power grid, clock gates, chains and limits, with the workload power bound at 64.
   by buffer stages, with no delay chains.
 - Setup and hold are repaired on global routes at the tree and global-route stages, so the ECO
   after routing adds 983 cells (run r27) where release 1.1's added 1,746.
-- The parasitics estimate takes Metal2 to Metal5 values fitted to the extraction of run r26, since
-  the kit's values give Metal5 less than half its extracted capacitance and detailed routing
-  then lost 1.1 ns of setup against the global routes (`runs/r26_routed_loss.rst`).
+- The parasitics estimate stays the kit's. Metal2 to Metal5 values fitted to the extraction of
+  run r26 brought detailed routing to within 0.41 ns of the global routes, against 1.1 ns
+  (`runs/r26_routed_loss.rst`), but on them the tree read 3.523 ns at its latest pin and
+  sign-off hold failed on three SRAM address paths (run r28, `runs/r28_fitted_estimate.rst`), so
+  release 1.2 keeps the flow of run r27.
 - The spare lattice is fitted to the bands (`runs/spare_lattice_trial.rst`), and A1 takes only
   dedicated A1 cells placed in A0. The floorplan check counts a spare cell only while its inputs
   are tied, so A1's coverage is measured with its used cells left out.
