@@ -193,8 +193,11 @@ def count_cells(handoff):
     if counts["standard"] + counts["srams"] != len(cells):
         raise Missing(f"{len(cells) - counts['standard'] - counts['srams']} netlist cells are neither "
                       f"standard cells nor SRAMs")
+    # Every count but the dummy loads must be found. The planned tree (flow/clock_plan.tcl) places
+    # no dummy load, so none is a true count there, while the clock buffer counts above show that
+    # the trace through the trees ran.
     for key, value in counts.items():
-        if value == 0:
+        if value == 0 and key != "dummy_loads":
             raise Missing(f"{handoff}: no {key.replace('_', ' ')} found")
     return counts
 
