@@ -175,11 +175,13 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        combiner band is about 3.4 mm routed, not 2.6 mm. Taps in the MAC band, 0.1 to 1.3 mm
        from the pin, would need 2 to 3.3 mm of padding wire each under an equal-length rule.
      - serious
-     - Long branches are measured along a path around the macros and take repeaters every
-       800 um along it. Early taps are balanced by buffer stages on global routes, counted in
-       insertion and power (specification, Clock tree).
+     - Long branches are measured along a path around the macros and take repeaters on it,
+       every 1,600 um in the flow (no branch of this floorplan is that long; 800 um cost more
+       balancing stages on run r25). Early taps are balanced by buffer stages on global routes,
+       counted in insertion and power (specification, Clock tree).
      - The tree stage of runs r25 to r28 against the plan's level budget (run records r25 and
-       r26, and the specification's Clock tree), and ``make check-clock-tree`` on run r27.
+       r26, and the specification's Clock tree), and ``make check-clock-tree`` on release run
+       r30, which misses the skew budget (a listed item).
    * - R19
      - A drive-1 gate cannot drive its leaves directly. A unit gate serves a few hundred
        registers, about 40 leaves and 0.3 pF, and a load-enable gate inside a unit gate puts two
@@ -189,7 +191,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        the tree above at the level that keeps every path equally deep, so nested gates count
        in the branch depth and the ungated branch gets a buffer at the gate's level. The
        enables are timed against the gate clock by the flow and by sign-off.
-     - Clock-pin slew in sign-off of run r27 (135.6 ps at the typical corner) and
+     - Clock-pin slew in sign-off of release run r30 (135.6 ps at the typical corner) and
        ``make check-clock-tree`` by unit on it.
    * - R20
      - Two cells for one RTL ``clock_gate`` instance leave a clock net that the RTL lacks, so
@@ -197,7 +199,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - Every gate stays one cell, planned as one subtree and placed beside its buffer, however
        far its registers spread.
-     - Sign-off ``rtl`` and ``equiv`` of both revisions in run r27.
+     - Sign-off ``rtl`` and ``equiv`` of both revisions in release run r30.
    * - R21
      - The spare lattice has little room below 3.0%: the share is measured on the placed cell
        area, about 0.91 mm2, and a smaller group would double A1's saturation gates past its
@@ -207,7 +209,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        groups and groups taken out where neighbours cover (run record spare lattice trial).
        The group keeps its OR2.
      - The floorplan check's share and coverage at insertion and on the final layout: 2.97% and
-       2.79%, 57.0 um, on run r27.
+       2.79%, 57.0 um, on release run r30.
    * - R22
      - A1 took OR2, INV and NOR2 cells from lattice groups, and the floorplan check counted a
        group complete while its cells were present, so A1's coverage went unmeasured. A used
@@ -217,5 +219,5 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        do. A1 takes only dedicated A1 cells placed in A0 (``spare_a1_*``: the overrun cluster,
        and OR2, delay and buffer cells beside each stream's product registers), which count in
        the share and never in the coverage.
-     - The floorplan check on A1's final database in run r27, and its copy in which an ECO
-       takes a lattice group (``used_spare``), which fails.
+     - The floorplan check on A1's final database in release run r30, and its copy in which an
+       ECO takes a lattice group (``used_spare``), which fails.

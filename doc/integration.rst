@@ -27,7 +27,7 @@ cells inside them). It fails if a base layer or a placement differs, and it list
 and via layers that changed with their shape counts. A copy of A1 with one standard cell
 moved by one site must fail it, as the target shows each time it runs.
 
-On run r24 the comparison passes. All 161,363 placed cells stand where A0 has them, and 9 of
+On release run r30 the comparison passes. All 162,749 placed cells stand where A0 has them, and 9 of
 the 34 layers in the two files differ: Metal1 to Metal5 and Via1 to Via4, which are the
 masks that A1 changes. TopMetal1 and TopVia1 are unchanged.
 

@@ -492,7 +492,7 @@ over every macro, so a clock wire crosses a macro row only through its gaps: row
 3.4 mm routed, against 2.6 mm of Manhattan distance. Release 1.1 left the tree to the tree
 builder, which put a buffer every 200 um and balanced each gated subtree with chains of delay
 buffers. Its pins arrived between 2.83 and 3.89 ns at the slow corner, 20 to 21 levels deep for
-an ungated register (run record r24 clock tree). We now plan the tree ourselves
+an ungated register (run record r24 clock tree). The flow now plans the tree itself
 (``flow/clock_plan.tcl``).
 
 Every clock pin reaches the root through the same number of stages. A root buffer sits under
@@ -522,10 +522,12 @@ Metal5 values fitted to the extraction (run record r26) brought detailed routing
 0.41 ns of the global routes, but this tree then read 2.807 to 3.523 ns after balancing, past
 the insertion budget, and sign-off hold failed by 0.079 ns at the fast corner on three SRAM
 address paths (run r28). Repeaters every 800 um with ``sg13g2_buf_16`` above the leaves read
-2.284 to 2.833 ns on a trial of the tree stage on that estimate, and stopped in
-``repair_design`` after balancing with an inconsistent parasitics state (EST-0104, run record
-r28). Neither is the flow's: release 1.2 is built with the kit's estimate and the tree of run
-r27.
+2.276 to 2.731 ns after balancing on that estimate (run r29), and stopped in ``repair_design``
+with an inconsistent parasitics state (EST-0104): the global-route estimate leaves the nets that
+balancing edited on the estimator's stale list, which only a placement estimate clears. With
+that estimate first, the stage passed ``repair_design``, but hold read -0.728 ns at 924
+endpoints and its repair had not ended its first pass after 70 minutes (run record r28).
+Neither is the flow's: release 1.2 is built with the kit's estimate and the tree of run r27.
 
 The tree is then balanced on global routes, at the tree stage: the placement estimate reads the
 long branches up to 0.5 ns slower than their routes. A branch whose latest pin is 0.2 ns or

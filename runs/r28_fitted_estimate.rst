@@ -153,4 +153,37 @@ sign-off fails hold, while run r27 at commit b39c633, with the kit's estimate, p
 sign-off check of both revisions but the record. The flow of release 1.2 is therefore commit
 b39c633's: ``flow/common.tcl``, the ``Makefile`` and ``scripts/check_clock_tree.tcl`` are back
 to that commit, and the fitted values stay in this record and in commit ce00ad8. The hold
-misses above were not repaired, and the cause of EST-0104 is not found.
+misses above were not repaired.
+
+Cause of EST-0104
+-----------------
+
+The tree stage of commit 4a82dfa was run again on a copy of run r29's placement, at 4 threads,
+with the estimator's debug output during balancing. ``estimate_parasitics -global_routing``
+rebuilds every net from its route but leaves the estimator's list of stale nets as it is; only
+the placement estimate empties it (``estimateWireParasitics`` in OpenROAD's
+``EstimateParasitics.cc``). Commit 4a82dfa ends ``balance_clock_tree`` with a global-route
+estimate where commit de5b7cc ended it with a placement estimate, so the 561 nets that balancing
+made or changed (421 new ``clkdelay_*`` nets from 421 stages, 139 ``clknet_plan_*`` nets and the
+root net) stay on that list, and the next repair's guard stops with EST-0104. No net was left
+without a global route (0 of 60,426 nets without guides after balancing). In the same session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - before ``repair_design``
+     - result
+   * - the stage as written
+     - EST-0104
+   * - full ``global_route``, then ``estimate_parasitics -global_routing``
+     - EST-0104
+   * - ``estimate_parasitics -placement``, then ``-global_routing``
+     - ``repair_design`` runs (54 buffers in 43 nets)
+
+With a placement estimate ahead of the global-route one at the end of ``balance_clock_tree``,
+the tree read as run r29's after balancing (2.276 to 2.731 ns) and the stage went on:
+``repair_design`` added 55 buffers in 49 nets, and setup repair took the flow's setup from
+-1.476 to -0.399 ns. Hold then read -0.728 ns at 924 endpoints (TNS -139.1 ns), and hold repair
+renewed the global routes after every buffer; the trial was stopped after 70 minutes in its
+first pass, so this tree's figures at the end of the stage and after routing are not known.
+The change is not in the flow.

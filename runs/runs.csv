@@ -30,4 +30,5 @@ r25,8209ad9,3,eco (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (
 r26,8209ad9,3,eco (stopped),43251,2258.9 x 1413.7,not read,not read,not read,0 (FastRoute),not read,not kept,spare lattice fitted to the bands and the planned tree with repeaters every 800 um (commit f8976b8); detailed routing lost 1.1 ns of setup against global routes from the estimate's Metal5 capacitance; stopped in the ECO stage
 r27,8209ad9,3,final,43251,2258.9 x 1413.7,0.117,0,0.038,0 (FastRoute),deck clean; router 0,969376,release 1.2 flow: one make signoff from a clean checkout of b39c633 (3 h 17 min; exit 2 from both records of release 1.1 and the clock tree budget check): 52.74 mW; A0 and A1 pass every sign-off check but record; clock tree 2.287 to 3.026 ns at the slow corner; figures recorded with --record as release 1.2's
 r28,8209ad9,3,final,43251,2258.9 x 1413.7,0.348,0,-0.079,0 (FastRoute),deck clean; router 0,965745,r27's flow with the parasitics estimate fitted to the extraction (commit ce00ad8): detailed routing 0.41 ns off global route; A0 sign-off fails hold on three SRAM address paths; clock tree 2.807 to 3.523 ns at the tree stage; stopped before A1
-r29,8209ad9,3,clock tree (stopped),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,repeaters every 800 um and buf_16 above the leaves on the fitted estimate (commit 4a82dfa): the tree stage stopped with EST-0104 in repair_design after balancing
+r29,8209ad9,3,clock tree (stopped),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,"repeaters every 800 um and buf_16 above the leaves on the fitted estimate (commit 4a82dfa): the tree stage stopped with EST-0104 in repair_design after balancing (2.276 to 2.731 ns), since the global-route estimate leaves the edited nets on the estimator's stale list"
+r30,8209ad9,3,final,43251,2258.9 x 1413.7,0.117,0,0.038,0 (FastRoute),deck clean; router 0,969376,"release 1.2: one make signoff from a clean checkout of ced10b9 (3 h 48 min; exit 2 from the clock tree budget check, a listed miss); every stage and both revisions' final DEF and netlist equal to r27 byte for byte: 52.74 mW; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 SIGNOFF PASS (31 passed; --release PASS, record 19 of 19); own checks pass but the clock tree budgets"

@@ -16,19 +16,16 @@ edges are the SRAM output registers, placed beside their pins.
 
 ## Status
 
-Release 1.1, the power recovery, is **released**, both revisions **signed off**. Its revision A0
-draws **58.53 mW** on the workload run against the target of 64.0 mW (79.49 mW in release 1.0).
-Run r24 is one `make signoff` from a clean checkout of commit 668129e with an empty `build/`;
-its final database equals run r23's byte for byte. `signoff run ... --release` on r24's build, at
-commit e044778 (668129e with A1's figures recorded), says `SIGNOFF PASS` for A0 and for A1
-(section Release 1.1 below).
+Release 1.2, the clock tree to its budgets, is **released**, both revisions **signed off**
+(section Release 1.2 below). Its flow plans the clock tree itself, repairs timing on global
+routes and fits the spare lattice to the bands. Revision A0 draws **52.74 mW** on the workload
+run, against 64.0 mW and release 1.1's 58.53 mW plus 1.0. Run r30 is one `make signoff` from a
+clean checkout of commit ced10b9 with an empty `build/`, and `signoff run ... --release` on its
+build says `SIGNOFF PASS` for A0 and for A1. The clock tree misses two of its own budgets at the
+slow corner (skew 0.740 ns against 0.50, insertion 3.026 ns against 3.0), a listed item.
 
-Release 1.2, the clock tree to its budgets, is **in progress** (section Release 1.2 below). Its
-flow plans the clock tree itself, repairs timing on global routes and fits the spare lattice to
-the bands. Run r27, one `make signoff` of that flow from a clean checkout of commit b39c633,
-passes every sign-off check of A0 but the record of release 1.1's figures, at 52.74 mW, and
-misses the clock tree budgets by less than before (slow-corner skew 0.740 ns and insertion
-3.026 ns, against 1.056 and 3.885 ns). The rest of this section is release 1.0.
+Release 1.1, the power recovery, was released from commit e044778 on run r24 (58.53 mW, section
+Release 1.1 below). The rest of this section is release 1.0.
 
 Revision A0 is **signed off**. Run r18 is one `make signoff` from a clean checkout of commit
 7c1edbb with an empty `build/`, and its sign-off of A0 says `SIGNOFF PASS sanya_bfrx: 30 passed`,
@@ -120,15 +117,16 @@ r18's build. The record is `runs/r18_release.rst`.
 
 ## Open items
 
-This is the row of `signoff/pending`, measured on run r27 (the release 1.2 flow at commit
-b39c633).
+This is the row of `signoff/pending`, measured on release run r30 (commit ced10b9), whose
+figures equal run r27's, and the release 1.2 targets that the project's own figures miss.
 
 | item | figure | cause |
 |---|---|---|
-| clock tree budgets (own check) | skew 0.740 ns against 0.50 and insertion 3.026 ns against 3.0 at the slow corner, unit skews up to 0.715 ns against 0.30; at the fast corner skew 0.428 ns and insertion 1.351 ns pass; port registers within 0.193 ns of the mean pass | a fifth, structurally different tree, planned by the flow; it was balanced on the kit's parasitics estimate, which gives Metal5 less than half its extracted capacitance, so the long branches to the east end of the combiner band arrive up to 0.33 ns later once extracted (run records r26 and r27); on an estimate fitted to the extraction this tree reads 2.807 to 3.523 ns at the tree stage (run r28), and a tree with repeaters every 800 um and buf_16 above the leaves 2.284 to 2.833 ns on a trial, which then stops the stage with a parasitics error (run record r28) |
+| clock tree budgets (own check) | skew 0.740 ns against 0.50 and insertion 3.026 ns against 3.0 at the slow corner, unit skews up to 0.715 ns against 0.30; at the fast corner skew 0.428 ns and insertion 1.351 ns pass; port registers within 0.193 ns of the mean pass | a fifth, structurally different tree, planned by the flow; it was balanced on the kit's parasitics estimate, which gives Metal5 less than half its extracted capacitance, so the long branches to the east end of the combiner band arrive up to 0.33 ns later once extracted (run records r26 and r27); on an estimate fitted to the extraction this tree reads 2.807 to 3.523 ns at the tree stage (run r28), and a tree with repeaters every 800 um and buf_16 above the leaves 2.276 to 2.731 ns (run r29), whose stage stopped on the estimator's stale-net list and, with that cleared, read hold -0.728 ns at 924 endpoints with a repair too slow to finish in a trial (run record r28) |
+| flow's timing at the start of detailed routing (release 1.2 plan) | setup -0.589 ns (TNS -2.70 ns) and hold -0.027 ns at the fast corner after the repair on global routes, against within 0.1 ns of met and met; detailed routing then reads -1.547 ns, and the ECO and fix stages close it (983 and 102 cells) | the flow's setup figure keeps `scan_en` live, which sign-off's functional mode holds low, and the kit's estimate gives Metal5 less than half its extracted capacitance, so detailed routing loses about 1 ns against the global routes (run record r26); the estimate fitted to the extraction cut that loss to 0.41 ns but moved the tree and hold (run r28) |
 
 The spare share, a listed miss in release 1.1 (3.17% at insertion), is met by the lattice fitted
-to the bands: 2.97% at insertion and 57.0 um of coverage on run r27, so its row is gone. The A1
+to the bands: 2.97% at insertion and 57.0 um of coverage on release run r30, so its row is gone. The A1
 RTL proof, a `tool:` row in release 1.0, passes since run r23, and `make compare-netlist` still
 runs as before.
 
@@ -224,17 +222,19 @@ round cleared it. A first build on r23, which moved such a chain onto the OR2, b
 
 ## Release 1.2
 
-Release 1.2 brings the `clk_core` tree to its budgets and the flow's timing after placement in
-line with the routed result, keeping release 1.1's RTL, outline, macro places, pins, keep-out,
-power grid, clock gates, chains and limits, with the workload power bound at 64.0 mW and within
-1.0 mW of release 1.1's 58.53 mW. It is in progress, and no release run is recorded yet.
+Release 1.2 brings the `clk_core` tree toward its budgets and the flow's timing after placement
+in line with the routed result, keeping release 1.1's RTL, outline, macro places, pins,
+keep-out, power grid, clock gates, chains and limits, with the workload power bound at 64.0 mW
+and within 1.0 mW of release 1.1's 58.53 mW. It is built from commit ced10b9; later commits add
+only its records and documents, and a change to the notes generator (below). Releases 1.0 and 1.1 are rebuilt from checkouts of commits
+be5164d and e044778.
 
 - The tree is planned by the flow (`flow/clock_plan.tcl`, specification section Clock tree):
   every pin reaches the root through the same number of stages, in groups of eight within each
   band, each gate drives one buffer beside it, and early branches are balanced on global routes
   by buffer stages, with no delay chains.
 - Setup and hold are repaired on global routes at the tree and global-route stages, so the ECO
-  after routing adds 983 cells (run r27) where release 1.1's added 1,746.
+  after routing adds 983 cells where release 1.1's added 1,746.
 - The parasitics estimate stays the kit's. Metal2 to Metal5 values fitted to the extraction of
   run r26 brought detailed routing to within 0.41 ns of the global routes, against 1.1 ns
   (`runs/r26_routed_loss.rst`), but on them the tree read 3.523 ns at its latest pin and
@@ -244,18 +244,41 @@ power grid, clock gates, chains and limits, with the workload power bound at 64.
   dedicated A1 cells placed in A0. The floorplan check counts a spare cell only while its inputs
   are tied, so A1's coverage is measured with its used cells left out.
 
-Run r27 is `make signoff` from a clean checkout of commit b39c633, the flow before the fitted
-estimate (`runs/r27_planned_tree.rst`, picture below). It ended after 3 h 17 min with exit status 2. A0's sign-off
-passes 29 checks and fails `record` only, whose rows are release 1.1's (power, cell area, wire
-length and excepted endpoints moved past their tolerance). A1, rebuilt by `make a1-eco` from
-the dedicated A1 cells alone (18 saturation gates, the overrun flag's gate and flop), passes 30
-checks, `rtl` among them, and fails `record` only. The scan shift, four-state reset, floorplan
-(A1's coverage 57.0 um with no lattice group used), SRAM output, layout and netlist comparison
-checks and the four proofs pass; the clock tree budgets fail on both revisions.
+Run r30 is `make signoff` run once from a clean checkout of commit ced10b9, with `build/` linked
+to an empty folder and OpenROAD at 8 threads: it built every stage of A0 to GDS and A1 by its
+ECO, ran the sign-off command on both and every own check, and exited with status 2 after
+3 h 48 min (13,677 s). Every stage database of A0, and the final DEF and netlist of both revisions, equal those of run
+r27 (commit b39c633, the candidate whose figures commit ced10b9 records) byte for byte. The
+record is `runs/r30_release.rst`.
 
-![routed layout of run r27](runs/r27_routed.png)
+![routed layout of runs r27 and r30](runs/r27_routed.png)
 
-| figure | specification | release 1.1, run r24 (668129e) | run r27 (b39c633) | source |
+The picture, made by `flow/gds_picture.py` from r30's GDS, equals r27's byte for byte.
+
+- `signoff run signoff/sanya_bfrx.toml --release` on r30's A0 says `SIGNOFF PASS sanya_bfrx: 30
+  passed; not applicable: frozen, rebuilt, levels, faults`, its record agreeing with
+  `runs/signoff.csv` on 19 of 19 figures.
+- `signoff run signoff/sanya_bfrx_a1.toml --release` on r30's A1 says `SIGNOFF PASS
+  sanya_bfrx_a1: 31 passed; not applicable: rebuilt, levels, faults`, its record agreeing on 19
+  of 19 figures and its RTL proof passing (7 of 7 items).
+- `make handoff` on r30's build wrote GDS, LEF, netlist, Liberty and SPEF at the slow, typical
+  and fast corners and the SDC of both modes at each corner, for both revisions, one OpenROAD
+  session a corner, and exited 0 after 419 s; `make handoff-notes RUN=r30 COMMIT=ced10b9` wrote
+  the integration notes' figures (`doc/handoff_figures.rst`) from it, with the generator's
+  change that takes no dummy clock load as a true count (the planned tree places none), and
+  `make handoff-notes-selftest` passed.
+- In r30's `make signoff` itself, A0 says `SIGNOFF PASS sanya_bfrx: 30 passed` and A1 `SIGNOFF PASS sanya_bfrx_a1: 31 passed`.
+  The exit status comes from the clock tree budget check on both revisions, a listed item.
+  Every other own check passes: scan shift (8 chains, 1,276 cycles), four-state reset,
+  floorplan and power split on both revisions, SRAM output registers on A0 (30.9 to 38.4 um),
+  the layout and netlist comparisons and the four proofs; each check's bad copy fails.
+
+A1 is rebuilt by `make a1-eco` on the new A0 from the dedicated A1 cells alone: the saturation
+of both streams on 16 `spare_a1_or2` and two `spare_a1_buf` cells (18 gates, limit 30), the
+overrun flag on `spare_a1_a21o_0` and `spare_a1_sdfrbpq_0`. No lattice group is used, and no
+cell is added, removed, moved or resized (162,749 cells compared).
+
+| figure | specification | release 1.1, run r24 (668129e) | release 1.2, run r30 (ced10b9) | source |
 |---|---|---|---|---|
 | workload power | 64.0 mW, and 59.53 mW (1.2) | 58.53 mW | 52.74 mW | sign-off |
 | clock buffers | | 16.54 mW | 10.98 mW | `make power-split` |
@@ -265,14 +288,15 @@ checks and the four proofs pass; the clock tree budgets fail on both revisions.
 | SRAMs | | 8.53 mW | 8.53 mW | `make power-split` |
 | setup, worst corner | met | +0.058 ns | +0.117 ns | sign-off |
 | hold, worst corner | met | +0.053 ns | +0.038 ns | sign-off |
-| clock skew, slow / fast | 0.50 ns | 1.056 / 0.541 ns | 0.740 / 0.428 ns | `make check-clock-tree` |
-| clock insertion, slow / fast | 3.0 ns | 3.885 / 1.695 ns | 3.026 / 1.351 ns | `make check-clock-tree` |
-| skew inside one unit, slow | 0.30 ns | up to 0.976 ns | up to 0.715 ns | `make check-clock-tree` |
+| clock skew, slow / fast | 0.50 ns | 1.056 / 0.541 ns | 0.740 (a listed miss) / 0.428 ns | `make check-clock-tree` |
+| clock insertion, slow / fast | 3.0 ns | 3.885 / 1.695 ns | 3.026 (a listed miss) / 1.351 ns | `make check-clock-tree` |
+| skew inside one unit, slow | 0.30 ns | up to 0.976 ns | up to 0.715 ns (a listed miss) | `make check-clock-tree` |
 | port registers from the mean | 0.30 ns | 0.268 ns | 0.193 ns | `make check-clock-tree` |
 | port-register skew, clock-pin slew | 0.5 ns, 150 ps | 0.256 ns, 127.2 ps | 0.323 ns, 135.6 ps | sign-off |
+| flow's setup / hold at global route, after repair | within 0.1 ns of met, met | -2.807 / -0.673 ns (no repair) | -0.589 / -0.027 ns (a listed miss) | flow, `scripts/stage_table.py` |
+| ECO and fix cells after routing | | 1,746 and 38 | 983 and 102 | flow |
 | spare share at insertion / final, A0 | 3% | 3.17% / 2.91% | 2.97% / 2.79% | `make check-floorplan`, `make check-floorplan-final` |
 | spare coverage, A0 | 60 um | 56.9 um | 57.0 um | `make check-floorplan-final` |
-| ECO cells after routing | | 1,746 | 983 | flow |
 | A1 power, setup, hold | as A0 | 58.54 mW, +0.057 ns, +0.061 ns | 52.75 mW, +0.128 ns, +0.038 ns | sign-off of A1 |
 | A1 saturation gates | under 30 | 23 | 18 | `make a1-eco` |
 | spare coverage, A1, used cells left out | 60 um | not measured | 57.0 um | floorplan check on A1 |
