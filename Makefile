@@ -7,7 +7,7 @@ PYTHON      ?= python3
 SIGNOFF     ?= signoff
 RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-export DESIGN KIT SRAMS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS SDC_FILE DONT_USE RTL_FILES
+export DESIGN KIT SRAMS TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS SDC_FILE FLOW_SDC DONT_USE RTL_FILES
 export ABC_SCRIPT SCAN_CHAINS_CORE SCAN_CHAINS_MAC SPARE_SHARE_TARGET
 
 COMMON_VARS := DESIGN TECH_LEF CELL_LEF SRAM_LEFS SLOW_LIBS FAST_LIBS DONT_USE
@@ -19,7 +19,7 @@ STAGES := synth floorplan scan pdn spares global_place detail_place place
 export $(sort $(foreach s,$(STAGES),$($(s)_VARS)))
 
 synth_FILES        := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
-floorplan_FILES    := flow/common.tcl flow/floorplan.tcl $(SDC_FILE)
+floorplan_FILES    := flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
 scan_FILES         := flow/common.tcl flow/scan.tcl
 pdn_FILES          := flow/common.tcl flow/pdn.tcl
 spares_FILES       := flow/common.tcl flow/spares.tcl

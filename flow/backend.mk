@@ -77,7 +77,7 @@ final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS
 BACKEND_STAGES := cts global_route detail_route eco fix
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
-cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(SDC_FILE)
+cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(FLOW_SDC)
 global_route_FILES  := flow/common.tcl flow/backend.tcl flow/global_route.tcl
 detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
 eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/eco.tcl
@@ -114,13 +114,61 @@ $(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/fix/done
 
 final: $(BUILD)/final/done
 
+# Each stage's database timed in sign-off's functional mode, the scan shift mode and the scan
+# capture step, at the slow, typical and fast corners: make modes
+MODE_NAMES            := func scan_shift scan_capture
+func_MODE_SDC         := $(FLOW_SDC)
+scan_shift_MODE_SDC   := flow/constraints/scan_shift.sdc
+scan_capture_MODE_SDC := flow/constraints/scan_capture.sdc
+scan_capture_MODE_FROM := scan_en
+MODE_C_FACTORS        := slow:1.12 typ:1.0 fast:0.88
+MODE_THREADS          := 4
+MODE_STAGES           := place cts global_route detail_route eco fix
+place_MODE_ODB        := placed.odb
+place_MODE_PARASITICS := placement
+cts_MODE_PARASITICS   := global_routing
+global_route_MODE_PARASITICS := global_routing
+detail_route_MODE_PARASITICS := extracted
+eco_MODE_PARASITICS   := extracted
+fix_MODE_PARASITICS   := extracted
+MODE_FILES := flow/common.tcl flow/backend.tcl flow/report_modes.tcl $(foreach m,$(MODE_NAMES),$($(m)_MODE_SDC))
+
+# $(call mode_report,STAGE,MODE)
+mode_report = STAGE_DIR=$(BUILD)/$(1) BUILD=$(BUILD) MODE_NAME=$(2) \
+  MODE_ODB=$(BUILD)/$(1)/$(or $($(1)_MODE_ODB),$(1).odb) MODE_PARASITICS=$($(1)_MODE_PARASITICS) \
+  MODE_SDC="$($(2)_MODE_SDC)" MODE_FROM="$($(2)_MODE_FROM)" MODE_LIBS_SLOW="$(SLOW_LIBS)" MODE_LIBS_TYP="$(TYPICAL_LIBS)" \
+  MODE_LIBS_FAST="$(FAST_LIBS)" MODE_C_FACTORS="$(MODE_C_FACTORS)" \
+  openroad -no_init -no_splash -threads $(MODE_THREADS) -exit flow/report_modes.tcl > $(BUILD)/$(1)/mode_$(2).log 2>&1
+
+define MODE_RULES
+$(BUILD)/$(1)/modes.sha: FORCE $(BUILD)/$(1)/inputs.sha
+	@{ sha256sum $(MODE_FILES); echo '$(MODE_C_FACTORS) $(TYPICAL_LIBS)'; cat $(BUILD)/$(1)/inputs.sha; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/modes.done: $(BUILD)/$(1)/modes.sha $(BUILD)/$(1)/done
+	@echo "== modes of $(1)"
+	@rm -f $$@ $(BUILD)/$(1)/mode_*.failed
+	@$(foreach m,$(MODE_NAMES),{ $(call mode_report,$(1),$(m)) || touch $(BUILD)/$(1)/mode_$(m).failed; } &) wait
+	@for mode in $(MODE_NAMES); do \
+	  if [ -e $(BUILD)/$(1)/mode_$$$$mode.failed ]; then tail -5 $(BUILD)/$(1)/mode_$$$$mode.log; exit 1; fi; \
+	  $(PYTHON) flow/check_log.py $(BUILD)/$(1)/mode_$$$$mode.log || exit 1; \
+	  cat $(BUILD)/$(1)/mode_$$$$mode.rpt; \
+	done
+	@touch $$@
+endef
+$(foreach s,$(MODE_STAGES),$(eval $(call MODE_RULES,$(s))))
+
+.PHONY: modes
+modes: $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done)
+
 # Whole sign-off from a clean checkout: every stage of A0 to GDS, A1 by its ECO on A0's final
 # database, the sign-off command on both, the project's own scan, reset, floorplan, SRAM output
 # and clock tree checks on both final databases, the power split of both (floorplan and spares on the placement too), the
 # layout and netlist comparisons of the two, and the proofs of the engine logic.
 FINAL_ODB := $(BUILD)/final/final.odb
 A1_FINAL_ODB = $(A1_BUILD)/final/final.odb
-signoff: $(BUILD)/final/done
+signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done)
 	status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \

@@ -26,10 +26,15 @@ proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
 }
 
+# sign-off's functional mode, with scan_en and test_mode held low
+proc read_constraints {} {
+  foreach file $::env(FLOW_SDC) { read_sdc $file }
+}
+
 proc load_stage {previous} {
   read_timing_views
   read_db $::build_dir/$previous/$previous.odb
-  read_sdc $::env(SDC_FILE)
+  read_constraints
   set_wire_parasitics
   set_dont_use $::env(DONT_USE)
 }

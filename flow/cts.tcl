@@ -5,7 +5,7 @@ source flow/clock_tree.tcl
 source flow/clock_plan.tcl
 read_timing_views
 read_db $build_dir/place/placed.odb
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_wire_parasitics
 set_dont_use $::env(DONT_USE)
 hold_spares
@@ -29,7 +29,7 @@ size_clock_branches $::env(CTS_BRANCH_SLEW) $::env(CTS_BRANCH_BUFFERS)
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 estimate_parasitics -placement
 report_clock_spread clk_core
 report_clock_spread clk_mac

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/backend.tcl
 read_timing_views
 read_db $::env(A1_START)
-read_sdc $::env(SDC_FILE)
+read_constraints
 apply_route_settings
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,7 @@ source flow/common.tcl
 read_kit
 read_verilog $build_dir/synth/synth.v
 link_design $::env(DESIGN)
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

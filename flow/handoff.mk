@@ -4,8 +4,6 @@ A1_BUILD        ?= build/$(DESIGN)_a1
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func scan_shift
-TYPICAL_LIBS    := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                   $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
 # The platform's extraction rules hold one nominal model. As sign-off extracts, resistance stays
 # nominal (with the cut resistances of EXTRACT_CUT_RES) and capacitance is scaled by corner:
@@ -18,7 +16,7 @@ fast_LIBS      := $(FAST_LIBS)
 fast_C_FACTOR  := 0.88
 
 # constraints of each mode as sign-off reads them
-func_SDC       := flow/constraints/func.sdc flow/constraints/func_scan_off.sdc
+func_SDC       := $(FLOW_SDC)
 scan_shift_SDC := flow/constraints/scan_shift.sdc
 HANDOFF_SDC_TOLERANCE := 0.002
 

@@ -4,7 +4,7 @@ source flow/common.tcl
 set prefix $::env(LOSS_PREFIX)
 read_timing_views
 read_db $::env(LOSS_ODB)
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_wire_parasitics
 estimate_parasitics -$::env(LOSS_PARASITICS) -spef_file ${prefix}.spef
 
