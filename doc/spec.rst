@@ -459,6 +459,45 @@ so the gates are on during shift and follow their enables in capture, where the 
 under test like any other. ``test_mode`` bypasses the reset synchronizers and holds every SRAM
 disabled. The floorplan check fails a clock gate whose test pin does not reach ``scan_en``.
 
+Capture pulses come at the shift rate of 25 MHz, and there is no at-speed capture mode. A
+capture cycle pulses one clock only: the tester pulses ``clk_core`` and ``clk_mac`` in separate
+capture cycles, so no path between the two domains launches and captures on the same pulse, and
+no hold check between them applies in test. Paths between the domains are bounded by a quarter
+of the shift period each way, as in shift.
+
+Timing modes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint set
+     - clocks
+     - ``scan_en``, ``test_mode``
+     - use
+   * - ``func``
+     - 137.5 and 100 MHz
+     - both low
+     - sign-off, and every repair of the flow
+   * - ``scan_shift``
+     - both 25 MHz
+     - both high
+     - sign-off; read after each stage
+   * - ``scan_capture``
+     - both 25 MHz
+     - ``scan_en`` live, ``test_mode`` high
+     - read after each stage for the step from shift to capture
+
+The flow repairs setup and hold in functional mode at the slow and fast corners. The scan
+flop's setup and hold checks on its scan data pin have no condition in the kit's Liberty, so
+functional mode already times the hold of every scan link. Shift mode judges setup against
+40 ns, so a repair made under it could spend setup slack that functional mode needs: we repair
+under the shift constraints only endpoints that functional mode does not time, and time
+functional setup again afterwards. ``make modes`` times every stage's database in all three
+sets at the slow, typical and fast corners. In ``scan_capture``, ``scan_en`` carries the shift
+mode's port budget of 10 ns against each domain's own clock, and its paths to the scan enables
+and clock gate test pins are timed at 25 MHz.
+
 Clocks and resets
 -----------------
 
@@ -474,9 +513,9 @@ Clocks and resets
    * - ``clk_mac``
      - 10 ns (100 MHz), asynchronous
      - the MAC halves of both CDC FIFOs
-   * - both, mode ``scan_shift``
+   * - both, modes ``scan_shift`` and ``scan_capture``
      - 40 ns (25 MHz)
-     - scan shift with ``scan_en`` and ``test_mode`` high
+     - scan shift with ``scan_en`` and ``test_mode`` high, and capture at the shift rate
 
 The engine array, the tracker and the combiner have their own clock gates, and an idle engine
 is gated. Register groups that seldom load have gates of their own (see Power). Both resets assert asynchronously and release synchronously in their own domain.
