@@ -1,0 +1,120 @@
+Release history
+===============
+
+Every release is rebuilt by ``make signoff`` from a checkout of its commit with an empty
+``build/``. Each release run's record is in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - release run
+     - what changed
+   * - 1.0
+     - be5164d
+     - r18 (checkout of 7c1edbb)
+     - First sign-off of A0. A1 built by its metal-only ECO on the same build, signed off for
+       every check but ``rtl``, whose fault lay in the check (``make compare-netlist`` stood in).
+   * - 1.1
+     - e044778
+     - r24 (checkout of 668129e)
+     - Power recovery: the clock tree sized to its loads, eleven register groups that seldom
+       load gated on their enables, and ``scan_en`` on the test pin of every clock gate. A1
+       rebuilt and signed off.
+   * - 1.2
+     - ced10b9
+     - r30
+     - The ``clk_core`` tree planned by the flow (equal stages to every pin, groups of eight by
+       band, gates driving one buffer beside them, early branches balanced on global routes),
+       setup and hold repaired on global routes, and the spare lattice fitted to the bands. A1
+       takes only dedicated A1 cells.
+
+Key figures
+-----------
+
+Sign-off figures are those of each release run's A0 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - 1.0, run r18
+     - 1.1, run r24
+     - 1.2, run r30
+   * - workload power
+     - 64.0 mW from 1.1, 59.53 mW in 1.2
+     - 79.49 mW
+     - 58.53 mW
+     - 52.74 mW
+   * - clock buffers
+     -
+     - 33.12 mW
+     - 16.54 mW
+     - 10.98 mW
+   * - setup, worst corner
+     - met
+     - +0.206 ns
+     - +0.058 ns
+     - +0.117 ns
+   * - hold, worst corner
+     - met
+     - +0.059 ns
+     - +0.053 ns
+     - +0.038 ns
+   * - port-register skew
+     - 0.5 ns
+     - 0.289 ns
+     - 0.256 ns
+     - 0.323 ns
+   * - clock-pin slew, typical
+     - 150 ps
+     - 77.5 ps
+     - 127.2 ps
+     - 135.6 ps
+   * - clock skew, slow corner (own check)
+     - 0.50 ns
+     - 0.639 ns
+     - 1.056 ns
+     - 0.740 ns
+   * - clock insertion, slow corner (own check)
+     - 3.0 ns
+     - 2.934 ns
+     - 3.885 ns
+     - 3.026 ns
+   * - ECO and fix cells after routing
+     -
+     - not recorded
+     - 1,746 and 38
+     - 983 and 102
+   * - spare share at insertion
+     - 3%
+     - 3.09%
+     - 3.17%
+     - 2.97%
+   * - spare coverage
+     - 60 um
+     - 56.9 um
+     - 56.9 um
+     - 57.0 um
+   * - A1 saturation gates
+     - under 30
+     - 18
+     - 23
+     - 18
+   * - A1 sign-off
+     - ``SIGNOFF PASS``
+     - all but ``rtl``
+     - pass
+     - pass
+   * - ``make signoff`` wall time and exit status
+     -
+     - 3 h 17 min, 2
+     - 3 h 46 min, 2
+     - 3 h 48 min, 2
+
+Every release run exits with status 2 because the project's own clock tree check misses its
+budgets on both revisions, a listed item in each release. In release 1.0 the A1 ``rtl`` item
+also ended ``SIGNOFF OPEN``. DRC and LVS are clean, and no slew, capacitance, fanout or
+antenna limit is exceeded, in every release.
