@@ -141,9 +141,15 @@ on the core chains already.
 directly) and holds every SRAM disabled. It stays high for a whole scan session. ``scan_en``
 drives the test pin of every clock gate, so the gates are on during shift. Capture runs with
 ``scan_en`` low and ``test_mode`` high, and then each gate follows its enable, so a stuck enable
-shows in the captured data. The hand-off
-constraints cover mission and scan shift, and the step from shift to capture is not timed as
-a mode of its own.
+shows in the captured data.
+
+Capture pulses come at the shift rate of 25 MHz, and there is no at-speed capture mode. Each
+capture cycle pulses one clock only, ``clk_core`` in one cycle and ``clk_mac`` in another, so no
+path between the two domains launches and captures on the same pulse and no hold check between
+them applies in test. The tester must keep to that order. The hand-off constraints cover
+mission and scan shift. The step from shift to capture, ``scan_en`` to every scan enable and
+clock gate test pin with the port's 10 ns budget against each domain's own clock, is timed by
+the flow's ``scan_capture`` constraint set at 25 MHz.
 
 Two Icarus runs cover what the sign-off command does not measure. Both use the kit's cell and
 SRAM models. Icarus evaluates the flip-flop models in zero time, so a register behind a clock
