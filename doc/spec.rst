@@ -581,7 +581,14 @@ global routes (run record r25).
 
 The budgets below follow from the port budgets and the timing margins. Port budgets count from
 the mean clock arrival at the registers, and sign-off holds every port register within 0.5 ns
-of that mean. We keep 0.2 ns of that for the difference between our extraction and sign-off's,
+of that mean. The mean clock arrival is defined once, as the constraints' ``at_mean_arrival``
+and sign-off take it. At each register clock pin of the clock, the rising arrival is taken
+midway between its early and late value (the 5% derates applied), with the parasitics
+extracted at that corner, and the mean is taken over these pins. Spare flops are included, and
+SRAMs and clock gates are left out. On run r30's final layout this gives 2.426 ns for
+``clk_core`` at the slow corner. Release 1.2's clock tree check instead averaged the late
+arrival over the registers and read 2.567 ns there, while the integration notes, which take
+their mean from the hand-off constraints, read 2.43 ns. We keep 0.2 ns of that for the difference between our extraction and sign-off's,
 and so give each interface's registers 0.3 ns. An input register later than the mean needs
 hold delay on its port, and on ``dmp_ready`` that delay also sits in the path to the ``dmp_``
 outputs. The same 0.5 ns bounds the skew across the whole clock, and 0.3 ns the skew inside
@@ -603,8 +610,21 @@ every clock path that launch and capture do not share, so 3 ns of insertion cost
    * - insertion, latest clock pin
      - 3.0 ns
 
-``make signoff`` measures these on the final layout with extracted parasitics
-(``scripts/check_clock_tree.tcl``), and fails over a budget.
+``make signoff`` measures these on the final layout with extracted parasitics at the slow,
+typical and fast corners (``scripts/check_clock_tree.tcl``), and fails over a budget. Skew and
+insertion take the late arrival at every register and SRAM clock pin. The port registers are
+read midway between early and late, as the mean is, and the check fails if its own mean and the
+constraints' ``mean_clock_arrival`` differ by more than 1 ps. A unit is a top-level module,
+and each engine of the array is a unit of its own.
+
+A spare flop has no logic on its pins, only its scan links, until an ECO connects it to the
+cells around it. Its skew to the registers of the unit it will join is what matters then, so
+for the skew inside one unit it counts in the unit of the register nearest to it (Manhattan
+distance between cell centres, with other spare flops and SRAMs left out). In the skew over all
+pins it counts like any other register. Release 1.2's check put all 268 spare flops into one
+unit that spanned the die, 0.715 ns at the slow corner on run r30. Placed by nearness, they join
+eight units and are the latest pins of six of them, so the unit skews grow (engine 0 from 0.494
+to 0.677 ns at the slow corner on run r30's final layout).
 
 Power
 -----

@@ -1,13 +1,14 @@
 # Clock insertion and skew by clock, unit and port interface: make check-clock-tree
 
-# Budgets in ns, derived in the specification (Clock tree), set for the slow corner. The fast
-# corner is held to the same numbers.
+# Budgets in ns, derived in the specification (Clock tree), set for the slow corner. The typical
+# and fast corners are held to the same numbers. Each corner's views and capacitance factor are
+# those of the hand-off (flow/handoff.mk), as sign-off extracts.
 CLOCK_SKEW_BUDGET        := 0.50
 CLOCK_UNIT_SKEW_BUDGET   := 0.30
 CLOCK_INSERTION_BUDGET   := 3.0
 CLOCK_PORT_SPREAD_BUDGET := 0.30
 
-CLOCK_CHECK_CORNERS := slow fast
+CLOCK_CHECK_CORNERS := slow typ fast
 CLOCK_CHECK_SDC     := flow/constraints/func.sdc flow/constraints/func_scan_off.sdc
 CLOCK_CHECK_CLOCKS  := clk_core clk_mac
 CLOCK_CHECK_PORTS   := fft est dmp mac_rx mac_tx
@@ -45,8 +46,12 @@ check-clock-tree-cts: $(BUILD)/cts/done
 
 # A copy with delay cells in front of one register of the largest unit that passes on the intact
 # layout at the slow corner must fail that unit's skew. Its new wires are not routed, so it must
-# also fail for the clock nets without parasitics.
+# also fail for the clock nets without parasitics. A second copy, with the delay cells in front
+# of one spare flop, must fail the skew of the unit nearest to that flop. It is made at the first
+# corner where a unit that holds a spare flop passes on the intact layout. Two delay cells add at
+# least 0.48 ns at every corner, more than the unit budget.
 CLOCK_COPY        := $(BUILD)/final/clock_tree_delayed
+SPARE_COPY        := $(BUILD)/final/clock_tree_spare_delayed
 CLOCK_DELAY_CELL  := sg13g2_dlygate4sd3_1
 CLOCK_DELAY_COUNT := 2
 check-clock-tree-selftest: $(BUILD)/final/done
@@ -68,3 +73,26 @@ check-clock-tree-selftest: $(BUILD)/final/done
 	  { print; found = 1 } END { exit !found }' $(CLOCK_COPY)_slow.rpt && \
 	grep "^FAIL  parasitics .*clock_delay_net" $(CLOCK_COPY)_slow.rpt
 	@echo "the copy with delay cells on one clock pin fails as it must"
+	shown=""; \
+	$(foreach c,$(CLOCK_CHECK_CORNERS),test -n "$$shown" || { \
+	  rm -f $(CLOCK_REPORTS)_$(c).rpt $(CLOCK_REPORTS)_$(c)_sinks.txt $(SPARE_COPY)_$(c).rpt; \
+	  $(call clock_check,$(c),$(FINAL_ODB),$(CLOCK_REPORTS),extracted); \
+	  grep "^clock tree at the $(c) corner" $(CLOCK_REPORTS)_$(c).rpt || exit 1; \
+	  unit=$$(awk '$$1 == "PASS" && $$2 == "unit_skew" && $$3 == "clk_core" && $$12 ~ /^spare/ && $$11 + 0 > most \
+	    { most = $$11 + 0; name = $$4 } END { print name }' $(CLOCK_REPORTS)_$(c).rpt); \
+	  if test -z "$$unit"; then echo "no unit with a spare flop passes at the $(c) corner"; else \
+	    spare=$$(awk -v unit="$$unit" '$$1 == "clk_core" && $$3 == unit && $$4 ~ /^spare_/ { print $$4; exit }' \
+	      $(CLOCK_REPORTS)_$(c)_sinks.txt) && test -n "$$spare" && \
+	    echo "unit $$unit passes at the $(c) corner, delay cells go in front of its spare flop $$spare" && \
+	    SOURCE_ODB=$(FINAL_ODB) COPY_ODB=$(SPARE_COPY).odb REGISTER="$$spare" DELAY_CELL=$(CLOCK_DELAY_CELL) \
+	      DELAY_COUNT=$(CLOCK_DELAY_COUNT) $(CLOCK_CHECK_RUN) scripts/delay_clock_pin.tcl > $(SPARE_COPY)_edit.log 2>&1 && \
+	    grep "in front of" $(SPARE_COPY)_edit.log && \
+	    ! $(call clock_check,$(c),$(SPARE_COPY).odb,$(SPARE_COPY),extracted) && \
+	    awk -v unit="$$unit" '$$1 == "FAIL" && $$2 == "unit_skew" && $$3 == "clk_core" && $$4 == unit \
+	      { print; found = 1 } END { exit !found }' $(SPARE_COPY)_$(c).rpt && \
+	    awk -v unit="$$unit" -v spare="$$spare" '$$3 == unit && $$4 == spare { print; found = 1 } END { exit !found }' \
+	      $(SPARE_COPY)_$(c)_sinks.txt || exit 1; \
+	    shown=$(c); \
+	  fi; };) \
+	test -n "$$shown" || { echo "no corner has a passing unit with a spare flop, so no copy can show one"; exit 1; }
+	@echo "the copy with delay cells on one spare flop fails its nearest unit as it must"

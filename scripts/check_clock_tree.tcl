@@ -118,7 +118,9 @@ proc tied {pin} {
   return 0
 }
 
-# sinks: register and SRAM clock pins, latest rise arrival
+# Sinks are register and SRAM clock pins. Skew and insertion take the late rising arrival at
+# each pin. The mean and the port registers take the arrival midway between early and late, as
+# at_mean_arrival in the constraints does.
 set clocks $::env(CLOCK_CHECK_CLOCKS)
 set sink_pins {}
 set clocked {}
@@ -135,7 +137,8 @@ foreach clock $clocks {
     dict set clocked $name 1
     lappend sink_pins $pin
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || abs($arrival) >= 1e6} {
+    set early [get_property $pin arrival_min_rise]
+    if {$arrival eq "" || abs($arrival) >= 1e6 || $early eq "" || abs($early) >= 1e6} {
       incr unreadable
       if {$unreadable <= 10} { add_line FAIL arrival $clock [get_full_name $pin] - - "no arrival, the clock does not reach it" }
       continue
@@ -143,10 +146,11 @@ foreach clock $clocks {
     set unit [unit_of $name]
     if {$unit eq ""} { set unit [unit_by_paths $inst] }
     set macro [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
-    lappend arrivals($clock) [list $arrival $unit $macro $name]
-    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
-    lappend sink_lines [format "%s %.3f %s %s %.1f %.1f" $clock $arrival $unit $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    dict set sink_arrival $name [list $clock $arrival]
+    set box [[sta::sta_to_db_inst $inst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    lappend arrivals($clock) [list $arrival $unit $macro $name $x $y]
+    dict set sink_arrival $name [list $clock [expr {($early + $arrival) / 2}]]
   }
   if {![llength $arrivals($clock)]} {
     add_line FAIL sinks $clock - - - "no register or SRAM clock pin with an arrival"
@@ -162,6 +166,48 @@ foreach inst [all_registers -edge_triggered] {
   if {$unclocked <= 10} { add_line FAIL sinks - [get_full_name $inst] - - "register without a clock" }
 }
 if {$unclocked > 10} { add_line FAIL sinks - - - - "[expr {$unclocked - 10}] more registers without a clock" }
+
+# A spare flop has only scan links until an ECO connects it, so for the skew inside one unit it
+# counts in the unit of the nearest register that is neither spare nor SRAM, by Manhattan
+# distance between cell centres.
+foreach clock $clocks {
+  set anchors {}
+  foreach item $arrivals($clock) {
+    lassign $item arrival unit macro name x y
+    if {$unit ne "spare" && !$macro} { lappend anchors [list $x $y $unit] }
+  }
+  set placed {}
+  foreach item $arrivals($clock) {
+    lassign $item arrival unit macro name x y
+    if {$unit ne "spare"} {
+      lappend item 0 0
+    } elseif {![llength $anchors]} {
+      lappend item 1 -1
+    } else {
+      set nearest ""
+      set best 1e30
+      foreach anchor $anchors {
+        lassign $anchor ax ay anchor_unit
+        set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $anchor_unit
+        }
+      }
+      lset item 1 $nearest
+      lappend item 1 $best
+    }
+    lappend placed $item
+  }
+  set arrivals($clock) $placed
+}
+foreach clock $clocks {
+  foreach item $arrivals($clock) {
+    lassign $item arrival unit macro name x y spare distance
+    lappend sink_lines [format "%s %.3f %s %s %.1f %.1f %s" $clock $arrival $unit $name $x $y \
+      [expr {$spare ? [format "spare %.1f" $distance] : "-"}]]
+  }
+}
 
 # Every net of the tree must carry parasitics. The tree is traced up from each sink through the
 # clock pin of a gate and the input of a buffer or inverter, to the clock port.
@@ -216,31 +262,43 @@ set insertion_budget $::env(CLOCK_INSERTION_BUDGET)
 proc summary {items} {
   set times [lmap item $items { lindex $item 0 }]
   set macros [tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]]
+  set spares [tcl::mathop::+ {*}[lmap item $items { lindex $item 6 }]]
   set min [tcl::mathfunc::min {*}$times]
   set max [tcl::mathfunc::max {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [list $min $mean $max [format "%d sinks (%d SRAM), arrival %.3f / %.3f / %.3f" \
-    [llength $times] $macros $min $mean $max]]
+  return [list $min $max [format "%d sinks (%d SRAM, %d spare), late arrival %.3f to %.3f" \
+    [llength $times] $macros $spares $min $max]]
 }
 foreach clock $clocks {
   if {![llength $arrivals($clock)]} continue
-  lassign [summary $arrivals($clock)] min mean max detail
+  lassign [summary $arrivals($clock)] min max detail
   judge insertion $clock all $max $insertion_budget $detail
   judge skew $clock all [expr {$max - $min}] $skew_budget $detail
-
-  set register_times {}
-  foreach item $arrivals($clock) {
-    if {![lindex $item 2]} { lappend register_times [lindex $item 0] }
-  }
-  if {![llength $register_times]} { set register_times [list $mean] }
-  set register_mean($clock) [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 
   set units [dict create]
   foreach item $arrivals($clock) { dict lappend units [lindex $item 1] $item }
   foreach unit [lsort [dict keys $units]] {
-    lassign [summary [dict get $units $unit]] min mean max detail
+    lassign [summary [dict get $units $unit]] min max detail
     judge unit_skew $clock $unit [expr {$max - $min}] $unit_budget $detail
   }
+}
+
+# Mean arrival over the registers, SRAMs left out, each midway between early and late. The
+# constraints' mean_clock_arrival must read the same, or the port budgets count from another
+# mean than the one checked here.
+set mean_tolerance 0.001
+foreach clock $clocks {
+  set times {}
+  foreach item $arrivals($clock) {
+    lassign $item arrival unit macro name
+    if {!$macro} { lappend times [lindex [dict get $sink_arrival $name] 1] }
+  }
+  if {![llength $times]} continue
+  set register_mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set constraints_mean [mean_clock_arrival $clock]
+  set difference [expr {abs($register_mean($clock) - $constraints_mean)}]
+  add_line [expr {$difference <= $mean_tolerance ? "PASS" : "FAIL"}] mean $clock all \
+    [format %.3f $register_mean($clock)] - [format "%d registers, midway between early and late; mean_clock_arrival %.4f" \
+      [llength $times] $constraints_mean]
 }
 
 # port registers against the mean of their clock's registers
@@ -274,7 +332,7 @@ foreach interface $::env(CLOCK_CHECK_PORTS) {
     set mean $register_mean($clock)
     set distance [expr {max($max - $mean, $mean - $min)}]
     judge port_distance $clock $interface $distance $port_budget \
-      [format "%d registers, arrival %.3f to %.3f (spread %.3f), clock's register mean %.3f" \
+      [format "%d registers, arrival %.3f to %.3f (spread %.3f), clock's mean %.3f" \
         [dict size $registers] $min $max [expr {$max - $min}] $mean]
   }
 }
@@ -282,7 +340,7 @@ foreach interface $::env(CLOCK_CHECK_PORTS) {
 # every sink with its arrival and place, for the tree's designer
 if {[info exists ::env(CLOCK_CHECK_SINKS)]} {
   set listing [open $::env(CLOCK_CHECK_SINKS) w]
-  puts $listing "clock arrival_ns unit sink x_um y_um"
+  puts $listing "clock arrival_ns unit sink x_um y_um spare_distance_um"
   puts $listing [join $sink_lines \n]
   close $listing
 }
