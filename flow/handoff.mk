@@ -135,7 +135,8 @@ handoff-notes:
 	  A0=$(BUILD)/handoff A1=$(A1_BUILD)/handoff
 
 # A0's hand-off as it stands must give the figures. A copy without one corner's constraints
-# log, and one whose log has lost the clk_mac arrival, must each stop the generator.
+# log, one whose log has lost the clk_mac arrival, and one whose clock tree check reads a mean
+# 10 ps off the hand-off's at the typical corner, must each stop the generator.
 handoff-notes-selftest:
 	@rm -rf $(NOTES_CHECK)
 	@for copy in missing_log missing_line; do \
@@ -154,5 +155,14 @@ handoff-notes-selftest:
 	! $(PYTHON) scripts/handoff_notes.py --run selftest --commit none --output $(NOTES_CHECK)/missing_line.rst \
 	  A0=$(NOTES_CHECK)/missing_line/handoff > $(NOTES_CHECK)/missing_line.log 2>&1
 	grep "^FAIL .*scan_shift_fast_sdc.log: no arrival of clk_mac" $(NOTES_CHECK)/missing_line.log
-	@test ! -e $(NOTES_CHECK)/missing_log.rst -a ! -e $(NOTES_CHECK)/missing_line.rst
-	@echo "the generator stops on a missing log and on a missing arrival, as it must"
+	mkdir -p $(NOTES_CHECK)/other_mean/final $(NOTES_CHECK)/other_mean/handoff/logs && \
+	  ln -s $(abspath $(BUILD))/handoff/*.* $(abspath $(BUILD))/handoff/done $(NOTES_CHECK)/other_mean/handoff/ && \
+	  ln -s $(abspath $(BUILD))/handoff/logs/* $(NOTES_CHECK)/other_mean/handoff/logs/ && \
+	  ln -s $(abspath $(BUILD))/final/* $(NOTES_CHECK)/other_mean/final/ && rm $(NOTES_CHECK)/other_mean/final/clock_tree_typ.rpt
+	awk '$$2 == "mean" && $$3 == "clk_core" { sub($$5, sprintf("%.3f", $$5 + 0.010)); moved = 1 } { print } \
+	  END { exit !moved }' $(BUILD)/final/clock_tree_typ.rpt > $(NOTES_CHECK)/other_mean/final/clock_tree_typ.rpt
+	! $(PYTHON) scripts/handoff_notes.py --run selftest --commit none --output $(NOTES_CHECK)/other_mean.rst \
+	  A0=$(NOTES_CHECK)/other_mean/handoff > $(NOTES_CHECK)/other_mean.log 2>&1
+	grep "^FAIL .*clock_tree_typ.rpt: mean arrival of clk_core" $(NOTES_CHECK)/other_mean.log
+	@test ! -e $(NOTES_CHECK)/missing_log.rst -a ! -e $(NOTES_CHECK)/missing_line.rst -a ! -e $(NOTES_CHECK)/other_mean.rst
+	@echo "the generator stops on a missing log, a missing arrival and another mean, as it must"

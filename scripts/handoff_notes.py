@@ -21,8 +21,10 @@ CHAIN_CLOCKS = ["clk_core"] * 7 + ["clk_mac"]
 ARRIVAL = re.compile(r"^arrival (\S+) (\S+) (\S+): mean (\S+), reference register (\S+) early (\S+) late (\S+)$")
 PORT_CHECK = re.compile(r"^\S+\.sdc: (\d+) port slacks, worst setup (\S+) ns, worst hold (\S+) ns, "
                         r"largest difference to the flow's constraints (\S+) ns \((\S+)\)$")
-CLOCK_SPREAD = re.compile(r"^\S+\s+insertion\s+(\S+)\s+all\s+.*\s(\d+) sinks \((\d+) SRAM\), "
-                          r"arrival (\S+) / (\S+) / (\S+)$")
+CLOCK_SPREAD = re.compile(r"^\S+\s+insertion\s+(\S+)\s+all\s+\S+\s+\S+\s+(\d+) sinks \((\d+) SRAM, (\d+) spare\), "
+                          r"late arrival (\S+) to (\S+)$")
+CLOCK_MEAN = re.compile(r"^(\S+)\s+mean\s+(\S+)\s+all\s+(\S+)\s+-\s+\d+ registers, ")
+MEAN_TOLERANCE = 0.002
 FFT_BUDGET = re.compile(r"^set_input_delay -clock clk_core -(max|min) (\S+) \$core_inputs$")
 
 
@@ -102,26 +104,40 @@ def read_port_checks(handoff):
     return checks
 
 
-# Spread of the late arrival over every register and SRAM clock pin, from the clock tree check
-# of the final database. It runs at the slow and fast corners only.
+# Spread of the late arrival over every register and SRAM clock pin, and the mean arrival, from
+# the clock tree check of the final database at each corner. The check's mean must be the
+# hand-off's, since both stand for the mean from which the port budgets count.
 
-def read_clock_spread(handoff):
+def read_clock_spread(handoff, arrivals):
     final = os.path.join(handoff, "..", "final")
     spread = {}
-    for corner in ("slow", "fast"):
+    for corner in CORNERS:
         path = os.path.join(final, f"clock_tree_{corner}.rpt")
         lines = read_lines(path)
         if os.path.getmtime(path) < os.path.getmtime(os.path.join(final, "final.odb")):
             raise Missing(f"{path} is older than the final database")
+        means = {}
         for line in lines:
             match = CLOCK_SPREAD.match(line)
             if match:
-                clock, sinks, srams, low, mean, high = match.groups()
-                spread[corner, clock] = {"sinks": int(sinks), "srams": int(srams), "min": number(low, path),
-                                         "mean": number(mean, path), "max": number(high, path)}
+                clock, sinks, srams, spares, low, high = match.groups()
+                spread[corner, clock] = {"sinks": int(sinks), "srams": int(srams), "spares": int(spares),
+                                         "min": number(low, path), "max": number(high, path)}
+            match = CLOCK_MEAN.match(line)
+            if match:
+                verdict, clock, mean = match.groups()
+                if verdict != "PASS":
+                    raise Missing(f"{path}: the check's mean of {clock} is not the constraints' mean_clock_arrival")
+                means[clock] = number(mean, path)
         for clock in CLOCKS:
             if (corner, clock) not in spread:
                 raise Missing(f"{path}: no insertion line of {clock}")
+            if clock not in means:
+                raise Missing(f"{path}: no mean arrival of {clock}")
+            handed_off = arrivals[corner, clock]["mean"]
+            if abs(means[clock] - handed_off) > MEAN_TOLERANCE:
+                raise Missing(f"{path}: mean arrival of {clock} {means[clock]:.3f} ns, the hand-off's {handed_off:.4f} ns")
+            spread[corner, clock]["mean"] = means[clock]
     return spread
 
 
@@ -224,7 +240,8 @@ def trace_chains(handoff):
 def read_revision(handoff):
     if not os.path.isfile(os.path.join(handoff, "done")):
         raise Missing(f"{handoff} has no done marker, so make handoff did not finish there")
-    return {"arrivals": read_arrivals(handoff), "spread": read_clock_spread(handoff), "fft": read_fft_budget(handoff),
+    arrivals = read_arrivals(handoff)
+    return {"arrivals": arrivals, "spread": read_clock_spread(handoff, arrivals), "fft": read_fft_budget(handoff),
             "ports": read_port_checks(handoff), "cells": count_cells(handoff), "chains": trace_chains(handoff)}
 
 
@@ -268,7 +285,9 @@ def write_notes(run, commit, command, revisions, path):
     lines += paragraph(
         "Each row gives the mean rising-clock arrival over the clock's registers and the early and late "
         "arrival, with the 5% derates, at the reference register that the hand-off constraints count "
-        "from. The hand-off parasitics are used at each corner, and both modes give the same figures.")
+        "from. The mean is defined in the specification (section Clock tree), as the constraints' "
+        "``at_mean_arrival`` and sign-off take it. The hand-off parasitics are used at each corner, and "
+        "both modes give the same figures.")
     for name in names:
         rows = []
         for clock in CLOCKS:
@@ -287,16 +306,16 @@ def write_notes(run, commit, command, revisions, path):
     lines += paragraph(
         "The hand-off logs give only the mean. The spread over the clock pins comes from the clock tree "
         "check of the final database, which takes the late arrival (with the 5% derate) at every register "
-        "and SRAM clock pin, at the slow and fast corners only. Its mean is therefore above the one in the "
-        "tables above, which lies midway between early and late.")
+        "and SRAM clock pin, spare flops included. The check computes the mean as the constraints do, and "
+        f"the generator stops where it differs from the hand-off's by more than {MEAN_TOLERANCE * 1000:.0f} ps.")
     rows = []
     for clock in CLOCKS:
-        for corner in ("slow", "fast"):
-            rows.append([f"``{clock}``", corner, str(first["spread"][corner, clock]["sinks"])] +
-                        ["{min:.3f} / {mean:.3f} / {max:.3f}".format(**revisions[name]["spread"][corner, clock])
-                         for name in names])
-    lines += table(["clock", "corner", "clock pins"] + [f"{name} late min / mean / max (ns)" for name in names],
-                   rows)
+        for corner in CORNERS:
+            rows.append([f"``{clock}``", CORNER_NAMES[corner], str(first["spread"][corner, clock]["sinks"])] +
+                        ["{min:.3f} / {max:.3f}".format(**revisions[name]["spread"][corner, clock]) for name in names] +
+                        [f"{revisions[name]['spread'][corner, clock]['mean']:.3f}" for name in names])
+    lines += table(["clock", "corner", "clock pins"] + [f"{name} late arrival, earliest / latest (ns)" for name in names] +
+                   [f"{name} mean (ns)" for name in names], rows)
 
     lines += heading("Cells", "~")
     labels = [
