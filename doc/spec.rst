@@ -581,20 +581,22 @@ global routes (run record r25).
 
 The budgets below follow from the port budgets and the timing margins. Port budgets count from
 the mean clock arrival at the registers, and sign-off holds every port register within 0.5 ns
-of that mean. The mean clock arrival is defined once, as the constraints' ``at_mean_arrival``
-and sign-off take it. At each register clock pin of the clock, the rising arrival is taken
-midway between its early and late value (the 5% derates applied), with the parasitics
-extracted at that corner, and the mean is taken over these pins. Spare flops are included, and
-SRAMs and clock gates are left out. On run r30's final layout this gives 2.426 ns for
-``clk_core`` at the slow corner. Release 1.2's clock tree check instead averaged the late
-arrival over the registers and read 2.567 ns there, while the integration notes, which take
-their mean from the hand-off constraints, read 2.43 ns. We keep 0.2 ns of that for the difference between our extraction and sign-off's,
+of that mean. We keep 0.2 ns of that for the difference between our extraction and sign-off's,
 and so give each interface's registers 0.3 ns. An input register later than the mean needs
 hold delay on its port, and on ``dmp_ready`` that delay also sits in the path to the ``dmp_``
 outputs. The same 0.5 ns bounds the skew across the whole clock, and 0.3 ns the skew inside
 one unit, where most short register-to-register paths lie. The late derate of 5% applies to
 every clock path that launch and capture do not share, so 3 ns of insertion costs up to about
 0.3 ns of setup, about the setup uncertainty. That sets the insertion budget.
+
+The mean clock arrival is defined once, as the constraints' ``at_mean_arrival`` and sign-off
+take it. At each register clock pin of the clock, the rising arrival is taken midway between
+its early and late value (the 5% derates applied), with the parasitics extracted at that
+corner, and the mean is taken over these pins. Spare flops are included, and SRAMs and clock
+gates are left out. On run r30's final layout this gives 2.426 ns for ``clk_core`` at the slow
+corner. Release 1.2's clock tree check instead averaged the late arrival over the registers and
+read 2.567 ns there, while the integration notes, which take their mean from the hand-off
+constraints, read 2.43 ns.
 
 .. list-table::
    :header-rows: 1
