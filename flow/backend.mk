@@ -28,7 +28,7 @@ cts_VARS := CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_PLAN_LEAF_
 
 # extraction after routing as sign-off extracts: nominal rules, fixed cut resistance, and
 # capacitance scaled per corner
-EXTRACT_C_FACTORS    := slow:1.12 fast:0.88
+EXTRACT_C_FACTORS    := slow:1.12 typ:1.0 fast:0.88
 EXTRACT_CUT_RES      := Cont:22.0 Via1:20.0 Via2:20.0 Via3:20.0 Via4:20.0 TopVia1:4.0 TopVia2:2.2
 
 # global route and antenna repair
@@ -63,7 +63,8 @@ FIX_ANTENNA_ROUNDS   := 4
 FIX_PORT_INTERFACES  := fft est dmp mac_rx mac_tx
 FIX_PORT_SPREAD      := 0.30
 FIX_LEAF_SLEW        := 0.22
-fix_VARS := FIX_ANTENNA_ROUNDS FIX_PORT_INTERFACES FIX_PORT_SPREAD FIX_LEAF_SLEW CTS_LEAF_BUFFERS ECO_PASSES \
+FIX_HOLD_CELLS       := sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+fix_VARS := FIX_HOLD_CELLS FIX_ANTENNA_ROUNDS FIX_PORT_INTERFACES FIX_PORT_SPREAD FIX_LEAF_SLEW CTS_LEAF_BUFFERS ECO_PASSES \
             ECO_WIRE_BUFFER HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS LAYER_ADJUSTMENTS \
             ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN EXTRACT_C_FACTORS EXTRACT_CUT_RES
 
@@ -121,7 +122,6 @@ func_MODE_SDC         := $(FLOW_SDC)
 scan_shift_MODE_SDC   := flow/constraints/scan_shift.sdc
 scan_capture_MODE_SDC := flow/constraints/scan_capture.sdc
 scan_capture_MODE_FROM := scan_en
-MODE_C_FACTORS        := slow:1.12 typ:1.0 fast:0.88
 MODE_THREADS          := 4
 MODE_STAGES           := place cts global_route detail_route eco fix
 place_MODE_ODB        := placed.odb
@@ -137,12 +137,12 @@ MODE_FILES := flow/common.tcl flow/backend.tcl flow/report_modes.tcl $(foreach m
 mode_report = STAGE_DIR=$(BUILD)/$(1) BUILD=$(BUILD) MODE_NAME=$(2) \
   MODE_ODB=$(BUILD)/$(1)/$(or $($(1)_MODE_ODB),$(1).odb) MODE_PARASITICS=$($(1)_MODE_PARASITICS) \
   MODE_SDC="$($(2)_MODE_SDC)" MODE_FROM="$($(2)_MODE_FROM)" MODE_LIBS_SLOW="$(SLOW_LIBS)" MODE_LIBS_TYP="$(TYPICAL_LIBS)" \
-  MODE_LIBS_FAST="$(FAST_LIBS)" MODE_C_FACTORS="$(MODE_C_FACTORS)" \
+  MODE_LIBS_FAST="$(FAST_LIBS)" MODE_C_FACTORS="$(EXTRACT_C_FACTORS)" \
   openroad -no_init -no_splash -threads $(MODE_THREADS) -exit flow/report_modes.tcl > $(BUILD)/$(1)/mode_$(2).log 2>&1
 
 define MODE_RULES
 $(BUILD)/$(1)/modes.sha: FORCE $(BUILD)/$(1)/inputs.sha
-	@{ sha256sum $(MODE_FILES); echo '$(MODE_C_FACTORS) $(TYPICAL_LIBS)'; cat $(BUILD)/$(1)/inputs.sha; } \
+	@{ sha256sum $(MODE_FILES); echo '$(EXTRACT_C_FACTORS) $(TYPICAL_LIBS)'; cat $(BUILD)/$(1)/inputs.sha; } \
 	  | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 

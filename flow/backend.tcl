@@ -25,6 +25,7 @@ proc extract_routed_parasitics {} {
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
   foreach item $::env(EXTRACT_C_FACTORS) {
     lassign [split $item :] corner factor
+    if {$corner ni $::flow_corners} continue
     # each call scales the extracted values, not those of the call before
     adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
     write_spef $::stage_dir/extracted_$corner.spef
@@ -42,6 +43,7 @@ proc report_backend_timing {} {
   puts $report "hold_tns_ns [corner_tns fast min]"
   puts $report "setup_wns_fast_ns [corner_slack fast max]"
   puts $report "hold_wns_slow_ns [corner_slack slow min]"
+  if {"typ" in $::flow_corners} { puts $report "hold_wns_typ_ns [corner_slack typ min]" }
   puts $report "design_area_um2 [format %.0f [expr {[rsz::design_area] * 1e12}]]"
   puts $report "instances [llength [[ord::get_db_block] getInsts]]"
   close $report

@@ -15,10 +15,14 @@ proc read_kit {} {
   read_timing_views
 }
 
+# The ECO and fix stages also time the typical corner, which sign-off judges too.
+set flow_corners {slow fast}
 proc read_timing_views {} {
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
-  foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+  define_corners {*}$::flow_corners
+  foreach corner $::flow_corners {
+    set libraries [dict get {slow SLOW_LIBS typ TYPICAL_LIBS fast FAST_LIBS} $corner]
+    foreach lib $::env($libraries) { read_liberty -corner $corner $lib }
+  }
 }
 
 # parasitics estimate from the kit's layer values

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
+set flow_corners {slow typ fast}
 load_stage detail_route
 hold_spares
 apply_route_settings
@@ -15,8 +16,8 @@ source flow/eco_lib.tcl
 for {set round 1} {$round <= $::env(ECO_TIMING_ROUNDS)} {incr round} {
   if {$round > 1} { extract_routed_parasitics }
   set setup [corner_slack slow max]
-  set hold [expr {min([corner_slack fast min], [corner_slack slow min])}]
-  puts "timing round $round: setup $setup ns, hold $hold ns (worse of both corners)"
+  set hold [tcl::mathfunc::min {*}[lmap corner $flow_corners {corner_slack $corner min}]]
+  puts "timing round $round: setup $setup ns, hold $hold ns (worst corner)"
   if {$round > 1 && $setup >= 0 && $hold >= 0} break
   set before [net_pins]
   set old_cells [cell_masters]

@@ -152,3 +152,73 @@ proc buffer_long_drivers {prefix stage_delay} {
   }
   return $held
 }
+
+# Hold repair can leave a few endpoints missing (RSZ-0064), as it did on three SRAM address
+# pins in run r28. Each such pin gets a delay cell in front of it, the smallest of the list that
+# meets hold at every corner, as long as setup at the pin stays met. The new nets carry no
+# parasitics until they are routed.
+proc worst_pin_slack {pin side} {
+  set paths [find_timing_paths -path_delay $side -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return 1e9 }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc mend_hold_misses {cells} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    lappend pins [get_full_name $pin]
+  }
+  set mended 0
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getInst] isDoNotTouch]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[catch {insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                  -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                  -buffer_name hold_mend_ -net_name hold_mend_net_} message]} {
+      puts "no delay cell before $name: $message"
+      continue
+    }
+    set inst ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set inst [[$other getInst] getName] }
+    }
+    set kept [lindex $cells 0]
+    foreach cell $cells {
+      replace_cell $inst $cell
+      if {[worst_pin_slack $pin max] < 0} {
+        replace_cell $inst $kept
+        break
+      }
+      set kept $cell
+      if {[worst_pin_slack $pin min] >= 0} break
+    }
+    puts [format "hold mend %s: %s, hold %.3f ns, setup %.3f ns" $name $kept [worst_pin_slack $pin min] \
+      [worst_pin_slack $pin max]]
+    incr mended
+  }
+  puts "delay cells added before hold misses: $mended"
+}
+
+# A hold miss left at any corner on the stage's own extraction stops the flow, with its path.
+proc stop_on_hold_misses {file} {
+  set misses 0
+  set report [open $file w]
+  foreach corner $::flow_corners {
+    set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max 0]
+    incr misses [llength $paths]
+    foreach path $paths {
+      puts $report [format "%s %s %.3f" $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+  }
+  close $report
+  foreach corner $::flow_corners {
+    report_checks -path_delay min -corner $corner -slack_max 0 -group_path_count 20 -endpoint_path_count 1 \
+      -digits 3 >> $file
+  }
+  if {$misses} { error "$misses hold misses remain after the fix stage (paths in $file)" }
+}

@@ -14,16 +14,17 @@ source flow/backend.tcl
 source flow/eco_lib.tcl
 source flow/clock_tree.tcl
 source flow/clock_fix.tcl
+set flow_corners {slow typ fast}
 load_stage eco
 hold_spares
 apply_route_settings
-foreach corner {slow fast} {
+foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/eco/extracted_$corner.spef
 }
 
 set setup [corner_slack slow max]
-set hold [expr {min([corner_slack fast min], [corner_slack slow min])}]
-puts "before the fix: setup $setup ns, hold $hold ns (worse of both corners)"
+set hold [tcl::mathfunc::min {*}[lmap corner $flow_corners {corner_slack $corner min}]]
+puts "before the fix: setup $setup ns, hold $hold ns (worst corner)"
 set before [net_pins]
 set old_cells [cell_masters]
 global_route -start_incremental
@@ -35,6 +36,7 @@ speed_up_late_port_registers clk_core $::env(FIX_PORT_INTERFACES) $::env(FIX_POR
 set held [buffer_long_drivers fix_ 0]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+mend_hold_misses $::env(FIX_HOLD_CELLS)
 foreach inst $held { $inst setDoNotTouch 0 }
 legalize_new_cells $old_cells
 route_changed_nets $before changed
@@ -58,3 +60,4 @@ check_supplies
 save_stage fix
 extract_routed_parasitics
 report_backend_timing
+stop_on_hold_misses $stage_dir/hold_misses.rpt
