@@ -20,7 +20,7 @@ export $(sort $(foreach s,$(STAGES),$($(s)_VARS)))
 
 synth_FILES        := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
 floorplan_FILES    := flow/common.tcl flow/floorplan.tcl $(SDC_FILE)
-scan_FILES         := flow/common.tcl flow/scan.tcl
+scan_FILES         := flow/common.tcl flow/parasitics.tcl flow/scan.tcl
 pdn_FILES          := flow/common.tcl flow/pdn.tcl
 spares_FILES       := flow/common.tcl flow/spares.tcl
 global_place_FILES := flow/common.tcl flow/global_place.tcl flow/dout_registers.tcl flow/spare_clusters.tcl flow/scan_stitch.tcl

@@ -21,9 +21,12 @@ proc read_timing_views {} {
   foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 }
 
-# parasitics estimate from the kit's layer values
+# Parasitics estimate fitted to a routed run's extraction, for every corner of the session. The
+# estimator takes no via capacitance and no term per net, so the layer values carry the average
+# via and coupling capacitance of the fitted nets (run record r31).
+set flow_dir [file dirname [file normalize [info script]]]
 proc set_wire_parasitics {} {
-  source $::platform_dir/setRC.tcl
+  source $::flow_dir/parasitics.tcl
 }
 
 proc load_stage {previous} {
