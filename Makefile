@@ -19,7 +19,7 @@ STAGES := synth floorplan scan pdn spares global_place detail_place place
 export $(sort $(foreach s,$(STAGES),$($(s)_VARS)))
 
 synth_FILES        := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl $(ABC_SCRIPT)
-floorplan_FILES    := flow/common.tcl flow/floorplan.tcl $(FLOW_SDC)
+floorplan_FILES    := flow/common.tcl flow/parasitics.tcl flow/floorplan.tcl $(FLOW_SDC)
 scan_FILES         := flow/common.tcl flow/scan.tcl
 pdn_FILES          := flow/common.tcl flow/pdn.tcl
 spares_FILES       := flow/common.tcl flow/spares.tcl

@@ -25,9 +25,12 @@ proc read_timing_views {} {
   }
 }
 
-# parasitics estimate from the kit's layer values
+# Parasitics estimate fitted to a routed run's extraction, for every corner of the session. The
+# estimator takes no via capacitance and no term per net, so the layer values carry the average
+# via and coupling capacitance of the fitted nets (run record r31).
+set flow_dir [file dirname [file normalize [info script]]]
 proc set_wire_parasitics {} {
-  source $::platform_dir/setRC.tcl
+  source $::flow_dir/parasitics.tcl
 }
 
 # sign-off's functional mode, with scan_en and test_mode held low
