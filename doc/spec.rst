@@ -579,6 +579,158 @@ Balancing adds stages to early branches only, so it does not raise the latest pi
 tree, with repeaters every 800 um on release 1.1's placement (run r25), read 2.158 to 2.691 ns at the slow corner and 0.923 to 1.244 ns at the fast one after the tree stage, on
 global routes (run record r25).
 
+Tree plan for release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 estimates every wire from placement on with a fit to the extraction, which puts the
+long Metal5 branches at their extracted capacitance. On that estimate the tree without repeaters
+ended past the insertion budget (run record r28), so the branches longer than 800 um get
+``sg13g2_buf_16`` repeaters again. The tree is planned as above and then shaped on global routes
+in three steps before any timing repair:
+
+1. On a branch later than the 99th percentile of the arrivals by 0.1 ns or more, the highest
+   stage that only keeps the tree equally deep (a buffer whose single load sits within 50 um)
+   is taken out, in up to three routed rounds. These stages cost the far end of the combiner
+   band about 0.13 ns each at the slow corner.
+2. Every upper buffer on a branch that is 0.3 ns or more before that percentile takes
+   ``sg13g2_buf_8`` where its net spans 400 um or less.
+3. Branches 0.15 ns or more before the 99th percentile take ``sg13g2_buf_2`` stages, as in
+   release 1.2, in routed rounds.
+
+``sg13g2_buf_16`` therefore stays on the root, the repeaters, every upper net longer than
+400 um (0.10 pF or more, which ``sg13g2_buf_8`` drives only at more than 0.10 ns of slew) and
+every upper buffer on the late branches, where the insertion is decided. Leaves keep the
+smallest buffer that meets 0.20 ns of slew, which is ``sg13g2_buf_1`` for almost all of them.
+
+The expected figures below are worked from the kit's Liberty tables (NLDM delay and transition,
+internal energy) for the buffer list that the plan gives on run r29's placement, with wires at
+the fitted clock-wire values (0.44 ohm and 0.17 fF per um, capacitance times 1.12 at the slow
+corner and 0.88 at the fast one) and the late derate of 5%. On that placement's tree before
+balancing, this calculation reads 1.60 to 2.73 ns at the slow corner where the global routes
+read 1.615 to 2.850 ns (run record r28), so the latest pin can come about 0.1 ns later than
+planned. The longest path ends on the spare flops and registers at the west end of the combiner
+band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages on the longest path
+     - cells
+     - nets
+     - slow corner (ns)
+     - fast corner (ns)
+   * - port and root buffer
+     - driving cell, ``sg13g2_buf_16``
+     - 903 um, 5 loads
+     - 0.34
+     - 0.15
+   * - two repeaters
+     - ``sg13g2_buf_16``
+     - 612 and 592 um
+     - 0.40
+     - 0.18
+   * - depth stage and branch buffer
+     - ``sg13g2_buf_16``
+     - 10 and 709 um
+     - 0.30
+     - 0.14
+   * - band levels, one repeater among them
+     - five ``sg13g2_buf_16``
+     - 454 to 1,111 um
+     - 1.38
+     - 0.64
+   * - leaf and its wire
+     - ``sg13g2_buf_4``
+     - 139 um, 2 pins
+     - 0.20
+     - 0.08
+   * - sum, 13 stages
+     -
+     -
+     - 2.61
+     - 1.19
+
+Expected arrivals after balancing, with each spare flop counted in the unit nearest to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock pins
+     - slow corner (ns)
+     - skew, slow (ns)
+     - fast corner (ns)
+     - skew, fast (ns)
+   * - ``u_combiner``
+     - 1,355
+     - 2.36 to 2.61
+     - 0.25
+     - 1.02 to 1.19
+     - 0.17
+   * - ``u_jacobi_array.g_engine[0]``
+     - 989
+     - 2.36 to 2.50
+     - 0.14
+     - 1.03 to 1.13
+     - 0.11
+   * - ``u_jacobi_array.g_engine[1]``
+     - 976
+     - 2.36 to 2.55
+     - 0.19
+     - 1.00 to 1.16
+     - 0.17
+   * - ``u_jacobi_array.g_engine[2]``
+     - 973
+     - 2.36 to 2.54
+     - 0.18
+     - 1.00 to 1.16
+     - 0.16
+   * - ``u_channel_tracker``
+     - 890
+     - 2.36 to 2.52
+     - 0.16
+     - 1.03 to 1.13
+     - 0.11
+   * - ``u_config_sequencer``
+     - 637
+     - 2.36 to 2.46
+     - 0.10
+     - 1.02 to 1.11
+     - 0.09
+   * - ``u_jacobi_array``, outside the engines
+     - 456
+     - 2.36 to 2.54
+     - 0.18
+     - 1.00 to 1.16
+     - 0.15
+   * - top-level registers
+     - 390
+     - 2.36 to 2.61
+     - 0.24
+     - 1.02 to 1.18
+     - 0.17
+   * - ``u_precoder_quantizer``
+     - 30
+     - 2.37 to 2.55
+     - 0.19
+     - 1.03 to 1.16
+     - 0.13
+   * - all pins of ``clk_core``
+     - 6,698
+     - 2.36 to 2.61
+     - 0.25
+     - 1.00 to 1.19
+     - 0.19
+
+The plan's buffer list is 155 ``sg13g2_buf_16`` (root, 11 repeaters and 143 upper buffers), 117
+``sg13g2_buf_8``, 1,135 ``sg13g2_buf_1`` and 15 ``sg13g2_buf_4`` leaves, about 650 balancing
+``sg13g2_buf_2`` and the 38 clock gates. At 137.5 MHz with every gate open, its internal energy
+and switched capacitance come to 20.7 mW, against 18.4 mW for release 1.2's tree worked the same
+way (run r30's final database). Release 1.2's clock buffers drew 10.98 mW in the workload, so the
+new tree is expected to draw about 1.4 mW more, 54.1 mW in all against the bound of 54.74 mW.
+The tree of commit 4a82dfa, with ``sg13g2_buf_16`` on all 273 upper buffers, works out at 1.9 mW
+more, at the bound.
+
 The budgets below follow from the port budgets and the timing margins. Port budgets count from
 the mean clock arrival at the registers, and sign-off holds every port register within 0.5 ns
 of that mean. We keep 0.2 ns of that for the difference between our extraction and sign-off's,
