@@ -4,26 +4,34 @@
 CTS_ROOT_BUFFER      := sg13g2_buf_16
 CTS_CLUSTER_SIZE     := 8
 CTS_PLAN_LEAF_BUFFER := sg13g2_buf_4
-CTS_PLAN_UPPER_BUFFER := sg13g2_buf_8
+CTS_PLAN_UPPER_BUFFER := sg13g2_buf_16
 CTS_PLAN_GRID        := 20
 CTS_PLAN_BAND_GAP    := 1
-CTS_PLAN_SPACING     := 1600
+CTS_PLAN_SPACING     := 800
 CTS_PLAN_REPEATER    := sg13g2_buf_16
-CTS_BALANCE_PERCENTILE := 97
-CTS_BALANCE_STEP     := 0.2
+CTS_BALANCE_PERCENTILE := 99
+CTS_BALANCE_STEP     := 0.15
 CTS_BALANCE_BUFFER   := sg13g2_buf_2
 CTS_BALANCE_ROUNDS   := 8
+CTS_TRIM_THRESHOLD   := 0.10
+CTS_TRIM_ROUNDS      := 3
+CTS_DOWNSIZE_MARGIN  := 0.30
+CTS_DOWNSIZE_BUFFER  := sg13g2_buf_8
+CTS_DOWNSIZE_REACH   := 400
 CTS_CLUSTER_DIAMETER := 150
 CTS_LEAF_SLEW        := 0.20
 CTS_LEAF_BUFFERS     := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_BRANCH_SLEW      := 0.10
-CTS_BRANCH_BUFFERS   := sg13g2_buf_8 sg13g2_buf_16
+CTS_BRANCH_BUFFERS   := sg13g2_buf_16
 CTS_REPAIR_PASSES    := 10
 HOLD_MARGIN          := 0.04
+CTS_HOLD_NEW_NET_MARGIN := 0.02
+CTS_HOLD_SETUP_MARGIN := 0.30
 cts_VARS := CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_PLAN_LEAF_BUFFER CTS_PLAN_UPPER_BUFFER \
             CTS_PLAN_GRID CTS_PLAN_BAND_GAP CTS_PLAN_SPACING CTS_PLAN_REPEATER CTS_BALANCE_PERCENTILE \
-            CTS_BALANCE_STEP CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS CTS_LEAF_SLEW CTS_LEAF_BUFFERS CTS_BRANCH_SLEW \
-            CTS_BRANCH_BUFFERS CTS_REPAIR_PASSES HOLD_MARGIN SETUP_MARGIN TNS_END_PERCENT SIGNAL_LAYERS \
+            CTS_BALANCE_STEP CTS_BALANCE_BUFFER CTS_BALANCE_ROUNDS CTS_TRIM_THRESHOLD CTS_TRIM_ROUNDS CTS_DOWNSIZE_MARGIN CTS_DOWNSIZE_BUFFER \
+            CTS_DOWNSIZE_REACH CTS_LEAF_SLEW CTS_LEAF_BUFFERS CTS_BRANCH_SLEW \
+            CTS_BRANCH_BUFFERS CTS_REPAIR_PASSES HOLD_MARGIN CTS_HOLD_NEW_NET_MARGIN CTS_HOLD_SETUP_MARGIN SETUP_MARGIN TNS_END_PERCENT SIGNAL_LAYERS \
             LAYER_ADJUSTMENTS
 
 # extraction after routing as sign-off extracts: nominal rules, fixed cut resistance, and
@@ -77,7 +85,8 @@ final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS
 BACKEND_STAGES := cts global_route detail_route eco fix
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
-cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(SDC_FILE)
+cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(SDC_FILE) \
+                       $(dir $(SDC_FILE))func_scan_off.sdc
 global_route_FILES  := flow/common.tcl flow/backend.tcl flow/global_route.tcl
 detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
 eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/eco.tcl

@@ -296,7 +296,9 @@ proc repeat_long_branches {port spacing master_name grid} {
 }
 
 # Branches that arrive early take buffer stages at their input, at the highest point of the tree
-# where the whole branch is early, until every branch is within one stage of the target.
+# where the whole branch is early, until every branch is within one stage of the target. On
+# global routes each round's new stages are routed before the next round reads the arrivals,
+# since unrouted stages read early and the next round would then pad the branch again.
 proc branch_lateness {net arrivals} {
   upvar $arrivals late
   set worst -1e30
@@ -342,7 +344,167 @@ proc pad_branches {net target threshold master_name padded} {
   }
 }
 
-proc balance_clock_tree {port percentile threshold master_name rounds {routed 0}} {
+# A buffer with a single buffer or gate beside it as its load is a stage that only keeps the
+# tree equally deep. On branches later than the target it is taken out, so that the far end of
+# the tree sets a lower target for the balancing that follows.
+proc depth_stage {inst} {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clkdelay_* [$inst getName]]} { return 0 }
+  set loads {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return 0 }
+  set load [lindex $loads 0]
+  set master [[[$load getInst] getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match *gcp* $master]} { return 0 }
+  lassign [inst_centre $inst] x y
+  lassign [inst_centre [$load getInst]] load_x load_y
+  return [expr {abs($x - $load_x) + abs($y - $load_y) <= $::clock_depth_stage_reach}]
+}
+set ::clock_depth_stage_reach 50000
+
+proc bypass_stage {inst} {
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm X] getNet]
+  foreach iterm [$downstream getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+}
+
+proc trim_branches {net target threshold removed} {
+  upvar $removed count
+  upvar late late
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $late $iterm]} continue
+    if {[dict get $late $iterm] < $target + $threshold} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[depth_stage $inst]} {
+      bypass_stage $inst
+      incr count
+    } elseif {[string match sg13g2_buf_* $master]} {
+      trim_branches [[$inst findITerm X] getNet] $target $threshold count
+    } elseif {[string match *gcp* $master]} {
+      trim_branches [[$inst findITerm GCLK] getNet] $target $threshold count
+    }
+  }
+}
+
+proc trim_late_branches {port percentile threshold rounds} {
+  set root [[ord::get_db_block] findNet "clknet_plan_${port}_root"]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    set late [dict create]
+    branch_lateness $root late
+    set values {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $port] -filter "is_clock == 1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && abs($arrival) < 1e6} { lappend values $arrival }
+    }
+    set values [lsort -real $values]
+    set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
+    set count 0
+    global_route -start_incremental
+    trim_branches $root $target $threshold count
+    detailed_placement
+    global_route -end_incremental
+    puts [format "%s trim round %d: target %.3f ns, latest %.3f ns, %d depth stages taken out" $port $round \
+      $target [lindex $values end] $count]
+    if {$count == 0} break
+  }
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
+
+# Upper buffers drive sg13g2_buf_16 for the delay of the late branches. On a branch that is early
+# by the margin or more, every upper buffer whose net is short enough for the smaller size takes
+# it, which costs less power than the balancing stages that the branch would take otherwise.
+proc net_reach {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc downsize_subtree {net small reach resized} {
+  upvar $resized count
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *gcp* $master]} {
+      downsize_subtree [[$inst findITerm GCLK] getNet] $small $reach count
+      continue
+    }
+    if {![string match sg13g2_buf_* $master]} continue
+    set output [[$inst findITerm X] getNet]
+    set upper 0
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ni {CLK A_CLK}} { set upper 1 }
+      if {[$load isInputSignal] && [string match *gcp* [[[$load getInst] getMaster] getName]]} { set upper 1 }
+    }
+    if {!$upper} continue
+    if {$master eq "sg13g2_buf_16" && [string match clkbuf_plan_* [$inst getName]] && [net_reach $output] <= $reach} {
+      replace_cell [get_cells [$inst getName]] $small
+      incr count
+    }
+    downsize_subtree $output $small $reach count
+  }
+}
+
+proc downsize_branches {net target margin small reach resized} {
+  upvar $resized count
+  upvar late late
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $late $iterm]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match *gcp* $master]} continue
+    set output [expr {[string match *gcp* $master] ? [[$inst findITerm GCLK] getNet] : [[$inst findITerm X] getNet]}]
+    if {[dict get $late $iterm] <= $target - $margin} {
+      set before $count
+      if {$master eq "sg13g2_buf_16" && [string match clkbuf_plan_* [$inst getName]] && [net_reach $output] <= $reach} {
+        replace_cell [get_cells [$inst getName]] $small
+        incr count
+      }
+      downsize_subtree $output $small $reach count
+    } else {
+      downsize_branches $output $target $margin $small $reach count
+    }
+  }
+}
+
+proc downsize_early_branches {port percentile margin small reach} {
+  set root [[ord::get_db_block] findNet "clknet_plan_${port}_root"]
+  estimate_parasitics -global_routing
+  set late [dict create]
+  branch_lateness $root late
+  set values {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $port] -filter "is_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} { lappend values $arrival }
+  }
+  set values [lsort -real $values]
+  set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
+  set count 0
+  global_route -start_incremental
+  downsize_branches $root $target $margin $small [expr {$reach * 1000}] count
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  puts [format "%s: %d upper buffers on branches %.2f ns or more before the target %.3f ns take %s" $port $count \
+    $margin $target $small]
+}
+
+proc balance_clock_tree {port percentile threshold master_name rounds leaf_sizes {routed 0}} {
   set root [[ord::get_db_block] findNet "clknet_plan_${port}_root"]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
@@ -356,9 +518,46 @@ proc balance_clock_tree {port percentile threshold master_name rounds {routed 0}
     set values [lsort -real $values]
     set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
     set count 0
+    if {$routed} { global_route -start_incremental }
     pad_branches $root $target $threshold $master_name count
+    if {$routed} {
+      detailed_placement
+      global_route -end_incremental
+    }
     puts [format "%s balance round %d: target %.3f ns, %d branches take a stage" $port $round $target $count]
     if {$count == 0} break
   }
+
+  # The pins beyond the target are mostly on slow leaves, whose buffer takes the next size up.
+  foreach round {1 2} {
+    estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+    set upsized 0
+    foreach net [clock_leaf_nets] {
+      if {[clock_root $net] ne $port} continue
+      set latest -1e30
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {$arrival ne "" && abs($arrival) < 1e6 && $arrival > $latest} { set latest $arrival }
+      }
+      if {$latest < $target + $threshold / 2} continue
+      set driver [clock_driver $net]
+      set size [lsearch $leaf_sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size + 1 >= [llength $leaf_sizes]} continue
+      replace_cell [get_cells [$driver getName]] [lindex $leaf_sizes [expr {$size + 1}]]
+      incr upsized
+    }
+    if {$routed} {
+      global_route -start_incremental
+      detailed_placement
+      global_route -end_incremental
+    }
+    puts [format "%s: %d late leaves take a larger buffer" $port $upsized]
+  }
+
+  # The global-route estimate leaves the nets that balancing edited on the estimator's list of
+  # stale nets, and the next repair stops on that list (EST-0104). Only the placement estimate
+  # clears it, so it runs first.
   estimate_parasitics -placement
+  if {$routed} { estimate_parasitics -global_routing }
 }
