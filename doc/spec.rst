@@ -509,9 +509,10 @@ The ungated branch beside it has a buffer at the same level, so that gated and u
 under one tap have the same depth without delay chains. Every RTL ``clock_gate`` instance stays
 one cell.
 
-Branches longer than 1,600 um get ``sg13g2_buf_16`` repeaters, spaced evenly along a path
-around the macros on a 20 um grid. On this floorplan no branch is that long: the root's branch
-to the combiner band is 1.78 mm routed and 1.55 mm Manhattan. The stage delay of release 1.1's
+Branches longer than 800 um get ``sg13g2_buf_16`` repeaters, spaced evenly along a path
+around the macros on a 20 um grid. The root's branch to the combiner band is 1.78 mm routed and
+1.55 mm Manhattan, and the tree of run r29's placement takes 11 repeaters. Release 1.2 placed
+them only past 1,600 um, which no branch reached. The stage delay of release 1.1's
 tree was 0.16 ns of cell and 0.01 ns of wire on average, so buffer stages, not wire, cost
 insertion. On global routes at the tree stage, repeaters every 800 um put four stages on the path to
 the far end of the combiner band, left the latest pin at 2.92 ns and needed 749 balancing
@@ -527,16 +528,18 @@ with an inconsistent parasitics state (EST-0104): the global-route estimate leav
 balancing edited on the estimator's stale list, which only a placement estimate clears. With
 that estimate first, the stage passed ``repair_design``, but hold read -0.728 ns at 924
 endpoints and its repair had not ended its first pass after 70 minutes (run record r28).
-Neither is the flow's: release 1.2 is built with the kit's estimate and the tree of run r27.
+Release 1.2 is built with the kit's estimate and the tree of run r27. Release 1.3 takes the
+repeaters every 800 um on the fitted estimate, shaped as the tree plan below gives.
 
 The tree is then balanced on global routes, at the tree stage: the placement estimate reads the
-long branches up to 0.5 ns slower than their routes. A branch whose latest pin is 0.2 ns or
-more before the 97th percentile of the clock's arrivals takes a ``sg13g2_buf_2`` stage at its
-input, at the highest point of the tree where the whole branch is early, in up to eight rounds.
+long branches up to 0.5 ns slower than their routes. A branch whose latest pin is 0.15 ns or
+more before the 99th percentile of the clock's arrivals takes a ``sg13g2_buf_2`` stage at its
+input, at the highest point of the tree where the whole branch is early, in up to eight rounds,
+each routed before the next reads the arrivals.
 The taps near the pin (the MAC band lies 0.1 to 1.3 mm from it) are so balanced by buffer
 stages, which cost less power than wire of the same delay. Leaves take the smallest buffer that
-keeps their pins within 0.20 ns of slew at the slow corner and the buffers above them the
-smallest that keeps 0.10 ns. ``clk_mac`` serves 341 registers under the MAC pins and is planned
+keeps their pins within 0.20 ns of slew at the slow corner. The buffers above them are
+``sg13g2_buf_16`` but on early branches, as the tree plan below gives. ``clk_mac`` serves 341 registers under the MAC pins and is planned
 the same way.
 
 The insertion budget by level, for the longest path (the far ends of the combiner band), with
