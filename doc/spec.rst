@@ -601,8 +601,10 @@ in three steps before any timing repair:
    release 1.2, in routed rounds.
 
 ``sg13g2_buf_16`` therefore stays on the root, the repeaters, every upper net longer than
-400 um (0.10 pF or more, which ``sg13g2_buf_8`` drives only at more than 0.10 ns of slew) and
-every upper buffer on the late branches, where the insertion is decided. Leaves keep the
+400 um (0.10 pF and more, where the Liberty gives ``sg13g2_buf_8`` 0.10 ns of slew or more and
+0.03 to 0.07 ns more delay than ``sg13g2_buf_16``) and every upper buffer on the late branches,
+where the insertion is decided. Sizing the upper levels for slew alone gave ``sg13g2_buf_8`` to
+276 of them and put the latest pin 0.58 ns later (run record r32, trial B). Leaves keep the
 smallest buffer that meets 0.20 ns of slew, which is ``sg13g2_buf_1`` for almost all of them.
 
 The expected figures below are worked from the kit's Liberty tables (NLDM delay and transition,

@@ -344,6 +344,17 @@ proc pad_branches {net target threshold master_name padded} {
   }
 }
 
+# Arrival at the given percentile of a clock's pins, and its latest arrival
+proc arrival_percentile {port percentile} {
+  set values {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $port] -filter "is_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} { lappend values $arrival }
+  }
+  set values [lsort -real $values]
+  return [list [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]] [lindex $values end]]
+}
+
 # A buffer with a single buffer or gate beside it as its load is a stage that only keeps the
 # tree equally deep. On branches later than the target it is taken out, so that the far end of
 # the tree sets a lower target for the balancing that follows.
@@ -400,20 +411,14 @@ proc trim_late_branches {port percentile threshold rounds} {
     estimate_parasitics -global_routing
     set late [dict create]
     branch_lateness $root late
-    set values {}
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $port] -filter "is_clock == 1"] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne "" && abs($arrival) < 1e6} { lappend values $arrival }
-    }
-    set values [lsort -real $values]
-    set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
+    lassign [arrival_percentile $port $percentile] target latest
     set count 0
     global_route -start_incremental
     trim_branches $root $target $threshold count
     detailed_placement
     global_route -end_incremental
     puts [format "%s trim round %d: target %.3f ns, latest %.3f ns, %d depth stages taken out" $port $round \
-      $target [lindex $values end] $count]
+      $target $latest $count]
     if {$count == 0} break
   }
   estimate_parasitics -placement
@@ -470,7 +475,6 @@ proc downsize_branches {net target margin small reach resized} {
     if {![string match sg13g2_buf_* $master] && ![string match *gcp* $master]} continue
     set output [expr {[string match *gcp* $master] ? [[$inst findITerm GCLK] getNet] : [[$inst findITerm X] getNet]}]
     if {[dict get $late $iterm] <= $target - $margin} {
-      set before $count
       if {$master eq "sg13g2_buf_16" && [string match clkbuf_plan_* [$inst getName]] && [net_reach $output] <= $reach} {
         replace_cell [get_cells [$inst getName]] $small
         incr count
@@ -487,13 +491,7 @@ proc downsize_early_branches {port percentile margin small reach} {
   estimate_parasitics -global_routing
   set late [dict create]
   branch_lateness $root late
-  set values {}
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $port] -filter "is_clock == 1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && abs($arrival) < 1e6} { lappend values $arrival }
-  }
-  set values [lsort -real $values]
-  set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
+  set target [lindex [arrival_percentile $port $percentile] 0]
   set count 0
   global_route -start_incremental
   downsize_branches $root $target $margin $small [expr {$reach * 1000}] count
@@ -510,13 +508,7 @@ proc balance_clock_tree {port percentile threshold master_name rounds leaf_sizes
     estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
     set late [dict create]
     branch_lateness $root late
-    set values {}
-    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $port] -filter "is_clock == 1"] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne "" && abs($arrival) < 1e6} { lappend values $arrival }
-    }
-    set values [lsort -real $values]
-    set target [lindex $values [expr {int($percentile / 100.0 * ([llength $values] - 1))}]]
+    set target [lindex [arrival_percentile $port $percentile] 0]
     set count 0
     if {$routed} { global_route -start_incremental }
     pad_branches $root $target $threshold $master_name count

@@ -192,7 +192,8 @@ incrementally.
      - -1.724 (-19.3), +0.042 / +0.148
      - -0.408 (-17.5), +0.026 / +0.171
 
-Trial A lost 1.5 ns of setup once the routes were renewed. A delay cell at the output of
+Trial C's tree stage ends with 987 hold cells, where run r30's tree stage (the kit's estimate,
+``scan_en`` live) ended with 971. Trial A lost 1.5 ns of setup once the routes were renewed. A delay cell at the output of
 ``w_write_slot[1]`` drove a net to two SRAM address pins that the placement estimate read as
 short and the global route ran at 0.147 pF, 1.49 ns of delay:
 
