@@ -58,7 +58,10 @@ proc report_backend_timing {} {
 }
 
 # Setup repair can leave long strings of single-load buffers on one path, each string a few
-# nanoseconds of pure delay. We take out every such string of three or more before repairing.
+# nanoseconds of pure delay. We take out every such string of three or more before repairing,
+# and only on fresh global routes: removing buffers right after a repair on global routes
+# crashed the router in GlobalRouter::removeNet (run r33, 13 strings after the tree stage's
+# setup repair), so strings that the tree stage leaves go at the start of the next stage.
 proc remove_buffer_strings {} {
   set block [ord::get_db_block]
   set next [dict create]

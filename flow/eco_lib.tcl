@@ -163,15 +163,30 @@ proc worst_pin_slack {pin side} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc mend_hold_misses {cells} {
+proc hold_miss_pins {} {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
     lappend pins [get_full_name $pin]
   }
+  return [lsort -unique $pins]
+}
+
+# A mend changes the slew on nets that other paths share, so a few passes are made.
+proc mend_hold_misses {cells {passes 3}} {
   set mended 0
-  foreach name [lsort -unique $pins] {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set pins [hold_miss_pins]
+    if {![llength $pins]} break
+    incr mended [mend_hold_pins $pins $cells]
+  }
+  puts "delay cells added before hold misses: $mended"
+}
+
+proc mend_hold_pins {pins cells} {
+  set mended 0
+  foreach name $pins {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
     if {[[$iterm getInst] isDoNotTouch]} continue
@@ -200,7 +215,7 @@ proc mend_hold_misses {cells} {
       [worst_pin_slack $pin max]]
     incr mended
   }
-  puts "delay cells added before hold misses: $mended"
+  return $mended
 }
 
 # A hold miss left at any corner on the stage's own extraction stops the flow, with its path.

@@ -22,7 +22,6 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_passes $::env(GLOBAL_ROUTE_REPAIR_PASSES)
-remove_buffer_strings
 puts "after setup repair: setup [corner_slack slow max] ns, hold [corner_slack fast min] ns"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "after hold repair: setup [corner_slack slow max] ns, hold [corner_slack fast min] ns"
