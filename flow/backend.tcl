@@ -59,9 +59,9 @@ proc report_backend_timing {} {
 
 # Setup repair can leave long strings of single-load buffers on one path, each string a few
 # nanoseconds of pure delay. We take out every such string of three or more before repairing,
-# and only on fresh global routes: removing buffers right after a repair on global routes
-# crashed the router in GlobalRouter::removeNet (run r33, 13 strings after the tree stage's
-# setup repair), so strings that the tree stage leaves go at the start of the next stage.
+# and only before the session's first global route: once the router holds routes, removing a
+# buffer crashed it in GlobalRouter::removeNet (runs r33 and r34, 13 and 15 strings), so the
+# strings that a stage leaves go at the start of the next one.
 proc remove_buffer_strings {} {
   set block [ord::get_db_block]
   set next [dict create]

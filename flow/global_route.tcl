@@ -5,6 +5,7 @@ source flow/backend.tcl
 load_stage cts
 hold_spares
 apply_route_settings
+remove_buffer_strings
 
 # The router stops with an error on overflow, so a route that passes here has none.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt \
@@ -14,7 +15,6 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 -congestion
 estimate_parasitics -global_routing
 report_backend_timing
 file rename -force $stage_dir/timing.rpt $stage_dir/timing_before_repair.rpt
-remove_buffer_strings
 repair_design
 global_route -start_incremental
 detailed_placement
