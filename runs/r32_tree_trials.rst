@@ -3,8 +3,8 @@ r32: the 800 um repeater tree in functional mode, and hold repair on fixed paras
 
 Run r32 is a set of tree-stage trials for release 1.3, all on run r29's placement (commit
 4a82dfa's flow, placement stage unchanged), with run r28's fitted estimate (commit ce00ad8) in
-place of the new fit, which had not landed. Each trial ran ``flow/cts.tcl`` of this branch at 4
-threads through a small wrapper that sourced the fitted estimate after ``flow/common.tcl`` and
+place of the new fit, which had not landed. Each trial ran ``flow/cts.tcl`` of this branch at 2 to
+4 threads through a small wrapper that sourced the fitted estimate after ``flow/common.tcl`` and
 wrote the database after balancing and before hold repair. Every trial reads the functional
 constraints and then the ``scan_en`` case of sign-off's functional mode. Arrivals are at the
 slow corner on global routes unless marked. Trial t1 is the stage of commit 4a82dfa with the
@@ -154,7 +154,11 @@ unit) was run on each stage database after a fresh global route, with the fitted
      - 0
      - 0
 
-The stage's own reading on its incremental routes is 2.301 to 2.662 ns for trial C (0.361 ns),
+Trial D ran the stage again with commit 78a5e12, where the shaping procedures share one reader
+of the arrivals, and gave trial C's figures to the picosecond at every step. On the placement
+estimate, as ``make check-clock-tree-cts`` reads it, trial D's database reads 2.085 to 2.377 ns
+at the slow corner (skew 0.292 ns, spare flops 0.292 ns) and 0.866 to 1.000 ns at the fast one,
+and passes. The stage's own reading on its incremental routes is 2.301 to 2.662 ns (0.361 ns),
 since the repairs after balancing reroute clock nets around the new cells. Both are within
 0.40 ns.
 
@@ -260,6 +264,47 @@ puts 0.19 ns on every register behind that gate (``u_cordic.y_shift[1]`` from 2.
 2.602 ns). Clock nets need their antenna repair before balancing, or none, for the tree stage's
 balance to hold at global route.
 
+Detailed route
+--------------
+
+Trial C's global-route database was routed by ``flow/detail_route.tcl`` through the wrapper, at
+5 threads (18 min, no router marker, 112 antenna nets left for the ECO stage). Extracted as
+sign-off extracts, it reads setup -0.491 ns (TNS -2.3 ns, engine 1's ``factor_b`` paths, 0.26 ns
+below the global-route stage's end) and hold -0.032 ns fast, +0.104 ns slow, in functional mode.
+The clock tree check on it, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree stage, global routes
+     - detailed route, extracted, slow
+     - detailed route, extracted, fast
+   * - earliest and latest pin (ns)
+     - 2.283, 2.576
+     - 2.207, 2.552
+     - 0.974, 1.170
+   * - skew over all pins
+     - 0.293
+     - 0.345
+     - 0.196
+   * - worst unit, spare flops in one unit
+     - 0.293 (spare flops)
+     - 0.333 (spare flops, a miss)
+     - 0.196 (spare flops)
+   * - worst unit, each spare flop in the unit nearest to it
+     - 0.247 (combiner)
+     - 0.280 (combiner)
+     - 0.180 (combiner)
+   * - port registers from the mean, worst
+     - 0.161
+     - 0.191
+     - 0.131
+
+The spread grew by 0.052 ns from the tree stage to the extracted routes, the latest pin moved
+0.024 ns earlier and the earliest 0.076 ns earlier. The ECO, fix and final stages were not run,
+so the growth to the final layout is not known.
+
 Power
 -----
 
@@ -275,10 +320,11 @@ Not run or not checked
 - The new estimate of branch s24-estimate had not landed; every figure is on run r28's fit.
 - The stage ran through a wrapper, not ``make cts``, because ``flow/common.tcl`` still holds the
   kit's estimate.
-- Detailed routing, extraction and sign-off were not run, so the growth of the spread from the
-  tree stage to the extracted layout (bound 0.10 ns) is not known.
+- The ECO, fix and final stages and sign-off were not run on trial C; its spread was read up to
+  the extracted detailed routes only.
 - The global-route stage's antenna repair moved one clock branch by 0.19 ns (above); the
   global-route stage was not changed here.
 - The clock tree check has no global-route mode; the wrapper replaced its placement estimate
   by a global route. It still puts every spare flop into one unit.
-- The scan shift run passed on trial C's tree-stage database, not on a final one.
+- The scan shift run (8 chains, 1,277 cycles) passed on trial C's tree-stage database, not on
+  a final one.
