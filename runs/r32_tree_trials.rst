@@ -314,17 +314,30 @@ trial C's tree (178 ``sg13g2_buf_16``, 93 ``sg13g2_buf_8``, 719 balancing ``sg13
 Scaled to release 1.2's 10.98 mW of clock buffers, that is about 1.5 mW more, about 54.2 mW in
 all against the 54.74 mW bound. No workload power was measured.
 
+The stage through make
+----------------------
+
+``make cts`` on the same placement, with ``flow/common.tcl`` as it stands (the kit's estimate),
+stopped OpenROAD with a segmentation fault in ``remove_buffers`` (``GlobalRouter::removeNet``)
+after the setup repair on renewed routes, which had left six buffers in strings. The first
+removal of the stage, before hold repair, took 19 buffers out without fault; trials A to D
+found no strings at either place. Commit f47498b leaves the strings after that second setup
+repair, and ``make cts`` then passes (kit's estimate, 8 threads): 2.190 to 2.414 ns after
+balancing, hold passes of 13 s and 9 s, and at the end of the stage setup -0.055 ns, hold
+-0.017 ns fast (one endpoint) and +0.169 ns slow.
+
 Not run or not checked
 ----------------------
 
 - The new estimate of branch s24-estimate had not landed; every figure is on run r28's fit.
-- The stage ran through a wrapper, not ``make cts``, because ``flow/common.tcl`` still holds the
-  kit's estimate.
+- The trials ran the stage through a wrapper, not ``make cts``, because ``flow/common.tcl``
+  still holds the kit's estimate; ``make cts`` ran once, on the kit's estimate.
+- The segmentation fault in ``remove_buffers`` was avoided, not traced.
 - The ECO, fix and final stages and sign-off were not run on trial C; its spread was read up to
   the extracted detailed routes only.
 - The global-route stage's antenna repair moved one clock branch by 0.19 ns (above); the
   global-route stage was not changed here.
 - The clock tree check has no global-route mode; the wrapper replaced its placement estimate
   by a global route. It still puts every spare flop into one unit.
-- The scan shift run (8 chains, 1,277 cycles) passed on trial C's tree-stage database, not on
-  a final one.
+- The scan shift run (8 chains, 1,277 cycles) passed on trial C's tree-stage and detailed-route
+  databases, not on a final one.
