@@ -96,8 +96,7 @@ repair_hold_on_fixed_parasitics [expr {$::env(HOLD_MARGIN) + $::env(CTS_HOLD_NEW
 
 # Setup that the hold buffers took on renewed routes is repaired on them, and a short second
 # hold pass follows. Hold repair never takes setup slack: a path that cannot meet both stays in
-# the hold report. Buffer strings stay after this repair, since remove_buffers stopped OpenROAD
-# in the global router's net removal here once the hold repair had run on read-back parasitics.
+# the hold report.
 set start [clock seconds]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
   -max_passes $::env(CTS_REPAIR_PASSES)
