@@ -75,6 +75,8 @@ FIX_HOLD_CELLS       := sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 s
 fix_VARS := FIX_HOLD_CELLS FIX_ANTENNA_ROUNDS FIX_PORT_INTERFACES FIX_PORT_SPREAD FIX_LEAF_SLEW CTS_LEAF_BUFFERS ECO_PASSES \
             ECO_WIRE_BUFFER HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS LAYER_ADJUSTMENTS \
             ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN EXTRACT_C_FACTORS EXTRACT_CUT_RES
+mend_VARS := FIX_HOLD_CELLS FIX_ANTENNA_ROUNDS SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_END_ITERATION ANTENNA_CELL \
+             ANTENNA_MARGIN EXTRACT_C_FACTORS EXTRACT_CUT_RES
 
 # fill, final database and GDS
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -83,7 +85,7 @@ CELL_GDS             := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS             := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS
 
-BACKEND_STAGES := cts global_route detail_route eco fix
+BACKEND_STAGES := cts global_route detail_route eco fix mend
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
 cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(FLOW_SDC)
@@ -92,26 +94,28 @@ detail_route_FILES  := flow/common.tcl flow/backend.tcl flow/detail_route.tcl
 eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/eco.tcl
 fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/clock_tree.tcl flow/clock_fix.tcl \
                        flow/fix.tcl
+mend_FILES          := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/mend.tcl
 final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place
 global_route_PREVIOUS := cts
 detail_route_PREVIOUS := global_route
 eco_PREVIOUS          := detail_route
 fix_PREVIOUS          := eco
-final_PREVIOUS        := fix
+mend_PREVIOUS         := fix
+final_PREVIOUS        := mend
 
 .PHONY: $(BACKEND_STAGES) final signoff
 $(foreach s,$(BACKEND_STAGES),$(eval $(call STAGE_RULES,$(s))))
 
 # The final stage runs two tools: OpenROAD for fill and the database, KLayout for the GDS.
-$(BUILD)/final/inputs.sha: FORCE $(BUILD)/fix/inputs.sha
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/mend/inputs.sha
 	@mkdir -p $(BUILD)/final
 	@{ sha256sum $(final_FILES); \
 	   echo '$(foreach v,$(COMMON_VARS) $(final_VARS),$(v)=$($(v)))'; \
-	   cat $(BUILD)/fix/inputs.sha; } | sha256sum > $@.new
+	   cat $(BUILD)/mend/inputs.sha; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/fix/done
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/mend/done
 	@echo "== final"
 	@rm -f $@
 	@STAGE_DIR=$(BUILD)/final BUILD=$(BUILD) $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
@@ -131,7 +135,7 @@ scan_shift_MODE_SDC   := flow/constraints/scan_shift.sdc
 scan_capture_MODE_SDC := flow/constraints/scan_capture.sdc
 scan_capture_MODE_FROM := scan_en
 MODE_THREADS          := 4
-MODE_STAGES           := place cts global_route detail_route eco fix
+MODE_STAGES           := place cts global_route detail_route eco fix mend
 place_MODE_ODB        := placed.odb
 place_MODE_PARASITICS := placement
 cts_MODE_PARASITICS   := global_routing
@@ -139,6 +143,7 @@ global_route_MODE_PARASITICS := global_routing
 detail_route_MODE_PARASITICS := extracted
 eco_MODE_PARASITICS   := extracted
 fix_MODE_PARASITICS   := extracted
+mend_MODE_PARASITICS  := extracted
 MODE_FILES := flow/common.tcl flow/backend.tcl flow/report_modes.tcl $(foreach m,$(MODE_NAMES),$($(m)_MODE_SDC))
 
 # $(call mode_report,STAGE,MODE)

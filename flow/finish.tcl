@@ -2,7 +2,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
-load_stage fix
+load_stage mend
 
 # plain fill only, since decap cells break M1.b beside routed Metal1
 filler_placement $::env(FILL_CELLS)

@@ -60,4 +60,3 @@ check_supplies
 save_stage fix
 extract_routed_parasitics
 report_backend_timing
-stop_on_hold_misses $stage_dir/hold_misses.rpt

@@ -40,12 +40,18 @@ if {$::env(TRIAL_SIDE) eq "routed"} {
 # The routes must be the stage's own, which the detailed router followed, so they are made as the
 # stage made them, with the flow constraints and the estimate of that run. The routes depend on the
 # constraints: with scan_en held low first, the router takes another way for some long nets.
+# A run whose stages already route in sign-off's functional mode keeps its own routes in the
+# database, and the estimate reads them there.
 read_db $run/global_route/global_route.odb
-read_sdc $::env(SDC_FILE)
-source $::env(TRIAL_ROUTE_ESTIMATE)
-apply_route_settings
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 -verbose
-read_sdc flow/constraints/func_scan_off.sdc
+if {[info exists ::env(TRIAL_STORED_ROUTES)]} {
+  read_constraints
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(TRIAL_ROUTE_ESTIMATE)
+  apply_route_settings
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 -verbose
+  read_sdc flow/constraints/func_scan_off.sdc
+}
 
 # Each estimate sets every layer, via and corner, so that none is left from the one before.
 foreach {name estimate} $::env(TRIAL_ESTIMATES) {
