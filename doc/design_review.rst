@@ -4,8 +4,8 @@ Design review
 The plan was read for failing cases before design work, with only the customer's statement
 and the plan at hand, and concrete cases were worked through it. A second reading of the plan
 later added two cases (R12 and R13), the reading of the plan for release 1.1 (power recovery)
-added R14 to R17, and the reading for release 1.2 (clock tree and routed timing) added R18 to
-R22. Each row gives the failing case, its severity, what was done,
+added R14 to R17, the reading for release 1.2 (clock tree and routed timing) added R18 to
+R22, and the reading for release 1.3 (the flow times what sign-off times) added R23 to R30. Each row gives the failing case, its severity, what was done,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -221,3 +221,73 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        the share and never in the coverage.
      - The floorplan check on A1's final database in release run r30, and its copy in which an
        ECO takes a lattice group (``used_spare``), which fails.
+   * - R23
+     - Every spare flop falls into one die-wide unit of the clock tree check. The groups cover
+       the die to 57 um, so that unit spanned 0.715 ns of release 1.2's 0.740 ns.
+     - serious
+     - A spare flop has only scan links until an ECO connects it, so for the skew inside one
+       unit it counts in the unit of its nearest register. It still counts over all pins
+       (specification, Clock tree).
+     - ``make check-clock-tree`` at the slow, typical and fast corners, whose self-test delays
+       one spare flop and must fail (on release run r30's database the config sequencer goes
+       from 0.272 to 0.560 ns and fails), and the check on run r35.
+   * - R24
+     - A pin-movement percentile lets the latest 5% of pins move freely, so it does not
+       protect the skew budget.
+     - serious
+     - The tree is balanced to 0.40 ns over all pins at the tree stage, and the growth of the
+       spread to the extracted final layout, latest pin included, is bounded to 0.10 ns.
+     - The tree stage of run r35 (2.220 to 2.525 ns on global routes at the slow corner) against
+       ``make check-clock-tree`` on its final layout (run record r35).
+   * - R25
+     - ``sg13g2_buf_16`` above every leaf costs about 12.4 uW a buffer more than ``buf_8``, 1.0
+       to 1.5 mW in all, where release 1.2 left 1.0 mW of room.
+     - serious
+     - The tree plan gives the tree's power from the Liberty and its buffer list before the
+       build, ``buf_16`` stays only on the root, the repeaters, long upper nets and the late
+       branches, and the bound is 54.74 mW.
+     - The tree plan (specification, Tree plan for release 1.3) and ``make power-split`` on
+       run r35's sign-off.
+   * - R26
+     - Run r28's per-layer fit still lost 0.41 ns of setup from global to detailed routes,
+       against 0.20 ns.
+     - serious
+     - Layer values fitted to run r30's extraction on the worst paths' nets, the via and
+       coupling terms tried and their residuals kept (run record r31), and the loss measured
+       on a routed database before the full run.
+     - The trial on run r30's routes (mean loss 0.111 ns on the worst 100 setup paths, run
+       record r31) and run r35's own routes (0.184 ns, worst 0.805 ns).
+   * - R27
+     - Hold repair under the shift constraints has no setup guard, since shift judges setup
+       against 40 ns.
+     - serious
+     - Every repair runs in sign-off's functional mode, which times every scan link's hold
+       because the scan pin's checks carry no condition in the Liberty. The shift and capture
+       constraint sets are read after each stage for reporting.
+     - ``make modes`` and ``scripts/stage_table.py --modes`` on run r35: the count of shift
+       and capture hold misses that functional mode does not share.
+   * - R28
+     - OpenROAD's hold repair renews global-route parasitics before every endpoint, so one
+       pass took over an hour.
+     - minor
+     - Hold repair at the tree stage runs on the global routes' parasitics written out and
+       read back, with margins for the new nets, then the routes are renewed and a short
+       second pass follows.
+     - The tree stage of run r35: passes of 15 s and 10 s (run record r32 for the trials).
+   * - R29
+     - Whether a capture pulses one domain or both is not stated, so the links into the
+       synchronizers go unchecked in test.
+     - minor
+     - One clock per capture cycle at the shift rate, no at-speed capture, stated in the
+       specification and the integration notes. The ``scan_capture`` set times ``scan_en`` to
+       every scan enable at 25 MHz.
+     - ``make modes`` on run r35 (``scan_en`` figures of every stage).
+   * - R30
+     - The plan called release 1.2 signed off without noting that its ``make signoff`` exits 2,
+       and "every corner" covered slow and fast only, where sign-off also times typical.
+     - minor
+     - The README and the release history say that every release run exits 2 on the clock
+       tree check. The clock tree check, the ECO and fix stages and the new hold mend stage
+       time the typical corner too.
+     - ``make check-clock-tree`` at three corners and the stage reports of run r35 (typical
+       hold at the ECO and fix stages).

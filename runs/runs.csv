@@ -32,3 +32,7 @@ r27,8209ad9,3,final,43251,2258.9 x 1413.7,0.117,0,0.038,0 (FastRoute),deck clean
 r28,8209ad9,3,final,43251,2258.9 x 1413.7,0.348,0,-0.079,0 (FastRoute),deck clean; router 0,965745,r27's flow with the parasitics estimate fitted to the extraction (commit ce00ad8): detailed routing 0.41 ns off global route; A0 sign-off fails hold on three SRAM address paths; clock tree 2.807 to 3.523 ns at the tree stage; stopped before A1
 r29,8209ad9,3,clock tree (stopped),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,"repeaters every 800 um and buf_16 above the leaves on the fitted estimate (commit 4a82dfa): the tree stage stopped with EST-0104 in repair_design after balancing (2.276 to 2.731 ns), since the global-route estimate leaves the edited nets on the estimator's stale list"
 r30,8209ad9,3,final,43251,2258.9 x 1413.7,0.117,0,0.038,0 (FastRoute),deck clean; router 0,969376,"release 1.2: one make signoff from a clean checkout of ced10b9 (3 h 48 min; exit 2 from the clock tree budget check, a listed miss); every stage and both revisions' final DEF and netlist equal to r27 byte for byte: 52.74 mW; A0 SIGNOFF PASS (30 passed; --release PASS with the record 19 of 19); A1 SIGNOFF PASS (31 passed; --release PASS, record 19 of 19); own checks pass but the clock tree budgets"
+r31,8209ad9,3,trial (r30's databases),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,"estimate fitted to r30's extraction (flow/parasitics.tcl): on r30's routes the worst 100 setup paths lose 0.111 ns from global to extracted routes (r28's fit 0.272, the kit's 0.962); via capacitance fits to zero and a track-use coupling term timed worse, so layer values only"
+r32,8209ad9,3,clock tree (trials),43251,2258.9 x 1413.7,-0.408,-17.5,0.026,not run,not run,not kept,"tree-stage trials of the 800 um repeater tree on r29's placement with r28's fit: trial C 0.293 ns over all pins at the tree stage, 0.364 ns at global route; hold repair on written-out parasitics 18 s and 14 s; hold misses before repair are mostly the SRAMs' own hold time"
+r33,8209ad9,3,clock tree (crashed),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,"commit 9569c6b (sign-off modes, release 1.2 tree, kit estimate): remove_buffers crashed OpenROAD in GlobalRouter::removeNet after the tree stage's setup repair (13 strings)"
+r34,8209ad9,3,global route (crashed),43251,2258.9 x 1413.7,-0.199,-0.49,0.031,not run,not run,not kept,"commit 0f54171, the first with the new estimate and tree: the tree stage reads 2.220 to 2.525 ns; remove_buffers crashed OpenROAD at the start of the global-route stage (15 strings), so strings now go before a session's first route"

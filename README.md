@@ -54,8 +54,23 @@ corner (below).
 Release 1.3 is in progress on main: the flow times what sign-off times. Its repairs run in
 sign-off's functional mode, with `scan_en` and `test_mode` held low, and `make modes` times
 every stage's database in the functional, scan shift and scan capture constraint sets at the
-slow, typical and fast corners (specification section Timing modes). Its estimate, tree and
-hold repair are not yet built into a full run, so no figure of release 1.3 stands yet.
+slow, typical and fast corners (specification section Timing modes). The parasitics estimate is
+fitted to run r30's extraction (`runs/r31_estimate_fit.rst`), the `clk_core` tree has repeaters
+every 800 um with its hold repaired on written-out parasitics (`runs/r32_tree_trials.rst`), and a
+hold mend stage after the fix stage repairs what the fix's own routing leaves. Candidate run r35
+(`runs/r35_candidate.rst`, commit cf05960) reads, against release 1.2's run r30:
+
+| figure | target of release 1.3 | release 1.2, run r30 | candidate run r35 |
+|---|---|---|---|
+| functional setup / hold at the start of detailed routing, slow | within 0.1 ns of met, met | -0.589 / +0.054 ns (scan_en live) | -0.237 / +0.150 ns (a miss) |
+| functional hold there, typical / fast | met | not timed / -0.027 ns | +0.092 / +0.032 ns |
+| mean setup loss of the worst 100 paths, global to detailed routes | 0.20 ns | about 1.1 ns (run record r26) | 0.184 ns |
+| ECO, fix and hold mend cells | 300 | 983 and 102 | 574, 154 and 4 (a miss) |
+| clock skew over all pins, slow / typical / fast | 0.50 ns | 0.740 / not checked / 0.428 ns | 0.590 (a miss) / 0.411 / 0.321 ns |
+| clock insertion, slow | 3.0 ns | 3.026 ns | 2.653 ns |
+| skew inside one unit, slow / typical | 0.30 ns | up to 0.715 ns (spare flops in one unit) | up to 0.484 / 0.362 ns (a miss) |
+| port registers from the mean, slow | 0.30 ns | 0.148 ns | 0.352 ns (a miss) |
+| spread growth, tree stage to final, slow | 0.10 ns | not measured | 0.285 ns (a miss) |
 
 ## Open items
 
