@@ -71,6 +71,14 @@ hold mend stage after the fix stage repairs what the fix's own routing leaves. C
 | skew inside one unit, slow / typical | 0.30 ns | up to 0.715 ns (spare flops in one unit) | up to 0.484 / 0.362 ns (a miss) |
 | port registers from the mean, slow | 0.30 ns | 0.148 ns | 0.352 ns (a miss) |
 | spread growth, tree stage to final, slow | 0.10 ns | not measured | 0.285 ns (a miss) |
+| A0 sign-off | `SIGNOFF PASS` | pass, 30 passed | pass, 29 passed, figures recorded with `--record` |
+| setup / hold, worst corner and mode | +0.117 / +0.038 ns or better | +0.117 / +0.038 ns | +0.321 / +0.040 ns |
+| workload power | 54.74 mW | 52.74 mW (clock buffers 10.98) | 55.14 mW (clock buffers 13.31, a miss) |
+| A1 sign-off | `SIGNOFF PASS` | pass, 31 passed | fails hold by 0.004 ns on one scan link into a spare flop (a miss) |
+
+Run r35 is a candidate, not a release run: it stopped in the fix stage on a hold miss and was
+resumed from there with the hold mend stage. The release 1.3 run, one `make signoff` from a
+clean checkout, is still to come.
 
 ## Open items
 
