@@ -178,12 +178,19 @@ modes: $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done)
 # Whole sign-off from a clean checkout: every stage of A0 to GDS, A1 by its ECO on A0's final
 # database, the sign-off command on both, the project's own scan, reset, floorplan, SRAM output
 # and clock tree checks on both final databases, the power split of both (floorplan and spares on the placement too), the
-# layout and netlist comparisons of the two, and the proofs of the engine logic.
+# layout and netlist comparisons of the two, and the proofs of the engine logic. A1's RTL,
+# synthesis, ECO and sign-off run beside A0's sign-off and checks, each sign-off on
+# SIGNOFF_JOBS cores; A1's branch touches no file of A0's stages, and its log is printed
+# once it ends. SIGNOFF_FLAGS passes flags to both sign-offs (--release for a release run).
 FINAL_ODB := $(BUILD)/final/final.odb
 A1_FINAL_ODB = $(A1_BUILD)/final/final.odb
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done)
 	status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	mkdir -p $(A1_BUILD); \
+	$(MAKE) --no-print-directory a1-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(A1_BUILD)/signoff.log 2>&1 & a1=$$!; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
 	$(MAKE) --no-print-directory power-split-selftest || status=1; \
 	scripts/sim_scan_shift.sh $(FINAL_ODB) || status=1; \
@@ -196,7 +203,8 @@ signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done
 	$(MAKE) --no-print-directory check-dout-selftest || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
-	$(MAKE) --no-print-directory a1-signoff || status=1; \
+	wait $$a1 || status=1; \
+	cat $(A1_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory power-split POWER_RUN=build/signoff/$(DESIGN)_a1 POWER_NETLIST=$(A1_BUILD)/final/final.v \
 	  || status=1; \
 	scripts/sim_scan_shift.sh $(A1_FINAL_ODB) || status=1; \

@@ -9,6 +9,7 @@ apply_route_settings
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set changes $::env(A1_CHANGES)
+source flow/eco_a1_lib.tcl
 
 # Every cell keeps its master, place, orientation and status, fillers and spares included.
 source eco/placement_check.tcl
@@ -37,21 +38,6 @@ proc output_net {inst} {
   error "[$inst getName] drives no net"
 }
 
-proc output_pin {inst} {
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} { return [$mterm getName] }
-  }
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc distance_um {a b} {
-  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1]) / $::dbu}]
-}
-
 proc mean_point {insts} {
   set sum_x 0.0
   set sum_y 0.0
@@ -63,105 +49,8 @@ proc mean_point {insts} {
   return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
 
-# The A1 cells (spare_a1_<kind>_<n>). The spare groups (spare_<n>_<kind>) stay untouched, so
-# that A1 keeps the coverage that A0 has.
-set cluster [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^spare_a1_(.+)_(\d+)$} [$inst getName] -> kind number]} {
-    dict set cluster $kind $number $inst
-  }
-}
-puts "A1 cluster: [join [lmap kind [dict keys $cluster] {string cat [dict size [dict get $cluster $kind]] " " $kind}] ", "]"
-
-# A spare is free while every logic input sits on a spare tie net.
-proc spare_free {inst} {
-  if {[dict exists $::used [$inst getName]]} { return 0 }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} continue
-    if {[$iterm getNet] eq "NULL" || ![regexp {^spare_(\d+_tie|a1_tie_\d+)$} [[$iterm getNet] getName]]} { return 0 }
-  }
-  return 1
-}
-proc cluster_cell {kind number} {
-  if {![dict exists $::cluster $kind $number]} { return "" }
-  set inst [dict get $::cluster $kind $number]
-  return [expr {[spare_free $inst] ? $inst : ""}]
-}
-proc required_cell {kind number} {
-  set inst [cluster_cell $kind $number]
-  if {$inst eq ""} { error "no free A1 cell spare_a1_${kind}_$number" }
-  return $inst
-}
 set used [dict create]
 set report [open $stage_dir/eco_a1.rpt w]
-
-# wire length of a net, along the centre lines of its routed segments
-proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0.0 }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set length 0
-  set previous ""
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set previous ""
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [$decoder getPoint]
-      if {$previous ne ""} {
-        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-      }
-      set previous $point
-    }
-  }
-  return [expr {double($length) / $::dbu}]
-}
-
-# changed nets, each with its A0 wire measured before its first edit
-set changed_nets {}
-set wire_before [dict create]
-proc changed {net} {
-  if {![dict exists $::wire_before [$net getName]]} { dict set ::wire_before [$net getName] [wire_length $net] }
-  lappend ::changed_nets $net
-}
-
-# Moves one pin to another net. Spare gates are dont_touch from placement on, so the flag is
-# lifted for the edit and set again.
-proc reconnect {iterm net} {
-  set inst [$iterm getInst]
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  if {[$iterm getNet] ne "NULL"} {
-    changed [$iterm getNet]
-    $iterm disconnect
-  }
-  if {$net ne "NULL"} {
-    changed $net
-    $iterm connect $net
-  }
-  $inst setDoNotTouch $touch
-}
-
-# A spare takes its inputs from the nets given and drives its output net.
-set gates_by_change [dict create]
-proc take_spare {change inst inputs output point} {
-  dict set ::used [$inst getName] $change
-  dict lappend ::gates_by_change $change $inst
-  foreach {pin net} [concat $inputs [list [output_pin $inst] $output]] {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne $net} { reconnect $iterm $net }
-  }
-  set line [format "spare %s %s for %s at %.1f um: %s" [$inst getName] [[$inst getMaster] getName] $change \
-    [distance_um $point [centre $inst]] [join [lmap {pin net} $inputs {string cat $pin "=" [$net getName]}] " "]]
-  puts $line
-  puts $::report $line
-  return $inst
-}
-
-proc create_net {name} {
-  if {[$::block findNet $name] ne "NULL"} { error "net $name exists already" }
-  return [odb::dbNet_create $::block $name]
-}
 
 # Functional loads of a register output: every pin but the scan input of the next chain link,
 # which can sit behind hold delay cells or buffers. Such a repeater belongs to the chain when
@@ -460,43 +349,7 @@ if {[catch {detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter
   detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 
-# The router's repair passes can move untouched nets beside the changed ones, and such a net
-# can break an antenna rule (run r23's second A1 build: one engine register's D net at 516 on
-# Metal3). A metal-only revision has no diode to add, so each round gives the nets over the
-# ratio jumpers to a higher layer in their global routes, destroys their wires and routes them
-# again, up to A1_ANTENNA_ROUNDS rounds. A net still over the ratio shows at sign-off.
-proc antenna_nets {path} {
-  set names {}
-  set file [open $path]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^Net: (\S+)} $line -> name]} { lappend names [string map {\\ ""} $name] }
-  }
-  close $file
-  return $names
-}
-for {set round 1} {$round <= $::env(A1_ANTENNA_ROUNDS)} {incr round} {
-  set antennas [check_antennas -report_file $stage_dir/antenna_$round.rpt]
-  set names [antenna_nets $stage_dir/antenna_$round.rpt]
-  set line "antenna round $round: $antennas nets over the ratio: [join $names { }]"
-  puts $line
-  puts $report $line
-  if {[llength $names] != $antennas} { error "the antenna report lists [llength $names] nets, check_antennas counted $antennas" }
-  if {$antennas == 0} break
-  global_route -start_incremental
-  repair_antennas $::env(ANTENNA_CELL) -jumper_only -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  global_route -end_incremental -congestion_report_file $stage_dir/congestion_antenna_$round.rpt
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "no net $name" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  detailed_route -output_drc $stage_dir/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-}
-if {$round > $::env(A1_ANTENNA_ROUNDS)} {
-  set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
-  puts $report "after $::env(A1_ANTENNA_ROUNDS) antenna rounds: $antennas nets over the ratio"
-}
+antenna_rounds ""
 
 # no cell added, removed, moved or resized
 set differences [placement_differences $cells_before [placement_snapshot $block]]
@@ -504,11 +357,7 @@ foreach line $differences { puts $line }
 puts $report "cells_checked [dict size $cells_before] differences [llength $differences]"
 if {[llength $differences]} { error "[llength $differences] cells differ from the start database" }
 
-connect_supplies
-check_supplies
-write_db $stage_dir/final.odb
-write_def $stage_dir/final.def
-write_verilog $stage_dir/final.v
+write_outputs
 
 set total_before 0.0
 set total_after 0.0
@@ -528,11 +377,25 @@ puts $report [format "wire total %.1f um (A0 %.1f um)" $total_after $total_befor
 
 # slack of every changed path on the extracted wires
 extract_routed_parasitics
-proc path_slack {pin side corner} {
-  set paths [find_timing_paths -through $pin -path_delay $side -corner $corner -group_path_count 1]
-  if {[llength $paths] == 0} { return "unconstrained" }
-  return [format %.3f [get_property [lindex $paths 0] slack]]
+
+# Loads of the changed nets under A1_HOLD_MARGIN at any corner, for the second pass
+# (flow/eco_a1_hold.tcl), which reads the database written above rather than this extracted
+# session.
+set hold_margin $::env(A1_HOLD_MARGIN)
+set short [short_hold_loads $changed_nets $hold_margin]
+set line "loads of changed nets under the hold margin of $hold_margin ns: [llength $short]"
+puts $line
+puts $report $line
+set file [open $stage_dir/hold_loads.txt w]
+foreach item $short {
+  lassign $item iterm name slack
+  puts $file [format "%s %.4f" $name $slack]
 }
+close $file
+set file [open $stage_dir/changed_nets.txt w]
+foreach net $changed_nets { puts $file [$net getName] }
+close $file
+
 dict for {change insts} $gates_by_change {
   foreach inst $insts {
     set pin_names [expr {[string match *sdfrbpq* [[$inst getMaster] getName]] ? {D Q} : [output_pin $inst]}]
