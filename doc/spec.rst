@@ -1081,6 +1081,20 @@ A1 changes metal only. Its two changes are designed in from A0:
    sticky flag (D = Q or (``slot_start`` and ``jobs_running``)), cleared only by the core
    reset, and drives the reserved bit from it.
 
+A load that stays on a changed net keeps its A0 clock but can lose the wire that delayed its
+data. On run r35's A0, the multiplexer load that left ``u_combiner.scale_product_1[14]`` took
+0.111 ns from the scan link into ``spare_85_sdfrbpq_1``, which is clocked 0.24 ns after the
+product register on its ungated leaf, and A1's sign-off read -0.004 ns of hold there at the
+fast corner. A second pass of the ECO (``flow/eco_a1_hold.tcl``) therefore takes every load of a
+changed net that the first pass's extraction puts under 0.05 ns of hold at any corner
+(``A1_HOLD_MARGIN``) and moves it behind the nearest free A1 delay cell, whose input joins the
+changed net. It reads the database that the first pass wrote before extracting, routes only
+the nets that it changes, repeats the antenna rounds and the check that no cell was added,
+removed, moved or resized, lists the nets it changed for the netlist comparison, and stops if
+a load stays under the margin or no delay cell is free. On run r35's A0 it moved that one scan
+link behind ``spare_a1_dlygate4sd3_2`` (62.5 um away): +0.254 ns of hold at the fast corner in
+the flow's extraction, and setup +0.022 ns and hold +0.007 ns over the block, as A0's.
+
 A tie cell (``u_config_sequencer.u_overrun_reserved``) drives the reserved bit in A0, not a
 constant. With a constant 0 there, bit 31 of every transmit word equals the first-word flag,
 and synthesis stored both in one register in each transmit FIFO entry and on the MAC side, so
