@@ -230,15 +230,15 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        (specification, Clock tree).
      - ``make check-clock-tree`` at the slow, typical and fast corners, whose self-test delays
        one spare flop and must fail (on release run r30's database the config sequencer goes
-       from 0.272 to 0.560 ns and fails), and the check on run r35.
+       from 0.272 to 0.560 ns and fails), and the check on release run r36.
    * - R24
      - A pin-movement percentile lets the latest 5% of pins move freely, so it does not
        protect the skew budget.
      - serious
      - The tree is balanced to 0.40 ns over all pins at the tree stage, and the growth of the
        spread to the extracted final layout, latest pin included, is bounded to 0.10 ns.
-     - The tree stage of run r35 (2.220 to 2.525 ns on global routes at the slow corner) against
-       ``make check-clock-tree`` on its final layout (run record r35).
+     - The tree stage of release run r36 (2.220 to 2.525 ns on global routes at the slow corner)
+       against ``make check-clock-tree`` on its final layout (run records r35 and r36).
    * - R25
      - ``sg13g2_buf_16`` above every leaf costs about 12.4 uW a buffer more than ``buf_8``, 1.0
        to 1.5 mW in all, where release 1.2 left 1.0 mW of room.
@@ -247,7 +247,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        build, ``buf_16`` stays only on the root, the repeaters, long upper nets and the late
        branches, and the bound is 54.74 mW.
      - The tree plan (specification, Tree plan for release 1.3) and ``make power-split`` on
-       run r35's sign-off.
+       release run r36's sign-off.
    * - R26
      - Run r28's per-layer fit still lost 0.41 ns of setup from global to detailed routes,
        against 0.20 ns.
@@ -256,7 +256,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        coupling terms tried and their residuals kept (run record r31), and the loss measured
        on a routed database before the full run.
      - The trial on run r30's routes (mean loss 0.111 ns on the worst 100 setup paths, run
-       record r31) and run r35's own routes (0.184 ns, worst 0.805 ns).
+       record r31) and run r35's own routes (0.184 ns, worst 0.805 ns), which release run r36
+       repeats byte for byte.
    * - R27
      - Hold repair under the shift constraints has no setup guard, since shift judges setup
        against 40 ns.
@@ -264,7 +265,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Every repair runs in sign-off's functional mode, which times every scan link's hold
        because the scan pin's checks carry no condition in the Liberty. The shift and capture
        constraint sets are read after each stage for reporting.
-     - ``make modes`` and ``scripts/stage_table.py --modes`` on run r35: the count of shift
+     - ``make modes`` and ``scripts/stage_table.py --modes`` in release run r36: the count of shift
        and capture hold misses that functional mode does not share.
    * - R28
      - OpenROAD's hold repair renews global-route parasitics before every endpoint, so one
@@ -273,7 +274,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Hold repair at the tree stage runs on the global routes' parasitics written out and
        read back, with margins for the new nets, then the routes are renewed and a short
        second pass follows.
-     - The tree stage of run r35: passes of 15 s and 10 s (run record r32 for the trials).
+     - The tree stage of release run r36: passes of 13 s and 12 s (run record r32 for the
+       trials).
    * - R29
      - Whether a capture pulses one domain or both is not stated, so the links into the
        synchronizers go unchecked in test.
@@ -281,7 +283,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - One clock per capture cycle at the shift rate, no at-speed capture, stated in the
        specification and the integration notes. The ``scan_capture`` set times ``scan_en`` to
        every scan enable at 25 MHz.
-     - ``make modes`` on run r35 (``scan_en`` figures of every stage).
+     - ``make modes`` in release run r36 (``scan_en`` figures of every stage).
    * - R30
      - The plan called release 1.2 signed off without noting that its ``make signoff`` exits 2,
        and "every corner" covered slow and fast only, where sign-off also times typical.
@@ -289,5 +291,5 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - The README and the release history say that every release run exits 2 on the clock
        tree check. The clock tree check, the ECO and fix stages and the new hold mend stage
        time the typical corner too.
-     - ``make check-clock-tree`` at three corners and the stage reports of run r35 (typical
-       hold at the ECO and fix stages).
+     - ``make check-clock-tree`` at three corners and the stage reports of release run r36
+       (typical hold at the ECO, fix and hold mend stages).

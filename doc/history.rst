@@ -29,6 +29,14 @@ Every release is rebuilt by ``make signoff`` from a checkout of its commit with 
        band, gates driving one buffer beside them, early branches balanced on global routes),
        setup and hold repaired on global routes, and the spare lattice fitted to the bands. A1
        takes only dedicated A1 cells.
+   * - 1.3
+     - dd54a04
+     - r36 (checkout of e969c2c, moved to dd54a04 during its ECO stage)
+     - The flow times what sign-off times: every repair in sign-off's functional mode, ``make
+       modes`` for the shift and capture sets, a parasitics estimate fitted to the extraction,
+       a ``clk_core`` tree with repeaters every 800 um and hold repaired on written-out
+       parasitics, a hold mend stage after the fix stage, and A1's ECO moving loads under its
+       hold margin behind free A1 delay cells.
 
 Key figures
 -----------
@@ -43,69 +51,83 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
      - 1.0, run r18
      - 1.1, run r24
      - 1.2, run r30
+     - 1.3, run r36
    * - workload power
      - 64.0 mW from 1.1, 59.53 mW in 1.2
      - 79.49 mW
      - 58.53 mW
      - 52.74 mW
+     - 55.14 mW (misses release 1.3's 54.74 mW)
    * - clock buffers
      -
      - 33.12 mW
      - 16.54 mW
      - 10.98 mW
+     - 13.31 mW
    * - setup, worst corner
      - met
      - +0.206 ns
      - +0.058 ns
      - +0.117 ns
+     - +0.321 ns
    * - hold, worst corner
      - met
      - +0.059 ns
      - +0.053 ns
      - +0.038 ns
+     - +0.040 ns
    * - port-register skew
      - 0.5 ns
      - 0.289 ns
      - 0.256 ns
      - 0.323 ns
+     - 0.396 ns
    * - clock-pin slew, typical
      - 150 ps
      - 77.5 ps
      - 127.2 ps
      - 135.6 ps
+     - 130.8 ps
    * - clock skew, slow corner (own check)
      - 0.50 ns
      - 0.639 ns
      - 1.056 ns
      - 0.740 ns
+     - 0.590 ns
    * - clock insertion, slow corner (own check)
      - 3.0 ns
      - 2.934 ns
      - 3.885 ns
      - 3.026 ns
+     - 2.653 ns
    * - ECO and fix cells after routing
      -
      - not recorded
      - 1,746 and 38
      - 983 and 102
+     - 574, 154 and 4 (hold mend)
    * - spare share at insertion
      - 3%
      - 3.09%
      - 3.17%
+     - 2.97%
      - 2.97%
    * - spare coverage
      - 60 um
      - 56.9 um
      - 56.9 um
      - 57.0 um
+     - 57.0 um
    * - A1 saturation gates
      - under 30
      - 18
      - 23
      - 18
+     - 18, and 1 delay cell for hold
    * - A1 sign-off
      - ``SIGNOFF PASS``
      - all but ``rtl``
+     - pass
      - pass
      - pass
    * - ``make signoff`` wall time and exit status
@@ -113,6 +135,7 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
      - 3 h 17 min, 2
      - 3 h 46 min, 2
      - 3 h 48 min, 2
+     - 3 h 38 min, 2
 
 Every release run exits with status 2 because the project's own clock tree check misses its
 budgets on both revisions, a listed item in each release. In release 1.0 the A1 ``rtl`` item

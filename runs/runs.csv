@@ -37,3 +37,4 @@ r32,8209ad9,3,clock tree (trials),43251,2258.9 x 1413.7,-0.408,-17.5,0.026,not r
 r33,8209ad9,3,clock tree (crashed),43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,"commit 9569c6b (sign-off modes, release 1.2 tree, kit estimate): remove_buffers crashed OpenROAD in GlobalRouter::removeNet after the tree stage's setup repair (13 strings)"
 r34,8209ad9,3,global route (crashed),43251,2258.9 x 1413.7,-0.199,-0.49,0.031,not run,not run,not kept,"commit 0f54171, the first with the new estimate and tree: the tree stage reads 2.220 to 2.525 ns; remove_buffers crashed OpenROAD at the start of the global-route stage (15 strings), so strings now go before a session's first route"
 r35,8209ad9,3,final,43251,2258.9 x 1413.7,0.321,0,0.040,0 (FastRoute),deck clean; router 0,966611,"first full run of the release 1.3 flow: clean make signoff of 8bb8721 stopped in the fix stage on one hold miss (-0.017 ns), resumed from it at cf05960 with the hold mend stage; A0 SIGNOFF PASS (29 passed) with --record, 55.14 mW against the 54.74 mW bound of release 1.3; global route -0.237 ns, loss to detailed routes 0.184 ns; ECO, fix and mend 574, 154 and 4 cells; clock tree 0.590 ns skew, 2.653 ns insertion at the slow corner; A1 fails hold by 0.004 ns on a scan link into a spare flop"
+r36,8209ad9,3,final,43251,2258.9 x 1413.7,0.321,0,0.040,0 (FastRoute),deck clean; router 0,966611,"release 1.3: one make signoff from a clean checkout of e969c2c, moved to dd54a04 (A1's rows of runs/signoff.csv) during its ECO stage (3 h 38 min; exit 2 from the clock tree check alone); every A0 stage database and both final layouts equal run r35's and r35's two-pass A1 byte for byte; A0 SIGNOFF PASS (30 passed) and A1 SIGNOFF PASS (31 passed), record 19 of 19 each, --release pass on both; 55.14 mW against the 54.74 mW bound; global route -0.237 ns; ECO, fix and mend 574, 154 and 4 cells; A1's ECO moved one scan link behind a free A1 delay cell"

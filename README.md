@@ -6,89 +6,102 @@ on three CORDIC Jacobi engines, feeds back a codebook index for the precoder and
 data tone with W = S^-1 U^H and two LLR scales. It is closed flat in IHP SG13G2 at 137.5 MHz
 with 14 single-port SRAMs, as revision A0, with spare cells for a metal-only revision A1.
 
-![routed layout of release 1.2, runs r27 and r30](runs/r27_routed.png)
+![routed layout of release 1.3, runs r35 and r36](runs/r35_routed.png)
 
-The picture shows release 1.2's routed block in the kit's layer colours, made by
-`flow/gds_picture.py` from the GDS of run r30, which equals run r27's. Row D, north-west, has a
-route gap between T2 and T3, and row E holds CB and FB in the north-east. The small square in
-the engine band is the process monitor's keep-out, and the red bands along the SRAM pin edges
-are the SRAM output registers, placed beside their pins.
+The picture shows release 1.3's routed block in the kit's layer colours, made by
+`flow/gds_picture.py` from the GDS of run r35, which equals release run r36's byte for byte.
+Row D, north-west, has a route gap between T2 and T3, and row E holds CB and FB in the
+north-east. The small square in the engine band is the process monitor's keep-out, and the red
+bands along the SRAM pin edges are the SRAM output registers, placed beside their pins.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit ced10b9. Run r30 is `make signoff` run once from a clean checkout of that
-commit, with `build/` linked to an empty folder and OpenROAD at 8 threads. It built every stage
-of A0 to GDS and A1 by its metal-only ECO, ran the sign-off command on both and every own check,
-and exited with status 2 after 3 h 48 min, from the clock tree budget check alone. The record is
-`runs/r30_release.rst`, and releases 1.0 and 1.1 are in `doc/history.rst`.
+Release 1.3 is commit dd54a04: the flow of commit e969c2c and A1's figures in
+`runs/signoff.csv`. Run r36 is `make signoff` run once from a clean checkout of e969c2c, moved
+to dd54a04 during its ECO stage, before any sign-off (that commit changes only A1's rows, which
+no stage reads), with `build/` linked to an empty folder and OpenROAD at 8 threads. Its layouts
+equal candidate run r35's byte for byte (GDS time stamps aside). It built every stage of A0 to GDS
+and A1 by its metal-only ECO, ran the sign-off command on both and every own check, and exited
+with status 2 after 3 h 38 min, from the clock tree check alone. The record is `runs/r36_release.rst`; releases 1.0 to 1.2 are
+in `doc/history.rst`, and each is rebuilt by `make signoff` from its commit (be5164d, e044778,
+ced10b9).
 
-| target | specification | A0, run r30 | A1, run r30 | source |
+| target | specification | A0, run r36 | A1, run r36 | source |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 30 passed; `--release` pass, record 19 of 19 | pass, 31 passed, RTL proof 7 of 7; `--release` pass, record 19 of 19 | sign-off |
-| setup, 137.5 MHz, worst corner and mode | met | +0.117 ns (slow) | +0.128 ns | sign-off |
-| hold, worst corner and mode | met | +0.038 ns (fast); +0.053 ns in scan shift | +0.038 ns | sign-off |
-| workload power | 59.53 mW | 52.74 mW, of which clock buffers 10.98 mW | 52.75 mW | sign-off, `make power-split` |
-| port-register skew, clock-pin slew at typical | 0.5 ns, 150 ps | 0.323 ns, 135.6 ps | as A0 | sign-off |
-| clock skew over all pins, slow / fast (own budget) | 0.50 ns | 0.740 ns (a miss) / 0.428 ns | 0.739 / 0.429 ns | `make check-clock-tree` |
-| clock insertion, slow / fast (own budget) | 3.0 ns | 3.026 ns (a miss) / 1.351 ns | as A0 within 1 ps | `make check-clock-tree` |
-| skew inside one unit, slow (own budget) | 0.30 ns | up to 0.715 ns (a miss) | as A0 | `make check-clock-tree` |
-| port registers from the mean clock arrival | 0.30 ns | 0.193 ns | as A0 | `make check-clock-tree` |
+| sign-off | `SIGNOFF PASS` | pass, 30 passed, record 19 of 19; `--release` pass | pass, 31 passed, RTL proof 7 of 7, record 19 of 19; `--release` pass | sign-off |
+| setup, 137.5 MHz, worst corner and mode | +0.117 ns or better | +0.321 ns (slow) | +0.321 ns | sign-off |
+| hold, every corner and mode | +0.038 ns or better | +0.040 ns (fast), +0.102 ns (typical), +0.068 ns in scan shift | +0.040, +0.101, +0.067 ns | sign-off |
+| workload power | 54.74 mW (locked goal 59.53 mW) | 55.14 mW (a miss), of which clock buffers 13.31 mW | 55.14 mW | sign-off, `make power-split` |
+| port-register skew, clock-pin slew at typical | 0.5 ns, 150 ps | 0.396 ns, 130.8 ps | 0.397 ns, 131.5 ps | sign-off |
+| start of detailed routing: setup / hold, functional mode | within 0.1 ns of met / met at slow, typical, fast | -0.237 ns (a miss) / +0.150, +0.092, +0.032 ns | | `make modes` |
+| setup loss of the worst 100 paths, global to detailed routes | 0.20 ns | 0.184 ns (run r35's routes, which r36 repeats) | | `scripts/estimate_trial.tcl` |
+| ECO, fix and hold mend cells | 300 | 574, 154 and 4 (a miss) | A1's ECO: one free A1 delay cell taken for hold, no cell added | stage reports |
+| clock skew over all pins, slow / typical / fast | 0.50 ns | 0.590 (a miss) / 0.411 / 0.321 ns | 0.590 (a miss) / 0.411 / 0.321 ns | `make check-clock-tree` |
+| clock insertion, slow / typical / fast | 3.0 ns | 2.653 / 1.758 / 1.243 ns | 2.650 / 1.756 / 1.241 ns | `make check-clock-tree` |
+| skew inside one unit, slow / typical / fast | 0.30 ns | 0.484 (combiner, a miss) / 0.362 (a miss) / 0.295 ns | 0.484 (a miss) / 0.361 (a miss) / 0.295 ns | `make check-clock-tree` |
+| port registers from the mean arrival, slow / typical / fast | 0.30 ns | 0.352 (fft and dmp, a miss) / 0.274 / 0.224 ns | 0.353 (a miss) / 0.274 / 0.224 ns | `make check-clock-tree` |
+| spread growth, tree stage to final layout, slow | 0.10 ns | 0.285 ns (a miss) | | tree stage, `make check-clock-tree` |
 | slew, capacitance, fanout, antennas | none over | none | none | sign-off |
 | DRC, LVS | clean | clean (the SRAMs are the kit's black boxes) | clean | sign-off |
-| static IR drop | 3% per rail | 0.104% at the assumed TopMetal2 feed points | | sign-off |
+| static IR drop | 3% per rail | 0.105% at the assumed TopMetal2 feed points | 0.105% | sign-off |
 | outline | 1.6:1, 53% starting utilization | 2299.2 x 1436.4 um, within the locked goal | A0's | sign-off goals |
-| spare share at insertion / final, coverage | 3%, 60 um | 2.97% / 2.79%, 57.0 um | 57.0 um with used cells left out | `make check-floorplan`, `make check-floorplan-final` |
-| A1 changes from spares | under 30 gates and 1 flop each | | 18 gates; 1 gate and 1 flop; no cell added, removed, moved or resized | `make a1-eco` |
+| spare share at insertion, coverage | 3%, 60 um | 2.97%, 57.0 um | 57.0 um, no group used | `make check-floorplan`, `make check-floorplan-final` |
+| A1 changes from spares | under 30 gates and 1 flop each | | 18 gates; 1 gate and 1 flop; 1 delay cell for hold; no cell added, removed, moved or resized | `make a1-eco` |
 | A1 differs only in metal and vias, A0's connections kept | yes | | pass, and the bad copies fail | `make compare-layout`, `make compare-netlist` |
-| scan chains, four-state reset, SRAM output registers | every chain shifts, no X, within 100 um | 8 chains (1,276 cycles), pass, 30.9 to 38.4 um | 8 chains, pass | own checks |
+| scan chains, four-state reset, SRAM output registers | every chain shifts, no X, within 100 um | 8 chains (1,275 cycles), pass; pass; 30.1 to 38.1 um | 8 chains, pass; pass | own checks |
 | throughput and latency | 200, 12,800, 4,104, 8 cycles | 115, 9,550, 4,102, 8 | as A0 | bench `test=workload` |
-| size | about 31,000 cells | 43,251 logic cells at 3 engines, without buffers and ties | | sign-off size |
+| size | about 31,000 cells | 43,251 logic cells at 3 engines, without buffers and ties | 43,459 | sign-off size |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.9% lines, 98.0% branches; 28 of 30, 19 of 20, survivors proved | | sign-off, `make prove-*` |
+
+## Release 1.2 against release 1.3
+
+| figure | release 1.2, run r30 (commit ced10b9) | release 1.3, run r36 |
+|---|---|---|
+| setup WNS / TNS at the start of detailed routing, slow | -0.589 / -2.70 ns, with `scan_en` live at 137.5 MHz | -0.237 / -0.44 ns, functional mode |
+| hold there, slow / typical / fast | +0.054 / not timed / -0.027 ns | +0.150 / +0.092 / +0.032 ns |
+| setup after detailed routing, slow | -1.547 / -66.56 ns | -0.690 / -3.09 ns |
+| mean setup loss of the worst 100 paths, global to detailed routes | about 1.1 ns (run record r26) | 0.184 ns, worst 0.805 ns |
+| ECO and fix cells | 983 and 102 | 574, 154, and 4 in the hold mend stage |
+| clock skew over all pins, slow / typical / fast | 0.740 / not checked / 0.428 ns | 0.590 / 0.411 / 0.321 ns |
+| clock insertion, slow / typical / fast | 3.026 / not checked / 1.351 ns | 2.653 / 1.758 / 1.243 ns |
+| skew inside one unit, slow | up to 0.715 ns (the spare flops as one unit) | up to 0.484 ns (combiner), spare flops in the unit of their nearest register |
+| port registers from the mean, slow | 0.148 ns | 0.352 ns |
+| setup / hold at sign-off, worst corner and mode | +0.117 / +0.038 ns | +0.321 / +0.040 ns |
+| workload power | 52.74 mW | 55.14 mW |
+| of which clock buffers / clock gates / registers / logic / SRAMs | 10.98 / 0.10 / 24.09 / 9.03 / 8.53 mW | 13.31 / 0.10 / 24.17 / 9.03 / 8.53 mW |
+| `make signoff` wall time, exit status | 3 h 48 min, 2 | 3 h 38 min, 2 |
 
 ## Status
 
-Release 1.2 is **released**, and both revisions are **signed off**. Its `make signoff` exits 2
-on the project's own clock tree check, which misses its skew and insertion budgets at the slow
-corner (below).
+Release 1.3 is **released**, and both revisions are **signed off**: `SIGNOFF PASS` in release
+run r36 and with `--release`. Its `make signoff` exits 2 on the project's own clock tree
+check, a listed miss (below).
 
-Release 1.3 is in progress on main: the flow times what sign-off times. Its repairs run in
-sign-off's functional mode, with `scan_en` and `test_mode` held low, and `make modes` times
-every stage's database in the functional, scan shift and scan capture constraint sets at the
-slow, typical and fast corners (specification section Timing modes). The parasitics estimate is
-fitted to run r30's extraction (`runs/r31_estimate_fit.rst`), the `clk_core` tree has repeaters
-every 800 um with its hold repaired on written-out parasitics (`runs/r32_tree_trials.rst`), and a
-hold mend stage after the fix stage repairs what the fix's own routing leaves. Candidate run r35
-(`runs/r35_candidate.rst`, commit cf05960) reads, against release 1.2's run r30:
+Closed in release 1.3: every repair of the flow runs in sign-off's functional mode, and `make
+modes` gives every stage's figures in the functional, scan shift and scan capture sets at the
+slow, typical and fast corners, with no shift or capture hold miss that functional mode does
+not share; the parasitics estimate is fitted to the extraction (run record r31), and detailed
+routing loses 0.184 ns on the worst 100 paths against the 0.20 ns bound; sign-off's setup
+(+0.321 ns) and hold (+0.040 ns) meet release 1.3's bounds of +0.117 and +0.038 ns at every
+corner and mode; the clock tree check judges each spare flop
+in the unit of its nearest register, at three corners, with one mean arrival shared with the
+hand-off notes; A1 keeps its hold through the ECO's second pass, with no cell added.
 
-| figure | target of release 1.3 | release 1.2, run r30 | candidate run r35 |
-|---|---|---|---|
-| functional setup / hold at the start of detailed routing, slow | within 0.1 ns of met, met | -0.589 / +0.054 ns (scan_en live) | -0.237 / +0.150 ns (a miss) |
-| functional hold there, typical / fast | met | not timed / -0.027 ns | +0.092 / +0.032 ns |
-| mean setup loss of the worst 100 paths, global to detailed routes | 0.20 ns | about 1.1 ns (run record r26) | 0.184 ns |
-| ECO, fix and hold mend cells | 300 | 983 and 102 | 574, 154 and 4 (a miss) |
-| clock skew over all pins, slow / typical / fast | 0.50 ns | 0.740 / not checked / 0.428 ns | 0.590 (a miss) / 0.411 / 0.321 ns |
-| clock insertion, slow | 3.0 ns | 3.026 ns | 2.653 ns |
-| skew inside one unit, slow / typical | 0.30 ns | up to 0.715 ns (spare flops in one unit) | up to 0.484 / 0.362 ns (a miss) |
-| port registers from the mean, slow | 0.30 ns | 0.148 ns | 0.352 ns (a miss) |
-| spread growth, tree stage to final, slow | 0.10 ns | not measured | 0.285 ns (a miss) |
-| A0 sign-off | `SIGNOFF PASS` | pass, 30 passed | pass, 29 passed, figures recorded with `--record` |
-| setup / hold, worst corner and mode | +0.117 / +0.038 ns or better | +0.117 / +0.038 ns | +0.321 / +0.040 ns |
-| workload power | 54.74 mW | 52.74 mW (clock buffers 10.98) | 55.14 mW (clock buffers 13.31, a miss) |
-| A1 sign-off | `SIGNOFF PASS` | pass, 31 passed | fails hold by 0.004 ns on one scan link into a spare flop (a miss) |
-
-Run r35 is a candidate, not a release run: it stopped in the fix stage on a hold miss and was
-resumed from there with the hold mend stage. The release 1.3 run, one `make signoff` from a
-clean checkout, is still to come.
+Open: the workload power, the start of detailed routing, the ECO and fix cell count and the
+clock tree budgets miss release 1.3's targets, as listed below with their figures and causes.
+The clock tree row closes the tree's last attempt: it stays with this tree's figures.
 
 ## Open items
 
-The row of `signoff/pending`, measured on release run r30 (commit ced10b9), and the release 1.2
-targets that the project's own figures miss.
+The row of `signoff/pending` and the release 1.3 targets that the release run misses, measured
+on release run r36.
 
 | item | figure | cause |
 |---|---|---|
-| clock tree budgets (own check) | skew 0.740 ns against 0.50 and insertion 3.026 ns against 3.0 at the slow corner, unit skews up to 0.715 ns against 0.30; at the fast corner skew 0.428 ns and insertion 1.351 ns pass; port registers within 0.193 ns of the mean pass | the tree was balanced on the kit's parasitics estimate, which gives Metal5 less than half its extracted capacitance, so the long branches to the east end of the combiner band arrive up to 0.33 ns later once extracted (run records r26 and r27); the spare flops form one unit that spans the die (0.715 ns of the 0.740) |
-| flow's timing at the start of detailed routing | setup -0.589 ns and hold -0.027 ns after the repair on global routes, against within 0.1 ns of met and met; detailed routing then reads -1.547 ns, and the ECO and fix stages close it (983 and 102 cells) | the kit's estimate gives Metal5 less than half its extracted capacitance, so detailed routing loses about 1 ns against the global routes (run record r26) |
+| clock tree budgets (own check, `signoff/pending`) | slow corner: skew 0.590 ns against 0.50, units up to 0.484 ns against 0.30 (combiner; tracker 0.309, engine array 0.326, engines 1 and 2 0.323 and 0.324), fft and dmp port registers 0.352 ns from the mean against 0.30, and the spread grew 0.285 ns from the tree stage against 0.10; typical corner: the combiner at 0.362 ns; insertion passes at every corner and the fast corner passes | the tree stage balanced 2.220 to 2.525 ns on global routes (0.305 ns), and the final layout reads 2.063 to 2.653 ns: the fix stage upsized 840 leaf buffers whose sinks read over 0.22 ns of slew on the routed wires, since the leaves are sized on the placement estimate; the two effects were not separated |
+| workload power | 55.14 mW against 54.74 mW (locked goal 59.53 mW passes) | clock buffers 13.31 mW against release 1.2's 10.98: 171 `sg13g2_buf_16` on the repeaters and upper branches (4.93 mW, against 4.49 mW for release 1.2's 244 `buf_8` and 15 `buf_16`) and 1,641 `buf_2` leaves (6.56 mW, against 5.42 mW for 1,186); the fix stage upsized 840 leaf buffers one size to keep the clock-pin slew under sign-off's 150 ps at typical |
+| start of detailed routing | setup -0.237 ns against within 0.1 ns of met (hold met at every corner) | the repair on global routes stops on paths inside engine 1 whose capture clock arrives 0.26 to 0.28 ns before their launch clock; a trial with the antenna diodes before the repair read -0.243 ns (run record r36) |
+| ECO and fix cells | 574 + 154 + 4 against 300 | the ECO's first round repairs the -0.690 ns that detailed routing leaves, and its route of every net then reads -2.378 ns, which the second round repairs |
 
 ## Layout of the repository
 
@@ -120,7 +133,7 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 | `bash .ci/run` | the test command: bench, coverage, mutants, test cases, the three proofs, the flow through placement, the early sign-off, the floorplan check, the four-state reset run and the scan shift, each with its self-test |
 | `make place` | synthesis to legal placement in `build/sanya_bfrx` |
 | `make final` | every stage of A0 to the final database and GDS |
-| `make a1-eco` | revision A1 by its metal-only ECO on A0's final database, in `build/sanya_bfrx_a1` |
+| `make a1-eco` | revision A1 by its metal-only ECO on A0's final database, in `build/sanya_bfrx_a1`: the changes, then loads of changed nets under the hold margin moved behind free A1 delay cells |
 | `make check-floorplan` | floorplan, pin, keep-out, spare and scan targets on the placement, and the bad copies that must fail |
 | `make check-floorplan-final` | the same on the final database |
 | `make check-dout` | every SRAM output register within about 100 um of its pin, on the final database |
@@ -131,10 +144,10 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 | `make prove-theta-index`, `make prove-norm-window`, `make prove-w-write-valid-reset` | the bench's surviving mutants change no output that the engine array takes, and the proofs fail on broken copies |
 | `make power-split` | the last sign-off's workload power by kind and unit; `make power-split-selftest` shows it failing on an unknown cell |
 | `scripts/load_rates.sh` | load rates of the register groups on the workload run, for the clock gating plan |
-| `make signoff` | both revisions from a clean checkout, the sign-off command on each and the project's own checks |
+| `make signoff` | both revisions from a clean checkout, the sign-off command on each (A1's branch beside A0's sign-off; `SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 | `make handoff-notes RUN=... COMMIT=...` | the integration notes' clock arrivals, cell counts, chain lengths and port slacks from a hand-off, naming the run; `make handoff-notes-selftest` shows it failing on broken copies |
-| `make modes` | every stage's database from placement to the fix stage timed in the functional, scan shift and scan capture constraint sets at the slow, typical and fast corners |
+| `make modes` | every stage's database from placement to the hold mend stage timed in the functional, scan shift and scan capture constraint sets at the slow, typical and fast corners |
 | `python3 scripts/stage_table.py build/sanya_bfrx` | setup, hold and cell counts of every stage, as a table for a run record; with `--modes`, each stage's figures in every mode from `make modes` |
 
 `build/` is the only output folder. A stage reruns when the content of its scripts, settings
