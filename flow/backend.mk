@@ -203,6 +203,7 @@ signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done
 	$(MAKE) --no-print-directory check-dout-selftest || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
+	$(MAKE) --no-print-directory check-extraction || status=1; \
 	wait $$a1 || status=1; \
 	cat $(A1_BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory power-split POWER_RUN=build/signoff/$(DESIGN)_a1 POWER_NETLIST=$(A1_BUILD)/final/final.v \

@@ -23,14 +23,47 @@ proc extract_routed_parasitics {} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  set sample [extraction_sample]
   foreach item $::env(EXTRACT_C_FACTORS) {
     lassign [split $item :] corner factor
     if {$corner ni $::flow_corners} continue
-    # each call scales the extracted values, not those of the call before
     adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    check_extraction_scale $sample $factor $corner
     write_spef $::stage_dir/extracted_$corner.spef
     read_spef -corner $corner $::stage_dir/extracted_$corner.spef
   }
+
+  # OpenRCX scales by the ratio to the factor set last in the session, and a new extraction
+  # does not reset it. Without this, a second extraction came out 1/0.88 too high at every
+  # corner (run record r37).
+  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+  check_extraction_scale $sample 1.0 nominal
+}
+
+# Extracted capacitance of a few hundred nets, as the extraction left it
+proc extraction_sample {} {
+  set sample {}
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[incr count] % 200} continue
+    set capacitance [$net getTotalCapacitance]
+    if {$capacitance > 0} { lappend sample [list $net $capacitance] }
+  }
+  if {[llength $sample] < 100} { error "extraction left only [llength $sample] sampled nets with capacitance" }
+  return $sample
+}
+
+# Stops unless every sampled net holds its extracted capacitance times the factor.
+proc check_extraction_scale {sample factor corner} {
+  set wrong 0
+  foreach item $sample {
+    lassign $item net extracted
+    set ratio [expr {[$net getTotalCapacitance] / $extracted}]
+    if {abs($ratio - $factor) > 1e-4 * $factor} {
+      if {[incr wrong] <= 5} { puts [format "net %s: ground capacitance %.4f of the extracted value, not %.4f" [$net getName] $ratio $factor] }
+    }
+  }
+  if {$wrong} { error "extraction at corner $corner: $wrong of [llength $sample] sampled nets scaled wrongly" }
 }
 
 # Slack at both corners, skew, fanout and slew misses, and the worst paths, with the

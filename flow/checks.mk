@@ -33,3 +33,9 @@ prove-norm-window:
 # mutant 112 of the sign-off draw changes no engine array output, and the proof fails on broken copies
 prove-w-write-valid-reset:
 	scripts/prove_w_write_valid_reset.sh proof selftest --out $(BUILD)/ownchecks/w_write_valid_reset
+
+# two extractions in one session write the same SPEF files, and release 1.3's procedure stops
+.PHONY: check-extraction
+check-extraction: $(BUILD)/detail_route/done
+	scripts/check_extraction.sh $(BUILD)/detail_route/detail_route.odb $(BUILD)/ownchecks/extraction
+	scripts/check_extraction.sh $(BUILD)/detail_route/detail_route.odb $(BUILD)/ownchecks/extraction_selftest selftest

@@ -1,0 +1,17 @@
+# Two extractions in one session must write the same SPEF files: CHECK_ODB, STAGE_DIR
+
+set ::clock_tree_built 1
+source flow/common.tcl
+source $::env(CHECK_BACKEND)
+set flow_corners {slow typ fast}
+read_timing_views
+read_db $::env(CHECK_ODB)
+read_constraints
+
+foreach call {1 2} {
+  extract_routed_parasitics
+  foreach corner $flow_corners {
+    file rename -force $stage_dir/extracted_$corner.spef $stage_dir/call${call}_$corner.spef
+    puts [format "call %d %s: setup %s ns, hold %s ns" $call $corner [corner_slack $corner max] [corner_slack $corner min]]
+  }
+}
