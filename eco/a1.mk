@@ -56,7 +56,7 @@ a1-synth: $(A1_BUILD)/synth/done
 
 # The ECO starts from A0's final database, which it only reads.
 $(A1_BUILD)/final/inputs.sha: FORCE
-	$(call A1_HASH,$@,$(A1_ECO_FILES) $(A1_START),A1_CHANGES=$(A1_CHANGES) A1_HOLD_DELAYS=$(A1_HOLD_DELAYS) A1_ANTENNA_ROUNDS=$(A1_ANTENNA_ROUNDS) A1_HOLD_MARGIN=$(A1_HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN))
+	$(call A1_HASH,$@,$(A1_ECO_FILES) $(A1_START),A1_CHANGES=$(A1_CHANGES) A1_HOLD_DELAYS=$(A1_HOLD_DELAYS) A1_ANTENNA_ROUNDS=$(A1_ANTENNA_ROUNDS) A1_HOLD_MARGIN=$(A1_HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) SIGNOFF_VIEWS=$(SIGNOFF_VIEWS))
 
 $(A1_BUILD)/final/done: $(A1_BUILD)/final/inputs.sha
 	@echo "== a1-eco"

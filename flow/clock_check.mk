@@ -96,3 +96,14 @@ check-clock-tree-selftest: $(BUILD)/final/done
 	  fi; };) \
 	test -n "$$shown" || { echo "no corner has a passing unit with a spare flop, so no copy can show one"; exit 1; }
 	@echo "the copy with delay cells on one spare flop fails its nearest unit as it must"
+
+# clk_core's spread at the slow corner after each stage that follows detailed routing, extracted
+# as sign-off extracts, against the tree stage's own figure on global routes
+CLOCK_SPREAD_STAGES := detail_route eco fix mend final
+.PHONY: clock-spread
+clock-spread: $(BUILD)/final/done
+	@grep "^clk_core arrivals" $(BUILD)/cts/cts.log | sed 's/^/cts: /'
+	@$(foreach s,$(CLOCK_SPREAD_STAGES),rm -f $(BUILD)/$(s)/clock_tree_slow.rpt; \
+	  $(call clock_check,slow,$(BUILD)/$(s)/$(s).odb,$(BUILD)/$(s)/clock_tree,extracted); \
+	  awk '$$2 == "skew" && $$3 == "clk_core" && $$4 == "all" { print "$(s): " $$0; found = 1 } \
+	    END { exit !found }' $(BUILD)/$(s)/clock_tree_slow.rpt || { tail -5 $(BUILD)/$(s)/clock_tree_slow.log; exit 1; };)

@@ -17,12 +17,17 @@ proc read_kit {} {
 
 # The ECO and fix stages also time the typical corner, which sign-off judges too.
 set flow_corners {slow fast}
+set timing_views {slow SLOW_LIBS typ TYPICAL_LIBS fast FAST_LIBS}
 proc read_timing_views {} {
   define_corners {*}$::flow_corners
   foreach corner $::flow_corners {
-    set libraries [dict get {slow SLOW_LIBS typ TYPICAL_LIBS fast FAST_LIBS} $corner]
-    foreach lib $::env($libraries) { read_liberty -corner $corner $lib }
+    foreach lib $::env([dict get $::timing_views $corner]) { read_liberty -corner $corner $lib }
   }
+}
+
+# sign-off's standard-cell views, from the clock tree on
+proc use_signoff_views {} {
+  set ::timing_views {slow SIGNOFF_SLOW_LIBS typ SIGNOFF_TYPICAL_LIBS fast SIGNOFF_FAST_LIBS}
 }
 
 # Parasitics estimate fitted to a routed run's extraction, for every corner of the session. The

@@ -17,6 +17,16 @@ FAST_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 TYPICAL_LIBS  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+
+# From the clock tree on, the flow times with the standard-cell views that sign-off reads, the
+# platform's revision of them. The kit's newer views give each input pin a range of capacitance,
+# and its upper end read release 1.3's worst path 0.30 ns slower than sign-off (run record r37).
+# Synthesis and placement keep the kit's views.
+PLATFORM_LIB  := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lib
+SIGNOFF_SLOW_LIBS    := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIBS))
+SIGNOFF_FAST_LIBS    := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(FAST_LIBS))
+SIGNOFF_TYPICAL_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(filter-out %/sg13g2_stdcell_typ_1p20V_25C.lib,$(TYPICAL_LIBS))
+SIGNOFF_VIEWS = $(SIGNOFF_SLOW_LIBS) $(SIGNOFF_TYPICAL_LIBS) $(SIGNOFF_FAST_LIBS)
 SDC_FILE      := flow/constraints/func.sdc
 FLOW_SDC      := $(SDC_FILE) flow/constraints/func_scan_off.sdc
 DONT_USE      := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2

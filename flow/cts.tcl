@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/clock_tree.tcl
 source flow/clock_plan.tcl
+use_signoff_views
 read_timing_views
 read_db $build_dir/place/placed.odb
 read_constraints
@@ -42,6 +43,12 @@ set ::clock_parasitics -global_routing
 estimate_parasitics -global_routing
 report_clock_spread clk_core
 report_clock_spread clk_mac
+
+# The leaves take their final size here, so that the balance below includes it. The extraction
+# reads leaf slews up to 12% over this estimate (90th percentile, run record r37), so the target
+# sits that far under the fix stage's limit.
+size_clock_leaves $::env(CTS_ROUTED_LEAF_SLEW) $::env(CTS_LEAF_BUFFERS)
+report_clock_spread clk_core
 
 # Late branches lose their depth stages, early branches take buffer stages where the whole
 # branch is early, and late leaves a larger buffer.

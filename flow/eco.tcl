@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
 set flow_corners {slow typ fast}
+use_signoff_views
 load_stage detail_route
 hold_spares
 apply_route_settings
@@ -25,7 +26,7 @@ for {set round 1} {$round <= $::env(ECO_TIMING_ROUNDS)} {incr round} {
   # The margins leave room for the next reroute, which lengthens some wires.
   repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
   set held [buffer_long_drivers wire${round}_ $::env(ECO_STAGE_DELAY)]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_PASSES)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   foreach inst $held { $inst setDoNotTouch 0 }
   legalize_new_cells $old_cells

@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
+use_signoff_views
 read_timing_views
 read_db $::env(A1_START)
 read_constraints

@@ -4,14 +4,14 @@
 # under A1_HOLD_MARGIN at any corner moves behind the nearest free A1 delay cell
 # (spare_a1_dlygate4sd3_<n>), whose input joins the changed net. This pass reads the database
 # that the first pass wrote before it extracted, since an extraction drops the router's patches
-# from the wires it keeps (flow/fix.tcl), and a second extraction in one session scales the
-# first one's values again. It routes the nets that it changes, runs the antenna rounds, checks
+# from the wires it keeps (flow/fix.tcl). It routes the nets that it changes, runs the antenna rounds, checks
 # that no cell changed against the first pass's database (which the first pass checked against
 # A0's), writes the database again, extracts, and stops if a load of a changed net stays under
 # the margin.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
+use_signoff_views
 read_timing_views
 read_db $stage_dir/final.odb
 read_constraints

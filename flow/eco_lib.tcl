@@ -163,9 +163,9 @@ proc worst_pin_slack {pin side} {
   return [get_property [lindex $paths 0] slack]
 }
 
-proc hold_miss_pins {} {
+proc hold_miss_pins {margin} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
     lappend pins [get_full_name $pin]
@@ -174,17 +174,17 @@ proc hold_miss_pins {} {
 }
 
 # A mend changes the slew on nets that other paths share, so a few passes are made.
-proc mend_hold_misses {cells {passes 3}} {
+proc mend_hold_misses {cells margin {passes 3}} {
   set mended 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set pins [hold_miss_pins]
+    set pins [hold_miss_pins $margin]
     if {![llength $pins]} break
-    incr mended [mend_hold_pins $pins $cells]
+    incr mended [mend_hold_pins $pins $cells $margin]
   }
   puts "delay cells added before hold misses: $mended"
 }
 
-proc mend_hold_pins {pins cells} {
+proc mend_hold_pins {pins cells margin} {
   set mended 0
   foreach name $pins {
     set pin [get_pins $name]
@@ -209,7 +209,7 @@ proc mend_hold_pins {pins cells} {
         break
       }
       set kept $cell
-      if {[worst_pin_slack $pin min] >= 0} break
+      if {[worst_pin_slack $pin min] >= $margin} break
     }
     puts [format "hold mend %s: %s, hold %.3f ns, setup %.3f ns" $name $kept [worst_pin_slack $pin min] \
       [worst_pin_slack $pin max]]
@@ -218,13 +218,13 @@ proc mend_hold_pins {pins cells} {
   return $mended
 }
 
-# A hold miss left at any corner on the stage's own extraction stops the flow, with its path.
-proc stop_on_hold_misses {file} {
+# Hold under the target left at any corner on the stage's own extraction stops the flow, with its path.
+proc stop_on_hold_misses {file target} {
   set misses 0
   set report [open $file w]
   foreach corner $::flow_corners {
     set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
-                 -slack_max 0]
+                 -slack_max $target]
     incr misses [llength $paths]
     foreach path $paths {
       puts $report [format "%s %s %.3f" $corner [get_full_name [get_property $path endpoint]] [get_property $path slack]]
@@ -232,8 +232,8 @@ proc stop_on_hold_misses {file} {
   }
   close $report
   foreach corner $::flow_corners {
-    report_checks -path_delay min -corner $corner -slack_max 0 -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -path_delay min -corner $corner -slack_max $target -group_path_count 20 -endpoint_path_count 1 \
       -digits 3 >> $file
   }
-  if {$misses} { error "$misses hold misses remain after the fix stage (paths in $file)" }
+  if {$misses} { error "$misses endpoints stay under $target ns of hold after the fix stage (paths in $file)" }
 }

@@ -15,6 +15,7 @@ source flow/eco_lib.tcl
 source flow/clock_tree.tcl
 source flow/clock_fix.tcl
 set flow_corners {slow typ fast}
+use_signoff_views
 load_stage eco
 hold_spares
 apply_route_settings
@@ -34,9 +35,9 @@ speed_up_late_port_registers clk_core $::env(FIX_PORT_INTERFACES) $::env(FIX_POR
 # repair sizes the buffers it adds on nets that carry no parasitics yet, and in run r16 a buf_1
 # that it added to drive two SRAM inputs 600 um apart left them at 1.88 ns of slew against 0.60.
 set held [buffer_long_drivers fix_ 0]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(ECO_PASSES) -skip_buffering
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_PASSES) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-mend_hold_misses $::env(FIX_HOLD_CELLS)
+mend_hold_misses $::env(FIX_HOLD_CELLS) $::env(MEND_HOLD_MARGIN)
 foreach inst $held { $inst setDoNotTouch 0 }
 legalize_new_cells $old_cells
 route_changed_nets $before changed

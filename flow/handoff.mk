@@ -7,12 +7,12 @@ HANDOFF_MODES   := func scan_shift
 
 # The platform's extraction rules hold one nominal model. As sign-off extracts, resistance stays
 # nominal (with the cut resistances of EXTRACT_CUT_RES) and capacitance is scaled by corner:
-# 12% up at the slow corner and 12% down at the fast one.
-slow_LIBS      := $(SLOW_LIBS)
+# 12% up at the slow corner and 12% down at the fast one. The views are sign-off's.
+slow_LIBS      := $(SIGNOFF_SLOW_LIBS)
 slow_C_FACTOR  := 1.12
-typ_LIBS       := $(TYPICAL_LIBS)
+typ_LIBS       := $(SIGNOFF_TYPICAL_LIBS)
 typ_C_FACTOR   := 1.0
-fast_LIBS      := $(FAST_LIBS)
+fast_LIBS      := $(SIGNOFF_FAST_LIBS)
 fast_C_FACTOR  := 0.88
 
 # constraints of each mode as sign-off reads them

@@ -9,6 +9,7 @@ source flow/common.tcl
 source flow/backend.tcl
 source flow/eco_lib.tcl
 set flow_corners {slow typ fast}
+use_signoff_views
 load_stage fix
 hold_spares
 apply_route_settings
@@ -16,13 +17,13 @@ foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/fix/extracted_$corner.spef
 }
 
-set misses [hold_miss_pins]
+set misses [hold_miss_pins $::env(MEND_HOLD_MARGIN)]
 puts "hold misses after the fix stage: [llength $misses]"
 if {[llength $misses]} {
   set before [net_pins]
   set old_cells [cell_masters]
   global_route -start_incremental
-  mend_hold_misses $::env(FIX_HOLD_CELLS)
+  mend_hold_misses $::env(FIX_HOLD_CELLS) $::env(MEND_HOLD_MARGIN)
   legalize_new_cells $old_cells
   route_changed_nets $before changed
 
@@ -46,4 +47,4 @@ check_supplies
 save_stage mend
 extract_routed_parasitics
 report_backend_timing
-stop_on_hold_misses $stage_dir/hold_misses.rpt
+stop_on_hold_misses $stage_dir/hold_misses.rpt $::env(HOLD_TARGET)
