@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
+set flow_corners {slow typ fast}
 use_signoff_views
 load_stage global_route
 apply_route_settings

@@ -1,13 +1,12 @@
 # Last fixes on the routed database, after the ECO's timing and antenna rounds
 #
-# Each ECO timing round routes every net again, and the new wires move hold slack by up to
-# 0.2 ns on some paths (run r16: hold -0.011 ns before the second round's route, -0.155 after),
-# so the last violations are mended here by a round that routes again only the nets it changes,
-# with the port and SRAM nets, and keeps every other wire: a strong buffer at each driver over
-# an electrical limit, setup repair by sizing alone and hold repair at both corners, on the ECO's own extraction of
-# its final wires (extracted as sign-off extracts). The round does not extract again: extraction
-# drops the router's patches from the wires it keeps, and the router then finds thousands of
-# kept nets open (DRT-0206, 7,517 nets, run r16). Antenna rounds that follow need no parasitics.
+# The ECO's new wires move slack on the paths around them, so the last violations are mended
+# here, on the ECO's own extraction of its final wires, by a round that routes again only the
+# nets it changes, with the port and SRAM nets: leaves over the slew limit one size up, a strong
+# buffer at each driver over an electrical limit, setup repair by sizing alone and hold repair at
+# every corner. The round does not extract again: extraction drops the router's patches from the
+# wires it keeps, and the router then finds thousands of kept nets open (DRT-0206, 7,517 nets,
+# run r16). Antenna rounds that follow need no parasitics.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
