@@ -31,7 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 check_placement -verbose
 
-# diodes, placed legally and routed again
+# Diodes, placed legally, with only the nets that they change routed again. Release 1.3 routed
+# every net again after its diodes, and its stage ended with 141 nets over the ratio, which the
+# ECO then mended with 232 diodes after detailed routing (run record r37).
 proc count_diodes {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -40,16 +42,17 @@ proc count_diodes {} {
   return $count
 }
 set diodes [count_diodes]
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
-set diodes [expr {[count_diodes] - $diodes}]
-puts "diodes inserted: $diodes"
-if {$diodes} {
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  global_route -start_incremental
+  repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_placement
-  check_placement -verbose
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_iterations 100 \
-    -congestion_report_file $stage_dir/congestion_diodes.rpt -verbose
+  global_route -end_incremental -congestion_report_file $stage_dir/congestion_diodes.rpt
+  set violations [check_antennas -report_file $stage_dir/antenna.rpt]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
 }
-check_antennas -report_file $stage_dir/antenna.rpt
+puts "diodes inserted: [expr {[count_diodes] - $diodes}]"
+check_placement -verbose
 
 connect_supplies
 check_supplies
