@@ -34,6 +34,30 @@ speed_up_late_port_registers clk_core $::env(FIX_PORT_INTERFACES) $::env(FIX_POR
 # repair sizes the buffers it adds on nets that carry no parasitics yet, and in run r16 a buf_1
 # that it added to drive two SRAM inputs 600 um apart left them at 1.88 ns of slew against 0.60.
 set held [buffer_long_drivers fix_ 0]
+
+# An SRAM input still over its slew limit gets a buffer beside it, since its driver can sit a
+# millimetre away and already be strong (run r38: a buf_8 1.1 mm from two 256x64 data pins read
+# 0.622 ns against 0.595 at sign-off). Repair sees no wire on the new net, so the buffer is held.
+set macro_pins [dict create]
+sta::with_output_to_variable text { report_check_types -max_slew -violators }
+foreach line [split $text "\n"] {
+  if {![string match "*(VIOLATED)" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { dict set macro_pins [get_full_name $pin] $pin }
+}
+dict for {name pin} $macro_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $::env(FIX_MACRO_BUFFER) -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name fix_macro_ -net_name fix_macro_net_
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fix_macro_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "buffers beside SRAM inputs over the slew limit: [dict size $macro_pins]"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_PASSES) -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 mend_hold_misses $::env(FIX_HOLD_CELLS) $::env(MEND_HOLD_MARGIN)
