@@ -53,7 +53,7 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
      - 1.2, run r30
      - 1.3, run r36
    * - workload power
-     - 64.0 mW from 1.1, 59.53 mW in 1.2
+     - locked goal 64.0 mW from 1.1; release bounds 59.53 mW (1.2) and 54.74 mW (1.3)
      - 79.49 mW
      - 58.53 mW
      - 52.74 mW

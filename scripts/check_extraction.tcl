@@ -1,4 +1,4 @@
-# Two extractions in one session must write the same SPEF files: CHECK_ODB, STAGE_DIR
+# Extractions in one session, two unless CHECK_CALLS says otherwise: CHECK_ODB, CHECK_BACKEND, STAGE_DIR
 
 set ::clock_tree_built 1
 source flow/common.tcl
@@ -8,7 +8,8 @@ read_timing_views
 read_db $::env(CHECK_ODB)
 read_constraints
 
-foreach call {1 2} {
+set calls [expr {[info exists ::env(CHECK_CALLS)] ? $::env(CHECK_CALLS) : 2}]
+for {set call 1} {$call <= $calls} {incr call} {
   extract_routed_parasitics
   foreach corner $flow_corners {
     file rename -force $stage_dir/extracted_$corner.spef $stage_dir/call${call}_$corner.spef

@@ -52,6 +52,9 @@ def main():
     total_before = sum(before[n][0] for n in common)
     total_after = sum(after[n][0] for n in common)
     print(f"{len(common)} nets, total capacitance {total_before / 1e3:.2f} pF before, {total_after / 1e3:.2f} pF after")
+    ratios = sorted(after[n][0] / before[n][0] for n in common if before[n][0] > 0)
+    print(f"capacitance after over before, per net: min {ratios[0]:.4f} median {ratios[len(ratios) // 2]:.4f} "
+          f"max {ratios[-1]:.4f}")
     print(f"{'net':60} {'C_before_fF':>11} {'C_after_fF':>10} {'R_before':>9} {'R_after':>9}")
     chosen = list(args.nets)
     chosen += sorted(common, key=lambda n: after[n][0] - before[n][0], reverse=True)[:args.top]
