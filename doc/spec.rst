@@ -824,6 +824,62 @@ unit that spanned the die, 0.715 ns at the slow corner on run r30. Placed by nea
 eight units and are the latest pins of six of them, so the unit skews grow (engine 0 from 0.494
 to 0.677 ns at the slow corner on run r30's final layout).
 
+Closure after routing
+---------------------
+
+From the clock tree on, the flow times with the standard-cell views that sign-off reads, the
+platform's revision of the kit's Liberty. The kit's newer views give each input pin a range of
+capacitance. OpenSTA takes the upper end on late paths and the lower end on early ones, and on
+release 1.3's final layout that read the worst setup path 0.30 ns slower than sign-off and the
+worst fast-corner hold 0.034 ns lower, with the same SPEF (run record r37). Synthesis and
+placement keep the kit's views, so their repairs keep that pessimism.
+
+Every extraction is that of sign-off, done the same way however many times it runs in one
+session: one nominal extraction, and each corner's capacitance scaled from it (1.12 at the
+slow corner, 1.0 at the typical one and 0.88 at the fast one). OpenRCX applies each scale
+factor as a ratio to the one set before it, so the procedure sets it back to 1.0 and checks a
+sample of nets against the factor at every corner.
+
+After detailed routing the work goes in three stages, each on the previous stage's own
+extraction, and each routes again only the nets that it changes. An extraction inside a stage
+would drop the router's patches from the wires it keeps.
+
+1. ECO: electrical repair, a strong buffer on each long stage of a failing path, setup repair
+   to 0.15 ns and hold repair to 0.04 ns, then antenna rounds.
+2. Fix: clock leaves over 0.22 ns of slew at the slow corner one size up, port registers
+   more than 0.30 ns after the mean arrival sped up, drivers over a limit buffered, setup
+   repair by sizing to 0.15 ns, hold repair to 0.04 ns, and delay cells before any pin still
+   under 0.04 ns.
+3. Hold mend: delay cells before the pins that the fix stage's own routes left under 0.04 ns.
+   The flow stops if any endpoint stays under 0.038 ns at any corner.
+
+The setup margin is sign-off's 0.117 ns target and 0.03 ns for the stage's own new wires, and
+the hold margin is the 0.038 ns target rounded up. The leaves are sized on the global routes at
+the tree stage, for 0.19 ns at the slow corner, before the balance. The extraction reads leaf
+slews up to 12% over that estimate (90th percentile), so the fix stage should find few leaves
+over its limit. The global-route stage places its antenna diodes in rounds that route only the
+nets they change, until its check finds none.
+
+Release 1.4 targets, each at the slow, typical and fast corners unless it says otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - a stage's own timing report against ``make modes`` on the same database
+     - equal within 1 ps
+   * - cells added by the ECO, fix and hold mend stages together
+     - 300 or fewer
+   * - workload power
+     - 54.74 mW or less
+   * - sign-off setup, every corner and mode, A0 and A1
+     - +0.117 ns or better
+   * - sign-off hold, every corner and mode, A0 and A1
+     - +0.038 ns or better
+   * - growth of ``clk_core``'s spread from the tree stage to the extracted final layout, slow
+     - 0.10 ns or less
+
 Power
 -----
 

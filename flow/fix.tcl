@@ -44,7 +44,7 @@ foreach line [split $text "\n"] {
   if {![string match "*(VIOLATED)" $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
   if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { dict set macro_pins [get_full_name $pin] $pin }
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { dict set macro_pins [get_full_name $pin] $pin }
 }
 dict for {name pin} $macro_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
