@@ -5,7 +5,9 @@ The plan was read for failing cases before design work, with only the customer's
 and the plan at hand, and concrete cases were worked through it. A second reading of the plan
 later added two cases (R12 and R13), the reading of the plan for release 1.1 (power recovery)
 added R14 to R17, the reading for release 1.2 (clock tree and routed timing) added R18 to
-R22, and the reading for release 1.3 (the flow times what sign-off times) added R23 to R30. Each row gives the failing case, its severity, what was done,
+R22, the reading for release 1.3 (the flow times what sign-off times) added R23 to R30, and the
+reading for release 1.4 (the stages after routing on a true extraction) added R31 to R34. Each
+row gives the failing case, its severity, what was done,
 and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -293,3 +295,35 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        time the typical corner too.
      - ``make check-clock-tree`` at three corners and the stage reports of release run r36
        (typical hold at the ECO, fix and hold mend stages).
+   * - R31
+     - A second extraction in one OpenROAD session scales the first one's capacitance again,
+       so a stage repairs parasitics that the layout does not have.
+     - serious
+     - The extraction sets OpenRCX's scale factor back to 1.0 and stops unless a sample of
+       nets holds the extracted capacitance times each corner's factor.
+     - ``make check-extraction`` (two calls write the same SPEF; release 1.3's procedure stops
+       on its second call), run record r37.
+   * - R32
+     - The flow and sign-off read different standard-cell views, so the flow's slack is not
+       sign-off's and its margins mean nothing against it.
+     - major
+     - From the tree stage on the flow reads sign-off's views, and its margins are sign-off's
+       targets plus a stated allowance.
+     - ``scripts/setup_gap.sh`` (run record r37); run r38: the flow's final setup and hold
+       equal sign-off's (+0.164 and +0.041 ns).
+   * - R33
+     - A stage that routes every net again after its edits moves slack and breaks antenna
+       rules on nets it never touched.
+     - major
+     - The global-route stage's diodes and the ECO, fix and mend stages route only the nets
+       they change, each on the previous stage's extraction.
+     - Run r38: 15 nets over the antenna ratio after detailed routing (release 1.3: 142), 168
+       cells after detailed routing (732).
+   * - R34
+     - The fix stage's own routes can leave setup under its margin or an SRAM input over its
+       slew limit, with no stage after it to see them.
+     - minor
+     - The fix stage buffers SRAM inputs over the limit beside the pin, and the mend stage
+       sizes cells on paths under the setup margin as well as mending hold.
+     - Run r38: its first sign-off (0.622 ns on two SRAM data pins), its second fix stage's
+       report (setup +0.101 ns) and its final sign-off (passes, +0.164 ns).

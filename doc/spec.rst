@@ -847,11 +847,12 @@ would drop the router's patches from the wires it keeps.
 1. ECO: electrical repair, a strong buffer on each long stage of a failing path, setup repair
    to 0.15 ns and hold repair to 0.04 ns, then antenna rounds.
 2. Fix: clock leaves over 0.22 ns of slew at the slow corner one size up, port registers
-   more than 0.30 ns after the mean arrival sped up, drivers over a limit buffered, setup
-   repair by sizing to 0.15 ns, hold repair to 0.04 ns, and delay cells before any pin still
-   under 0.04 ns.
-3. Hold mend: delay cells before the pins that the fix stage's own routes left under 0.04 ns.
-   The flow stops if any endpoint stays under 0.038 ns at any corner.
+   more than 0.30 ns after the mean arrival sped up, drivers over a limit buffered, a buffer
+   beside each SRAM input still over its slew limit, setup repair by sizing to 0.15 ns, hold
+   repair to 0.04 ns, and delay cells before any pin still under 0.04 ns.
+3. Mend: cells sized on paths that the fix stage's own routes left under 0.15 ns, and delay
+   cells before pins they left under 0.04 ns of hold. The flow stops if any endpoint stays
+   under 0.038 ns of hold at any corner.
 
 The setup margin is sign-off's 0.117 ns target and 0.03 ns for the stage's own new wires, and
 the hold margin is the 0.038 ns target rounded up. The leaves are sized on the global routes at
@@ -879,6 +880,8 @@ Release 1.4 targets, each at the slow, typical and fast corners unless it says o
      - +0.038 ns or better
    * - growth of ``clk_core``'s spread from the tree stage to the extracted final layout, slow
      - 0.10 ns or less
+
+Candidate run r38 meets all six (run record r38).
 
 Power
 -----

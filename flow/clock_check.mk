@@ -102,7 +102,7 @@ check-clock-tree-selftest: $(BUILD)/final/done
 CLOCK_SPREAD_STAGES := detail_route eco fix mend final
 .PHONY: clock-spread
 clock-spread: $(BUILD)/final/done
-	@grep "^clk_core arrivals" $(BUILD)/cts/cts.log | sed 's/^/cts: /'
+	@grep "^clk_core arrivals" $(BUILD)/cts/cts.log | tail -1 | sed "s/^/cts: /"
 	@$(foreach s,$(CLOCK_SPREAD_STAGES),rm -f $(BUILD)/$(s)/clock_tree_slow.rpt; \
 	  $(call clock_check,slow,$(BUILD)/$(s)/$(s).odb,$(BUILD)/$(s)/clock_tree,extracted); \
 	  awk '$$2 == "skew" && $$3 == "clk_core" && $$4 == "all" { print "$(s): " $$0; found = 1 } \

@@ -32,8 +32,8 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_repa
 check_placement -verbose
 
 # Diodes, placed legally, with only the nets that they change routed again. Release 1.3 routed
-# every net again after its diodes, and its stage ended with 141 nets over the ratio, which the
-# ECO then mended with 232 diodes after detailed routing (run record r37).
+# every net again after its diodes, and its stage ended with 153 nets over the ratio (run r36),
+# for which the ECO put in 232 diodes after detailed routing (run record r37).
 proc count_diodes {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,5 +1,5 @@
 r37: the ECO and fix stages on a true extraction, and the gap to sign-off
-========================================================================
+=========================================================================
 
 Release 1.3 (run r36) added 574 ECO, 154 fix and 4 mend cells after detailed routing, upsized
 840 clock leaves in the fix stage, and its flow read setup +0.022 ns on the final layout where
@@ -146,8 +146,8 @@ balance. Per leaf, the extraction read the sink slew 1.031 times the tree stage'
 estimate (median; 0.935 at the 10th percentile, 1.121 at the 90th), so the tree stage sizes for
 0.19 ns.
 
-r36's ``clk_core`` spread at the slow corner, by stage (``make clock-spread``'s check on r36's
-stage databases): 0.305 ns at the tree stage on global routes, 0.476 ns after detailed routing,
+r36's ``clk_core`` spread at the slow corner, by stage (``scripts/check_clock_tree.tcl`` on each
+of r36's stage databases, with the kit's views as r36's flow timed): 0.305 ns at the tree stage on global routes, 0.476 ns after detailed routing,
 0.484 ns after the ECO, 0.590 ns after the fix stage's 840 upsizes, 0.590 ns final.
 
 The ECO's routes and the diodes
@@ -161,7 +161,12 @@ start, which drops the router's patches from the wires it keeps, so it routed ev
 
 The ECO now works in one round on the detailed-route stage's own extraction and routes only the
 nets it changes (3,774 of 61,600). On r36's routes it adds 65 cells in its timing round, but its
-antenna rounds still put in 232 and then 31 diodes: r36's global-route stage ended with 141 nets
-over the ratio. It routed every net again after its diodes, and the new routes broke the rule
-on other nets. The stage now places diodes in rounds that route again only the nets they change,
-until ``check_antennas`` finds none.
+antenna rounds still put in 232 and then 31 diodes: r36's global-route stage ended with 153 nets
+over the ratio, and its detailed routes with 142. It routed every net again after its diodes,
+and the new routes broke the rule on other nets. The stage now places diodes in rounds that
+route again only the nets they change, until ``check_antennas`` finds none.
+
+That ECO ended at -1.783 ns on its own extraction, on a reset path through a ``sg13g2_buf_1``
+that its electrical repair had added to split a fanout: the new net carried no parasitics when
+it was sized, and routed it is 2.8 mm long. Such nets are the fix stage's work, on the ECO's
+extraction; in candidate run r38 the ECO ended at -0.002 ns.

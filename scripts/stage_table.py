@@ -12,7 +12,7 @@ STAGES = [
     ("detailed route", "detail_route/timing.rpt"),
     ("ECO", "eco/timing.rpt"),
     ("fix", "fix/timing.rpt"),
-    ("hold mend", "mend/timing.rpt"),
+    ("mend", "mend/timing.rpt"),
     ("final (with fill)", "final/timing.rpt"),
 ]
 
@@ -37,7 +37,7 @@ MODE_STAGES = [
     ("detailed route", "detail_route"),
     ("ECO", "eco"),
     ("fix", "fix"),
-    ("hold mend", "mend"),
+    ("mend", "mend"),
 ]
 MODES = ("func", "scan_shift", "scan_capture")
 CORNERS = ("slow", "typ", "fast")
@@ -134,7 +134,7 @@ def main():
         figures = read_report(path)
         cells = figures.get("instances")
         added = ""
-        if name in ("ECO", "fix", "hold mend") and cells is not None and previous_cells is not None:
+        if name in ("ECO", "fix", "mend") and cells is not None and previous_cells is not None:
             added = f"{int(cells - previous_cells):+,}"
         hold = f"{figures['hold_wns_ns']:+.3f}"
         if "hold_wns_slow_ns" in figures:

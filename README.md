@@ -6,102 +6,92 @@ on three CORDIC Jacobi engines, feeds back a codebook index for the precoder and
 data tone with W = S^-1 U^H and two LLR scales. It is closed flat in IHP SG13G2 at 137.5 MHz
 with 14 single-port SRAMs, as revision A0, with spare cells for a metal-only revision A1.
 
-![routed layout of release 1.3, runs r35 and r36](runs/r35_routed.png)
+![routed layout of release 1.4's candidate, run r38](runs/r38_routed.png)
 
-The picture shows release 1.3's routed block in the kit's layer colours, made by
-`flow/gds_picture.py` from the GDS of run r35, which equals release run r36's byte for byte.
-Row D, north-west, has a route gap between T2 and T3, and row E holds CB and FB in the
-north-east. The small square in the engine band is the process monitor's keep-out, and the red
-bands along the SRAM pin edges are the SRAM output registers, placed beside their pins.
+The picture shows release 1.4's candidate routed block in the kit's layer colours, made by
+`flow/gds_picture.py` from the GDS of run r38. Row D, north-west, has a route gap between T2
+and T3, and row E holds CB and FB in the north-east. The small square in the engine band is the
+process monitor's keep-out, and the red bands along the SRAM pin edges are the SRAM output
+registers, placed beside their pins.
 
-## Release 1.3
+## Release 1.4, candidate run r38
 
-Release 1.3 is commit dd54a04: the flow of commit e969c2c and A1's figures in
-`runs/signoff.csv`. Run r36 is `make signoff` run once from a clean checkout of e969c2c, moved
-to dd54a04 during its ECO stage, before any sign-off (that commit changes only A1's rows, which
-no stage reads), with `build/` linked to an empty folder and OpenROAD at 8 threads. Its layouts
-equal candidate run r35's byte for byte (GDS time stamps aside). It built every stage of A0 to GDS
-and A1 by its metal-only ECO, ran the sign-off command on both and every own check, and exited
-with status 2 after 3 h 38 min, from the clock tree check alone. The record is `runs/r36_release.rst`; releases 1.0 to 1.2 are
-in `doc/history.rst`, and each is rebuilt by `make signoff` from its commit (be5164d, e044778,
-ced10b9).
+Release 1.4 keeps release 1.3's RTL, floorplan, power grid, clock gates, tree plan, spares and
+chains, and changes how the flow closes timing from the tree stage on. The flow now times with
+the standard-cell views that sign-off reads, every extraction gives the same SPEF however often
+it runs in one session, the leaves are sized on global routes before the tree is balanced, the
+global route places its diodes without routing every net again, and the stages after detailed
+routing each work on the previous stage's extraction and route only the nets they change.
+The specification's section "Closure after routing" gives the targets, and run records r37
+(the causes) and r38 (the candidate) the figures.
 
-| target | specification | A0, run r36 | A1, run r36 | source |
+Run r38 built the flow of commit 0fc5a37 from the tree stage on, over release 1.3's synthesis
+and placement, and ran `make signoff SIGNOFF_FLAGS=--record` on it. Both revisions give
+`SIGNOFF PASS`, and their figures are recorded in `runs/signoff.csv`. Release 1.4's own release
+run, one `make signoff` from a clean checkout, has not been made yet, so release 1.3 (commit
+dd54a04, run r36) stays the current release.
+
+| target | specification | A0, run r38 | A1, run r38 | source |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 30 passed, record 19 of 19; `--release` pass | pass, 31 passed, RTL proof 7 of 7, record 19 of 19; `--release` pass | sign-off |
-| setup, 137.5 MHz, worst corner and mode | +0.117 ns or better | +0.321 ns (slow) | +0.321 ns | sign-off |
-| hold, every corner and mode | +0.038 ns or better | +0.040 ns (fast), +0.102 ns (typical), +0.068 ns in scan shift | +0.040, +0.101, +0.067 ns | sign-off |
-| workload power | 54.74 mW (locked goal 59.53 mW) | 55.14 mW (a miss), of which clock buffers 13.31 mW | 55.14 mW | sign-off, `make power-split` |
-| port-register skew, clock-pin slew at typical | 0.5 ns, 150 ps | 0.396 ns, 130.8 ps | 0.397 ns, 131.5 ps | sign-off |
-| start of detailed routing: setup / hold, functional mode | within 0.1 ns of met / met at slow, typical, fast | -0.237 ns (a miss) / +0.150, +0.092, +0.032 ns | | `make modes` |
-| setup loss of the worst 100 paths, global to detailed routes | 0.20 ns | 0.184 ns (run r35's routes, which r36 repeats) | | `scripts/estimate_trial.tcl` |
-| ECO, fix and hold mend cells | 300 | 574, 154 and 4 (a miss) | A1's ECO: one free A1 delay cell taken for hold, no cell added | stage reports |
-| clock skew over all pins, slow / typical / fast | 0.50 ns | 0.590 (a miss) / 0.411 / 0.321 ns | 0.590 (a miss) / 0.411 / 0.321 ns | `make check-clock-tree` |
-| clock insertion, slow / typical / fast | 3.0 ns | 2.653 / 1.758 / 1.243 ns | 2.650 / 1.756 / 1.241 ns | `make check-clock-tree` |
-| skew inside one unit, slow / typical / fast | 0.30 ns | 0.484 (combiner, a miss) / 0.362 (a miss) / 0.295 ns | 0.484 (a miss) / 0.361 (a miss) / 0.295 ns | `make check-clock-tree` |
-| port registers from the mean arrival, slow / typical / fast | 0.30 ns | 0.352 (fft and dmp, a miss) / 0.274 / 0.224 ns | 0.353 (a miss) / 0.274 / 0.224 ns | `make check-clock-tree` |
-| spread growth, tree stage to final layout, slow | 0.10 ns | 0.285 ns (a miss) | | tree stage, `make check-clock-tree` |
-| slew, capacitance, fanout, antennas | none over | none | none | sign-off |
-| DRC, LVS | clean | clean (the SRAMs are the kit's black boxes) | clean | sign-off |
-| static IR drop | 3% per rail | 0.105% at the assumed TopMetal2 feed points | 0.105% | sign-off |
-| outline | 1.6:1, 53% starting utilization | 2299.2 x 1436.4 um, within the locked goal | A0's | sign-off goals |
-| spare share at insertion, coverage | 3%, 60 um | 2.97%, 57.0 um | 57.0 um, no group used | `make check-floorplan`, `make check-floorplan-final` |
-| A1 changes from spares | under 30 gates and 1 flop each | | 18 gates; 1 gate and 1 flop; 1 delay cell for hold; no cell added, removed, moved or resized | `make a1-eco` |
-| A1 differs only in metal and vias, A0's connections kept | yes | | pass, and the bad copies fail | `make compare-layout`, `make compare-netlist` |
-| scan chains, four-state reset, SRAM output registers | every chain shifts, no X, within 100 um | 8 chains (1,275 cycles), pass; pass; 30.1 to 38.1 um | 8 chains, pass; pass | own checks |
-| throughput and latency | 200, 12,800, 4,104, 8 cycles | 115, 9,550, 4,102, 8 | as A0 | bench `test=workload` |
-| size | about 31,000 cells | 43,251 logic cells at 3 engines, without buffers and ties | 43,459 | sign-off size |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.9% lines, 98.0% branches; 28 of 30, 19 of 20, survivors proved | | sign-off, `make prove-*` |
+| sign-off | `SIGNOFF PASS` | pass, 29 passed, with `--record` | pass, 30 passed, with `--record` | sign-off |
+| setup, 137.5 MHz, every corner and mode | +0.117 ns or better | +0.164 ns (slow, functional) | +0.165 ns | sign-off |
+| hold, every corner and mode | +0.038 ns or better | +0.041 ns (fast), +0.104 ns (typical), +0.168 ns (slow), alike in scan shift | +0.040, +0.102, +0.167 ns | sign-off |
+| workload power | 54.74 mW (locked goal 64.0 mW) | 54.22 mW, of which clock buffers 12.63 mW | 54.21 mW | sign-off, `make power-split` |
+| a stage's report against `make modes` | within 1 ps | equal at every stage from detailed routing on | | stage reports, `make modes` |
+| extraction repeated in one session | the same SPEF | the same at all three corners; release 1.3's procedure stops | | `make check-extraction` |
+| ECO, fix and mend cells | 300 | 146, 22 and 0 (168) | A1's ECO: two free A1 delay cells taken for hold, no cell added | stage reports |
+| clock spread growth, tree stage to final layout, slow | 0.10 ns | 0.091 ns (0.362 to 0.453 ns) | | tree stage, `make check-clock-tree` |
+| clock skew over all pins, slow / typical / fast | 0.50 ns | 0.453 / 0.356 / 0.288 ns | | `make check-clock-tree` |
+| skew inside one unit, slow / typical / fast | 0.30 ns | 0.409 (combiner, a miss) / 0.329 (a miss) / passes | | `make check-clock-tree` |
+| port registers from the mean arrival, slow / typical / fast | 0.30 ns | 0.278 / 0.217 / 0.181 ns | | `make check-clock-tree` |
+| clock insertion, slow / typical / fast | 3.0 ns | 2.573 / 1.698 / 1.196 ns | | `make check-clock-tree` |
+| port-register skew, clock-pin slew at typical | 0.5 ns, 150 ps | 0.291 ns, 135.6 ps | 0.292 ns, 135.6 ps | sign-off |
+| start of detailed routing, setup | within 0.1 ns of met | +0.043 ns | | `make modes` |
+| scan chains, four-state reset | every chain shifts, no X | 8 chains (1,275 cycles), pass; pass | pass; pass | own checks |
 
-## Release 1.2 against release 1.3
+## Release 1.3 against release 1.4's candidate
 
-| figure | release 1.2, run r30 (commit ced10b9) | release 1.3, run r36 |
+| figure | release 1.3, run r36 | release 1.4, run r38 |
 |---|---|---|
-| setup WNS / TNS at the start of detailed routing, slow | -0.589 / -2.70 ns, with `scan_en` live at 137.5 MHz | -0.237 / -0.44 ns, functional mode |
-| hold there, slow / typical / fast | +0.054 / not timed / -0.027 ns | +0.150 / +0.092 / +0.032 ns |
-| setup after detailed routing, slow | -1.547 / -66.56 ns | -0.690 / -3.09 ns |
-| mean setup loss of the worst 100 paths, global to detailed routes | about 1.1 ns (run record r26) | 0.184 ns, worst 0.805 ns |
-| ECO and fix cells | 983 and 102 | 574, 154, and 4 in the hold mend stage |
-| clock skew over all pins, slow / typical / fast | 0.740 / not checked / 0.428 ns | 0.590 / 0.411 / 0.321 ns |
-| clock insertion, slow / typical / fast | 3.026 / not checked / 1.351 ns | 2.653 / 1.758 / 1.243 ns |
-| skew inside one unit, slow | up to 0.715 ns (the spare flops as one unit) | up to 0.484 ns (combiner), spare flops in the unit of their nearest register |
-| port registers from the mean, slow | 0.148 ns | 0.352 ns |
-| setup / hold at sign-off, worst corner and mode | +0.117 / +0.038 ns | +0.321 / +0.040 ns |
-| workload power | 52.74 mW | 55.14 mW |
-| of which clock buffers / clock gates / registers / logic / SRAMs | 10.98 / 0.10 / 24.09 / 9.03 / 8.53 mW | 13.31 / 0.10 / 24.17 / 9.03 / 8.53 mW |
-| `make signoff` wall time, exit status | 3 h 48 min, 2 | 3 h 38 min, 2 |
+| cell views from the tree stage on | kit's (capacitance ranges) | sign-off's |
+| global route: setup, diodes, nets over the antenna ratio at its end | -0.237 ns, 98, 153 | +0.043 ns, 120, 0 |
+| after detailed routing: setup, nets over the antenna ratio | -0.690 ns, 142 | -0.772 ns, 15 |
+| ECO / fix / mend cells | 574 / 154 / 4 | 146 / 22 / 0 |
+| leaf buffers upsized in the fix stage | 840 | 0 (sized at the tree stage) |
+| the flow's final setup, slow, against sign-off's | +0.022 against +0.321 ns | +0.164 against +0.164 ns |
+| the flow's final hold, fast, against sign-off's | +0.007 against +0.040 ns | +0.041 against +0.041 ns |
+| `clk_core` spread, slow: tree stage, detailed route, final | 0.305, 0.476, 0.590 ns | 0.362, 0.462, 0.453 ns |
+| clock skew, slow / typical / fast | 0.590 / 0.411 / 0.321 ns | 0.453 / 0.356 / 0.288 ns |
+| worst unit skew, slow / typical | 0.484 / 0.362 ns (combiner) | 0.409 / 0.329 ns (combiner) |
+| port registers from the mean, slow | 0.352 ns | 0.278 ns |
+| clock insertion, slow / typical / fast | 2.653 / 1.758 / 1.243 ns | 2.573 / 1.698 / 1.196 ns |
+| sign-off setup / hold | +0.321 / +0.040 ns | +0.164 / +0.041 ns |
+| workload power | 55.14 mW | 54.22 mW |
+| of which clock buffers / clock gates / registers / logic / SRAMs | 13.31 / 0.10 / 24.17 / 9.03 / 8.53 mW | 12.63 / 0.10 / 24.20 / 8.76 / 8.53 mW |
+
+Release 1.3's flow read 0.30 ns of setup worse than sign-off, so its repairs kept that much
+more slack than sign-off asks for; release 1.4's flow reads what sign-off reads and repairs to
+0.15 ns, so sign-off's setup is lower and still over the 0.117 ns target.
 
 ## Status
 
-Release 1.3 is **released**, and both revisions are **signed off**: `SIGNOFF PASS` in release
-run r36 and with `--release`. Its `make signoff` exits 2 on the project's own clock tree
-check, a listed miss (below).
+Release 1.3 is **released** and both its revisions are signed off (release run r36). Release
+1.4's candidate gives `SIGNOFF PASS` on both revisions with `--record` and meets every release
+1.4 target. Its release run is still to be made.
 
-Closed in release 1.3: every repair of the flow runs in sign-off's functional mode, and `make
-modes` gives every stage's figures in the functional, scan shift and scan capture sets at the
-slow, typical and fast corners, with no shift or capture hold miss that functional mode does
-not share; the parasitics estimate is fitted to the extraction (run record r31), and detailed
-routing loses 0.184 ns on the worst 100 paths against the 0.20 ns bound; sign-off's setup
-(+0.321 ns) and hold (+0.040 ns) meet release 1.3's bounds of +0.117 and +0.038 ns at every
-corner and mode; the clock tree check judges each spare flop
-in the unit of its nearest register, at three corners, with one mean arrival shared with the
-hand-off notes; A1 keeps its hold through the ECO's second pass, with no cell added.
-
-Open: the workload power, the start of detailed routing, the ECO and fix cell count and the
-clock tree budgets miss release 1.3's targets, as listed below with their figures and causes.
-The clock tree row closes the tree's last attempt: it stays with this tree's figures.
+Closed in release 1.4's candidate: the extraction is independent of the session and checked by
+`make check-extraction`; the 0.30 ns between the flow and sign-off is split by cause in run
+record r37 (all of it the cell views) and closed; ECO, fix and mend add 168 cells; the power is
+under 54.74 mW; the spread grows 0.091 ns after the tree stage; the skew over all pins and the
+port registers now pass at every corner; the start of detailed routing meets its bound.
 
 ## Open items
 
-The row of `signoff/pending` and the release 1.3 targets that the release run misses, measured
-on release run r36.
-
 | item | figure | cause |
 |---|---|---|
-| clock tree budgets (own check, `signoff/pending`) | slow corner: skew 0.590 ns against 0.50, units up to 0.484 ns against 0.30 (combiner; tracker 0.309, engine array 0.326, engines 1 and 2 0.323 and 0.324), fft and dmp port registers 0.352 ns from the mean against 0.30, and the spread grew 0.285 ns from the tree stage against 0.10; typical corner: the combiner at 0.362 ns; insertion passes at every corner and the fast corner passes | the tree stage balanced 2.220 to 2.525 ns on global routes (0.305 ns), and the final layout reads 2.063 to 2.653 ns: the fix stage upsized 840 leaf buffers whose sinks read over 0.22 ns of slew on the routed wires, since the leaves are sized on the placement estimate; the two effects were not separated |
-| workload power | 55.14 mW against 54.74 mW (locked goal 59.53 mW passes) | clock buffers 13.31 mW against release 1.2's 10.98: 171 `sg13g2_buf_16` on the repeaters and upper branches (4.93 mW, against 4.49 mW for release 1.2's 244 `buf_8` and 15 `buf_16`) and 1,641 `buf_2` leaves (6.56 mW, against 5.42 mW for 1,186); the fix stage upsized 840 leaf buffers one size to keep the clock-pin slew under sign-off's 150 ps at typical |
-| start of detailed routing | setup -0.237 ns against within 0.1 ns of met (hold met at every corner) | the repair on global routes stops on paths inside engine 1 whose capture clock arrives 0.26 to 0.28 ns before their launch clock; a trial with the antenna diodes before the repair read -0.243 ns (run record r36) |
-| ECO and fix cells | 574 + 154 + 4 against 300 | the ECO's first round repairs the -0.690 ns that detailed routing leaves, and its route of every net then reads -2.378 ns, which the second round repairs |
+| release 1.4's release run | not made | one `make signoff` from a clean checkout of the final commit, with `--release` on both revisions and the hand-off notes regenerated from it |
+| clock tree budgets (own check, `signoff/pending`) | the combiner's skew inside its unit: 0.409 ns at the slow corner and 0.329 ns at the typical one, against 0.30; every other figure passes at every corner | the combiner's spare flops and queue registers at the west and east ends of its band arrive last (2.573 ns), as in release 1.3; the tree is release 1.3's, its last attempt |
+| flat timing against the kit's newer cell views | not a sign-off figure | sign-off reads the platform's views; on release 1.3's layout the kit's newer views read the worst path 0.30 ns slower (run record r37), and release 1.4 repairs to sign-off's views only |
 
 ## Layout of the repository
 
@@ -138,6 +128,8 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 | `make check-floorplan-final` | the same on the final database |
 | `make check-dout` | every SRAM output register within about 100 um of its pin, on the final database |
 | `make check-clock-tree` | clock insertion and skew by clock, corner and unit, and the port registers against the mean arrival |
+| `make clock-spread` | `clk_core`'s spread at the slow corner after each stage from detailed routing on, against the tree stage's |
+| `make check-extraction` | two extractions in one session write the same SPEF files, and release 1.3's procedure stops on its second |
 | `make compare-layout` | A0 against A1: only metal and via layers may differ, and a copy with one cell moved must fail |
 | `make compare-netlist` | A0 against A1: every cell and connection outside the ECO's changed nets must be the same, and a copy with one engine connection moved must fail |
 | `make prove-array-index` | every select of the engine array stays below NUM_ENGINES, and the proof fails on a broken copy |
@@ -147,7 +139,7 @@ kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.tom
 | `make signoff` | both revisions from a clean checkout, the sign-off command on each (A1's branch beside A0's sign-off; `SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 | `make handoff-notes RUN=... COMMIT=...` | the integration notes' clock arrivals, cell counts, chain lengths and port slacks from a hand-off, naming the run; `make handoff-notes-selftest` shows it failing on broken copies |
-| `make modes` | every stage's database from placement to the hold mend stage timed in the functional, scan shift and scan capture constraint sets at the slow, typical and fast corners |
+| `make modes` | every stage's database from placement to the mend stage timed in the functional, scan shift and scan capture constraint sets at the slow, typical and fast corners |
 | `python3 scripts/stage_table.py build/sanya_bfrx` | setup, hold and cell counts of every stage, as a table for a run record; with `--modes`, each stage's figures in every mode from `make modes` |
 
 `build/` is the only output folder. A stage reruns when the content of its scripts, settings
