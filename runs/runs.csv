@@ -40,3 +40,4 @@ r35,8209ad9,3,final,43251,2258.9 x 1413.7,0.321,0,0.040,0 (FastRoute),deck clean
 r36,8209ad9,3,final,43251,2258.9 x 1413.7,0.321,0,0.040,0 (FastRoute),deck clean; router 0,966611,"release 1.3: one make signoff from a clean checkout of e969c2c, moved to dd54a04 (A1's rows of runs/signoff.csv) during its ECO stage (3 h 38 min; exit 2 from the clock tree check alone); every A0 stage database and both final layouts equal run r35's and r35's two-pass A1 byte for byte; A0 SIGNOFF PASS (30 passed) and A1 SIGNOFF PASS (31 passed), record 19 of 19 each, --release pass on both; 55.14 mW against the 54.74 mW bound; global route -0.237 ns; ECO, fix and mend 574, 154 and 4 cells; A1's ECO moved one scan link behind a free A1 delay cell"
 r37,8209ad9,3,trials on r36's databases,43251,2258.9 x 1413.7,not read,not read,not read,not run,not run,not kept,"extraction twice in one session: the second call 1/0.88 high at every corner (slow setup -1.229 ns against -0.690 on r36's detailed routes); the 0.30 ns between the flow's setup and sign-off's is the kit's newer cell views (capacitance ranges), session, SPEF and constraints none; 727 leaves over 0.22 ns on the true extraction; the ECO's full reroute (-0.510 to -1.662 ns) and the global route's full route after diodes (153 nets over the ratio)"
 r38,8209ad9,3,final,43251,2258.9 x 1413.7,0.164,0,0.041,0 (FastRoute),deck clean; router 0,950477,"candidate of release 1.4 (flow of 0fc5a37 from the tree stage on, over r36's synthesis and placement): sign-off's cell views, extraction independent of the session, leaves sized on global routes, diodes routed alone, ECO/fix/mend on true extractions; A0 SIGNOFF PASS (29 passed) and A1 SIGNOFF PASS (30 passed) with --record; 54.22 mW; global route +0.043 ns; ECO, fix and mend 146, 22 and 0 cells; no leaf upsized; spread growth 0.091 ns; combiner unit skew 0.409 ns the only clock tree miss"
+r39,8209ad9,3,final,43251,2258.9 x 1413.7,0.164,0,0.041,0 (FastRoute),not run,950477,"make detail_route then make final in a clean clone of 1f70de1 with build/ empty: every stage database equals r36's to placement and r38's from the tree stage to the final one byte for byte, 63 min; no sign-off run"

@@ -26,7 +26,8 @@ The specification's section "Closure after routing" gives the targets, and run r
 (the causes) and r38 (the candidate) the figures.
 
 Run r38 built the flow of commit 0fc5a37 from the tree stage on, over release 1.3's synthesis
-and placement, and ran `make signoff SIGNOFF_FLAGS=--record` on it. Both revisions give
+and placement, and ran `make signoff SIGNOFF_FLAGS=--record` on it. Run r39, a clean clone of
+commit 1f70de1 built to the final database from an empty `build/`, equals it byte for byte. Both revisions give
 `SIGNOFF PASS`, and their figures are recorded in `runs/signoff.csv`. Release 1.4's own release
 run, one `make signoff` from a clean checkout, has not been made yet, so release 1.3 (commit
 dd54a04, run r36) stays the current release.
