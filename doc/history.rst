@@ -37,6 +37,14 @@ Every release is rebuilt by ``make signoff`` from a checkout of its commit with 
        a ``clk_core`` tree with repeaters every 800 um and hold repaired on written-out
        parasitics, a hold mend stage after the fix stage, and A1's ECO moving loads under its
        hold margin behind free A1 delay cells.
+   * - 1.4
+     - 8c823f9
+     - r40
+     - The flow times with sign-off's cell views from the tree stage on, every extraction gives
+       the same SPEF however often it runs in one session, the leaves are sized on global
+       routes before the tree is balanced, the global route places its diodes routing only the
+       nets they change, and the ECO, fix and mend stages each work on the previous stage's
+       extraction and route only the nets they change. A1 rebuilt by its two-pass ECO.
 
 Key figures
 -----------
@@ -52,64 +60,75 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
      - 1.1, run r24
      - 1.2, run r30
      - 1.3, run r36
+     - 1.4, run r40
    * - workload power
-     - locked goal 64.0 mW from 1.1; release bounds 59.53 mW (1.2) and 54.74 mW (1.3)
+     - locked goal 64.0 mW from 1.1; release bounds 59.53 mW (1.2) and 54.74 mW (1.3, 1.4)
      - 79.49 mW
      - 58.53 mW
      - 52.74 mW
      - 55.14 mW (misses release 1.3's 54.74 mW)
+     - 54.22 mW
    * - clock buffers
      -
      - 33.12 mW
      - 16.54 mW
      - 10.98 mW
      - 13.31 mW
+     - 12.63 mW
    * - setup, worst corner
      - met
      - +0.206 ns
      - +0.058 ns
      - +0.117 ns
      - +0.321 ns
+     - +0.164 ns
    * - hold, worst corner
      - met
      - +0.059 ns
      - +0.053 ns
      - +0.038 ns
      - +0.040 ns
+     - +0.041 ns
    * - port-register skew
      - 0.5 ns
      - 0.289 ns
      - 0.256 ns
      - 0.323 ns
      - 0.396 ns
+     - 0.291 ns
    * - clock-pin slew, typical
      - 150 ps
      - 77.5 ps
      - 127.2 ps
      - 135.6 ps
      - 130.8 ps
+     - 135.6 ps
    * - clock skew, slow corner (own check)
      - 0.50 ns
      - 0.639 ns
      - 1.056 ns
      - 0.740 ns
      - 0.590 ns
+     - 0.453 ns
    * - clock insertion, slow corner (own check)
      - 3.0 ns
      - 2.934 ns
      - 3.885 ns
      - 3.026 ns
      - 2.653 ns
+     - 2.573 ns
    * - ECO and fix cells after routing
      -
      - not recorded
      - 1,746 and 38
      - 983 and 102
      - 574, 154 and 4 (hold mend)
+     - 146, 22 and 0 (hold mend)
    * - spare share at insertion
      - 3%
      - 3.09%
      - 3.17%
+     - 2.97%
      - 2.97%
      - 2.97%
    * - spare coverage
@@ -118,15 +137,18 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
      - 56.9 um
      - 57.0 um
      - 57.0 um
+     - 57.0 um
    * - A1 saturation gates
      - under 30
      - 18
      - 23
      - 18
      - 18, and 1 delay cell for hold
+     - 18, and 2 delay cells for hold
    * - A1 sign-off
      - ``SIGNOFF PASS``
      - all but ``rtl``
+     - pass
      - pass
      - pass
      - pass
@@ -136,6 +158,7 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
      - 3 h 46 min, 2
      - 3 h 48 min, 2
      - 3 h 38 min, 2
+     - 1 h 50 min, 2
 
 Every release run exits with status 2 because the project's own clock tree check misses its
 budgets on both revisions, a listed item in each release. In release 1.0 the A1 ``rtl`` item

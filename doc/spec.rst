@@ -881,7 +881,8 @@ Release 1.4 targets, each at the slow, typical and fast corners unless it says o
    * - growth of ``clk_core``'s spread from the tree stage to the extracted final layout, slow
      - 0.10 ns or less
 
-Candidate run r38 meets all six (run record r38).
+Candidate run r38 and release run r40, which rebuilt it byte for byte, meet all six (run records
+r38 and r40).
 
 Power
 -----

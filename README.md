@@ -6,15 +6,16 @@ on three CORDIC Jacobi engines, feeds back a codebook index for the precoder and
 data tone with W = S^-1 U^H and two LLR scales. It is closed flat in IHP SG13G2 at 137.5 MHz
 with 14 single-port SRAMs, as revision A0, with spare cells for a metal-only revision A1.
 
-![routed layout of release 1.4's candidate, run r38](runs/r38_routed.png)
+![routed layout of release 1.4, run r38, rebuilt byte for byte by release run r40](runs/r38_routed.png)
 
-The picture shows release 1.4's candidate routed block in the kit's layer colours, made by
-`flow/gds_picture.py` from the GDS of run r38. Row D, north-west, has a route gap between T2
+The picture shows release 1.4's routed block in the kit's layer colours, made by
+`flow/gds_picture.py` from the GDS of candidate run r38, whose final layout release run r40
+rebuilt byte for byte. Row D, north-west, has a route gap between T2
 and T3, and row E holds CB and FB in the north-east. The small square in the engine band is the
 process monitor's keep-out, and the red bands along the SRAM pin edges are the SRAM output
 registers, placed beside their pins.
 
-## Release 1.4, candidate run r38
+## Release 1.4, release run r40
 
 Release 1.4 keeps release 1.3's RTL, floorplan, power grid, clock gates, tree plan, spares and
 chains, and changes how the flow closes timing from the tree stage on. The flow now times with
@@ -23,18 +24,18 @@ it runs in one session, the leaves are sized on global routes before the tree is
 global route places its diodes without routing every net again, and the stages after detailed
 routing each work on the previous stage's extraction and route only the nets they change.
 The specification's section "Closure after routing" gives the targets, and run records r37
-(the causes) and r38 (the candidate) the figures.
+(the causes), r38 (the candidate) and r40 (the release run) the figures.
 
-Run r38 built the flow of commit 0fc5a37 from the tree stage on, over release 1.3's synthesis
-and placement, and ran `make signoff SIGNOFF_FLAGS=--record` on it. Run r39, a clean clone of
-commit 1f70de1 built to the final database from an empty `build/`, equals it byte for byte. Both revisions give
-`SIGNOFF PASS`, and their figures are recorded in `runs/signoff.csv`. Release 1.4's own release
-run, one `make signoff` from a clean checkout, has not been made yet, so release 1.3 (commit
-dd54a04, run r36) stays the current release.
+Release 1.4 is commit 8c823f9. Its release run r40 is one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of that commit with `build/` empty, OpenROAD at 8
+threads: 1 h 50 min, exit status 2 from the project's clock tree check alone. Both revisions
+give `SIGNOFF PASS` with `--release`, each with record 19 of 19 against the figures that
+candidate run r38's `--record` sign-offs wrote to `runs/signoff.csv`. Every stage database of
+A0 and both final layouts equal r38's byte for byte, so r38's stage figures are r40's too.
 
-| target | specification | A0, run r38 | A1, run r38 | source |
+| target | specification | A0, run r40 | A1, run r40 | source |
 |---|---|---|---|---|
-| sign-off | `SIGNOFF PASS` | pass, 29 passed, with `--record` | pass, 30 passed, with `--record` | sign-off |
+| sign-off | `SIGNOFF PASS` | pass, 30 passed, with `--release` | pass, 31 passed, with `--release` | sign-off |
 | setup, 137.5 MHz, every corner and mode | +0.117 ns or better | +0.164 ns (slow, functional) | +0.165 ns | sign-off |
 | hold, every corner and mode | +0.038 ns or better | +0.041 ns (fast), +0.104 ns (typical), +0.168 ns (slow), alike in scan shift | +0.040, +0.102, +0.167 ns | sign-off |
 | workload power | 54.74 mW (locked goal 64.0 mW) | 54.22 mW, of which clock buffers 12.63 mW | 54.21 mW | sign-off, `make power-split` |
@@ -50,9 +51,9 @@ dd54a04, run r36) stays the current release.
 | start of detailed routing, setup | within 0.1 ns of met | +0.043 ns | | `make modes` |
 | scan chains, four-state reset | every chain shifts, no X | 8 chains (1,275 cycles), pass; pass | pass; pass | own checks |
 
-## Release 1.3 against release 1.4's candidate
+## Release 1.3 against release 1.4
 
-| figure | release 1.3, run r36 | release 1.4, run r38 |
+| figure | release 1.3, run r36 | release 1.4, run r40 (equal to r38) |
 |---|---|---|
 | cell views from the tree stage on | kit's (capacitance ranges) | sign-off's |
 | global route: setup, diodes, nets over the antenna ratio at its end | -0.237 ns, 98, 153 | +0.043 ns, 120, 0 |
@@ -76,11 +77,12 @@ more slack than sign-off asks for; release 1.4's flow reads what sign-off reads 
 
 ## Status
 
-Release 1.3 is **released** and both its revisions are signed off (release run r36). Release
-1.4's candidate gives `SIGNOFF PASS` on both revisions with `--record` and meets every release
-1.4 target. Its release run is still to be made.
+Release 1.4 is **released** (commit 8c823f9, release run r40): both revisions give `SIGNOFF
+PASS` with `--release`, and every release 1.4 target of the specification is met; the clock
+tree check's unit skew budget still fails on the combiner (open items). Releases 1.0
+to 1.3 stay buildable from be5164d, e044778, ced10b9 and dd54a04.
 
-Closed in release 1.4's candidate: the extraction is independent of the session and checked by
+Closed in release 1.4: the extraction is independent of the session and checked by
 `make check-extraction`; the 0.30 ns between the flow and sign-off is split by cause in run
 record r37 (all of it the cell views) and closed; ECO, fix and mend add 168 cells; the power is
 under 54.74 mW; the spread grows 0.091 ns after the tree stage; the skew over all pins and the
@@ -90,7 +92,6 @@ port registers now pass at every corner; the start of detailed routing meets its
 
 | item | figure | cause |
 |---|---|---|
-| release 1.4's release run | not made | one `make signoff` from a clean checkout of the final commit, with `--release` on both revisions and the hand-off notes regenerated from it |
 | clock tree budgets (own check, `signoff/pending`) | the combiner's skew inside its unit: 0.409 ns at the slow corner and 0.329 ns at the typical one, against 0.30; every other figure passes at every corner | the combiner's spare flops and queue registers at the west and east ends of its band arrive last (2.573 ns), as in release 1.3; the tree is release 1.3's, its last attempt |
 | flat timing against the kit's newer cell views | not a sign-off figure | sign-off reads the platform's views; on release 1.3's layout the kit's newer views read the worst path 0.30 ns slower (run record r37), and release 1.4 repairs to sign-off's views only |
 
