@@ -246,9 +246,10 @@ zone that rounding alone leaves, in which H would never reach an estimate within
 ``2^(k-1)`` LSB of it.
 
 Until slot ``s`` has received a complete sounding after the core reset, every estimate of
-slot ``s`` writes ``H' = E``. A sounding is complete at every 256th estimate accepted for a
-slot (the groups may come in any order). A completed sounding starts the tracking of its
-slot when tracking is enabled.
+slot ``s`` writes ``H' = E``, the 256th included. Every 256th estimate accepted for a slot
+ends a sounding (the groups may come in any order). The sounding completes once that estimate
+has been written, so the tracking that it starts reads every estimate of it. A completed
+sounding starts the tracking of its slot when tracking is enabled.
 
 Two estimates of one group in flight hold ``est_ready`` low until the first one is written,
 so each update reads the H that the previous one wrote.
@@ -278,12 +279,14 @@ the opcode in header bits [31:28] sets the packet's kind and length. The link ha
 marker, so a packet ends with its last word and a new header is the only way to start the
 next one.
 
-The block executes the packets one at a time and in the order they arrive, each when its
-last word has arrived. The words cross to ``clk_core`` through an eight-word receive FIFO,
-and ``mac_rx_ready`` is high whenever that FIFO has room. The decoder takes one word per
+The block executes the packets one at a time and in the order they arrive, each at the
+``clk_core`` edge at which the decoder takes its last word (the fifth edge after that word's
+transfer when the receive FIFO is empty and the decoder idle). The words cross to
+``clk_core`` through an eight-word receive FIFO, and ``mac_rx_ready`` is high whenever that
+FIFO has room. The decoder takes one word per
 ``clk_core`` cycle, so the link runs at the full ``clk_mac`` rate except where the decoder
 waits. It waits for a codebook entry while the quantizer holds the codebook port, and for a
-status or feedback request while four reports are already queued.
+status or feedback request while the report queue is full (see Reports).
 
 Framing
 ~~~~~~~
@@ -366,22 +369,25 @@ Packets
 Fields not listed must be zero and are ignored. Every register that these packets write is
 0 after the core reset, so tracking is off and every slot has gain 0, codebook 0 and k = 0.
 
-A slot configuration takes effect in the cycle after its header arrives, and the tracker,
-the engines and the combiner use the new values from then on. An estimate or a tone already
-inside the block may still see the old ones, and so may the one group job that can be
-waiting at the engines' job port.
+A slot configuration is executed at the edge at which the decoder takes its header, and the
+tracker, the engines and the combiner use the new values from the next cycle on. An estimate
+or a tone already inside the block may still see the old ones, and so may the one group job
+that can be waiting at the engines' job port.
 
 A codebook load writes N consecutive entries from the first address, wrapping from 255 to 0.
 Each entry is a V matrix word (Q1.6, matrix layout) sent as two words, bits [31:0] first and
-bits [63:32] second, and it is written when its second word arrives. A load that is cut by a
-new header or by a reset keeps the entries already written. The quantizer has priority on
-the codebook port, so a load during tracking waits for free cycles, and each quantizer read
-returns either the whole old or the whole new entry. Firmware loads the books before it
-enables tracking, and again after every core reset, because the codebook memory is not
-cleared.
+bits [63:32] second, and it is written at the first ``clk_core`` edge after the decoder
+takes its second word at which the quantizer does not hold the codebook port. A load that is
+cut by a new header or by a reset keeps the entries already written. The quantizer has
+priority on the codebook port, so a load during tracking waits for free cycles, and each
+quantizer read returns either the whole old or the whole new entry. Firmware loads the books
+before it enables tracking, and again after every core reset, because the codebook memory is
+not cleared.
 
-While tracking is enabled, every completed sounding is a slot start. The started slot is
-marked pending, and a pending slot begins its tracking as soon as no slot is being tracked.
+While tracking is enabled, every completed sounding is a slot start, which marks its slot
+pending. Once no slot is being tracked, a pending slot begins its tracking at the ``clk_core``
+edge after the one at which it was marked pending or at which the running slot's tracking
+ended, so status word 1 can show it pending with none running for one cycle.
 A slot whose sounding completes while another slot (or the slot itself) is being tracked
 therefore waits until that slot's 256th combining write. When several slots are pending, the
 first one after the slot tracked last, in the order 0, 1, 2, 3, 0, begins next. A tracking
@@ -409,21 +415,32 @@ Reports
      - feedback
      - 65
      - header with [25:24] slot, then 64 words: byte ``i`` of word ``w`` is the feedback
-       index of group ``4w + i`` in its bits [5:0], with bits [7:6] zero
+       index of group ``4w + i`` in its bits [5:0], with bits [7:6] zero. Groups that no
+       tracking of the slot has written since power-up show undefined indices.
 
 Header bits other than the opcode and the slot are zero. Reports leave in the order in which
-they were requested or triggered. A request that arrives in the same cycle as a slot
-completion is queued after that completion's automatic report. The queue holds four reports,
-and an automatic report that finds it full is not sent.
+they were requested or triggered. The report queue holds four reports that have not started,
+and a report leaves it when its header enters the transmit FIFO. That FIFO holds eight words
+and its output register a ninth, and a status report starts only when all three of its words
+fit. With ``mac_tx_ready`` held low, for example, three status reports start and four more
+wait in the queue before the decoder waits at the next request. An automatic report that finds
+the queue full is not sent. In the cycle in which a slot completion queues its automatic
+report the decoder takes no request, so a request that reaches the decoder then is queued
+after that report. From the cycle in which the core sees the MAC side's alive flag fall until
+its FIFO halves are up again (see Handshake between the domains), a slot completion queues no
+automatic report.
 
-The two status words are taken in one ``clk_core`` cycle, after every packet that arrived
-before the request has been executed. A status report that follows another packet therefore
-shows its effect, which makes a status request a convenient way to wait for a
-configuration.
+The two status words are taken in one ``clk_core`` cycle, after every packet that the
+decoder took before the request has been executed. A status report that follows another
+packet therefore shows its effect, which makes a status request a convenient way to wait for
+a configuration.
 
 A feedback report reads the 256 feedback words of the memory and keeps the byte lane of its
-slot. The quantizer has priority on that memory, so when the slot is being tracked each group
-of the report shows the index either from before or from after that group's new write.
+slot. Each feedback word is read once the transmit FIFO has room for the report word that it
+fills, so a group shows the index current at that read. With ``mac_tx_ready`` held low that
+can be an index that a tracking wrote after the request. The quantizer has priority on that
+memory, so when the slot is being tracked each group of the report shows the index either from
+before or from after that group's new write.
 
 Status word
 ~~~~~~~~~~~
@@ -560,13 +577,51 @@ on working through it.
      - cleared
      - kept
    * - memory contents
-     - kept
+     - kept, apart from the words below
      - kept
 
+The core reset clears the registers that drive each SRAM's enable, write enable and address,
+so a core reset that asserts within the setup or hold time of an SRAM clock edge can upset the
+access at that edge. We take each SRAM input in that window as either its old or its new
+value, since the SRAM's data sheet gives no behaviour for a violation. A read then stays a
+read, apart from a quantizer read of CB, and a word can be corrupted only as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - access at that edge
+     - words that can be corrupted
+   * - T_s
+     - estimate update write
+     - the word being written, and any word whose address mixes the bits of that group with
+       those of the last estimate accepted, since the reset turns the bank's address to that
+       estimate's group
+   * - C_s and L_s
+     - result write
+     - the word being written
+   * - CB
+     - load entry write
+     - the entry being written
+   * - CB
+     - quantizer read
+     - any entry whose address mixes the bits of the read address with those of the last
+       entry loaded, because the reset turns the port into a write of that entry's data
+   * - FB
+     - quantizer write
+     - the slot's byte lane of the word being written, and of any word whose address mixes
+       the bits of that group with those of the group that a feedback report read last
+
+Nothing relies on these words after a core reset. Firmware loads the codebooks again, the
+tracker writes E into T until the slot's next complete sounding, and the slot's first
+tracking writes C and L before any tone uses them. A slot's feedback lane is rewritten by its
+next tracking, and until then a feedback report can show such a group's index undefined.
+
 A codebook entry whose second word the decoder has taken is written even when a MAC reset
-follows at once. Words still in the receive FIFO are lost, including those of complete packets that the
-decoder had not yet reached. The MAC repeats every packet that it is not sure the block has
-executed, and a status report received after a packet shows that the packet was executed.
+follows at once. Words still in the receive FIFO are lost, including those of complete
+packets that the decoder had not yet reached. The MAC repeats every packet that it is not
+sure the block has executed, and a status report received after a packet shows that the
+packet was executed.
 
 Handshake between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,10 +700,10 @@ before either side is released:
      - in periods
    * - ``rst_core_n``
      - 40 ns
-     - 4 ``clk_mac`` periods, 6 ``clk_core`` periods
+     - 4 ``clk_mac`` periods (5.5 ``clk_core`` periods)
    * - ``rst_mac_n``
      - 29.1 ns
-     - 4 ``clk_core`` periods, 3 ``clk_mac`` periods
+     - 4 ``clk_core`` periods (2.9 ``clk_mac`` periods)
 
 The resetting domain's own release adds at least two of its edges, which is the margin for
 setup at the flags. When both resets overlap, each still meets its own minimum, and the

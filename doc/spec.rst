@@ -58,10 +58,10 @@ Data flow
 ---------
 
 A sounding arrives as 256 estimates of one slot. The tracker updates T at each estimate, and
-the 256th estimate of a slot completes its sounding. If tracking is enabled, the sequencer
-then starts the slot and hands its groups to free engines. An engine reads H from T, runs
-pass 1, sends its two angles to the shared quantizer, gets V back from the codebook, runs
-pass 2 on ``H V`` and writes W and the two scales to C and L. The slot completes with its
+the 256th estimate of a slot completes its sounding once it has been written. If tracking is
+enabled, the sequencer then starts the slot and hands its groups to free engines. An engine
+reads H from T, runs pass 1, sends its two angles to the shared quantizer, gets V back from
+the codebook, runs pass 2 on ``H V`` and writes W and the two scales to C and L. The slot completes with its
 256th write, and its combining words become valid if they were not already.
 
 Data tones flow independently of tracking. Each tone reads the W and scale word of its slot
