@@ -266,9 +266,9 @@ Tracking slot ``s`` runs every group ``g`` of ``s`` through both Jacobi passes o
 3. SVD of the effective channel ``H V``, giving ``U`` and the singular values ``sigma_i``.
 4. ``W = S^-1 U^H`` and the two LLR scales, written to C and L at ``(s, g)``.
 
-The arithmetic, bit for bit, is given in the algorithm description. A slot completes when
-all 256 of its combining words are written. Each group takes at most 200 cycles from dispatch
-to its write, and a slot completes at most 12,800 cycles after it starts.
+The arithmetic, bit for bit, is given in the algorithm description. A slot completes at the
+``clk_core`` edge after its 256th combining write. Each group takes at most 200 cycles from
+dispatch to its write, and a slot completes at most 12,800 cycles after it starts.
 
 MAC link
 --------
@@ -282,8 +282,8 @@ next one.
 The block executes the packets one at a time and in the order they arrive, each at the
 ``clk_core`` edge at which the decoder takes its last word (the fifth edge after that word's
 transfer when the receive FIFO is empty and the decoder idle). The words cross to
-``clk_core`` through an eight-word receive FIFO, and ``mac_rx_ready`` is high whenever that
-FIFO has room. The decoder takes one word per
+``clk_core`` through a receive FIFO that holds eight words and its output register a ninth,
+and ``mac_rx_ready`` is high whenever that FIFO has room. The decoder takes one word per
 ``clk_core`` cycle, so the link runs at the full ``clk_mac`` rate except where the decoder
 waits. It waits for a codebook entry while the quantizer holds the codebook port, and for a
 status or feedback request while the report queue is full (see Reports).
@@ -389,10 +389,10 @@ pending. Once no slot is being tracked, a pending slot begins its tracking at th
 edge after the one at which it was marked pending or at which the running slot's tracking
 ended, so status word 1 can show it pending with none running for one cycle.
 A slot whose sounding completes while another slot (or the slot itself) is being tracked
-therefore waits until that slot's 256th combining write. When several slots are pending, the
-first one after the slot tracked last, in the order 0, 1, 2, 3, 0, begins next. A tracking
-dispatches groups 0 to 255 of its slot in order. Clearing tracking enable clears the pending
-bits, and a slot already being tracked still completes.
+therefore waits until that slot completes. When several slots are pending, the first one
+after the slot tracked last, in the order 0, 1, 2, 3, 0, begins next. A tracking dispatches
+groups 0 to 255 of its slot in order. Clearing tracking enable clears the pending bits, and a
+slot already being tracked still completes.
 
 A status or feedback request queues a report. With automatic feedback reports enabled, the
 completion of every slot also queues the feedback report of that slot.
@@ -423,12 +423,12 @@ they were requested or triggered. The report queue holds four reports that have 
 and a report leaves it when its header enters the transmit FIFO. That FIFO holds eight words
 and its output register a ninth, and a status report starts only when all three of its words
 fit. With ``mac_tx_ready`` held low, for example, three status reports start and four more
-wait in the queue before the decoder waits at the next request. An automatic report that finds
-the queue full is not sent. In the cycle in which a slot completion queues its automatic
-report the decoder takes no request, so a request that reaches the decoder then is queued
-after that report. From the cycle in which the core sees the MAC side's alive flag fall until
-its FIFO halves are up again (see Handshake between the domains), a slot completion queues no
-automatic report.
+wait in the queue before the decoder waits at the next request, so ``mac_rx_ready`` stays
+low after 16 one-word requests. An automatic report that finds the queue full is not sent.
+In the cycle in which a slot completion queues its automatic report the decoder takes no
+request, so a request that reaches the decoder then is queued after that report. From the
+cycle in which the core sees the MAC side's alive flag fall until its FIFO halves are up again
+(see Handshake between the domains), a slot completion queues no automatic report.
 
 The two status words are taken in one ``clk_core`` cycle, after every packet that the
 decoder took before the request has been executed. A status report that follows another
@@ -454,7 +454,8 @@ Status word
    * - [15:0]
      - slot time
      - ``clk_core`` cycles from the edge at which the last completed slot began its tracking
-       to the edge of its 256th combining write, saturating at 65,535
+       to the edge after its 256th combining write, at which the slot completes, saturating
+       at 65,535
    * - [19:16]
      - valid
      - bit ``s`` is ``slot_valid``: slot ``s`` has completed a tracking since the core reset
@@ -618,10 +619,10 @@ tracking writes C and L before any tone uses them. A slot's feedback lane is rew
 next tracking, and until then a feedback report can show such a group's index undefined.
 
 A codebook entry whose second word the decoder has taken is written even when a MAC reset
-follows at once. Words still in the receive FIFO are lost, including those of complete
-packets that the decoder had not yet reached. The MAC repeats every packet that it is not
-sure the block has executed, and a status report received after a packet shows that the
-packet was executed.
+follows at once. Words still in the receive FIFO or its output register are lost, including
+those of complete packets that the decoder had not yet reached. The MAC repeats every packet
+that it is not sure the block has executed, and a status report received after a packet
+shows that the packet was executed.
 
 Handshake between the domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,8 +61,9 @@ A sounding arrives as 256 estimates of one slot. The tracker updates T at each e
 the 256th estimate of a slot completes its sounding once it has been written. If tracking is
 enabled, the sequencer then starts the slot and hands its groups to free engines. An engine
 reads H from T, runs pass 1, sends its two angles to the shared quantizer, gets V back from
-the codebook, runs pass 2 on ``H V`` and writes W and the two scales to C and L. The slot completes with its
-256th write, and its combining words become valid if they were not already.
+the codebook, runs pass 2 on ``H V`` and writes W and the two scales to C and L. The slot
+completes at the edge after its 256th write, and its combining words become valid if they
+were not already.
 
 Data tones flow independently of tracking. Each tone reads the W and scale word of its slot
 and group, so a tone always sees a whole old or a whole new pair.
