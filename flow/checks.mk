@@ -39,3 +39,17 @@ prove-w-write-valid-reset:
 check-extraction: $(BUILD)/detail_route/done
 	scripts/check_extraction.sh $(BUILD)/detail_route/detail_route.odb $(BUILD)/ownchecks/extraction
 	scripts/check_extraction.sh $(BUILD)/detail_route/detail_route.odb $(BUILD)/ownchecks/extraction_selftest selftest
+
+# Antenna ratios in a final GDS by the kit's deck, made stricter: a layer's metal counts unless a
+# diffusion joins the gate through that layer or one below, and the SRAMs' own metal and gates
+# count. Run on A0's layout by default; ANTENNA_GDS_LAYOUT names A1's or A2's final folder. The
+# self-test runs the same deck on one kit SRAM, which must pass, and on a copy with a long wire on
+# one of its address pins, which must fail.
+ANTENNA_GDS_LAYOUT ?= $(BUILD)/final
+.PHONY: check-antenna-gds check-antenna-gds-selftest
+check-antenna-gds:
+	scripts/check_antenna_gds.sh $(ANTENNA_GDS_LAYOUT)/final.gds $(ANTENNA_GDS_LAYOUT)/final.def \
+	  $(ANTENNA_GDS_LAYOUT)/antenna_gds
+
+check-antenna-gds-selftest:
+	scripts/check_antenna_gds.sh selftest $(BUILD)/ownchecks/antenna_gds_selftest
