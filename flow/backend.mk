@@ -85,6 +85,15 @@ fix_VARS := FIX_HOLD_CELLS FIX_ANTENNA_ROUNDS FIX_PORT_INTERFACES FIX_PORT_SPREA
 mend_VARS := FIX_HOLD_CELLS FIX_ANTENNA_ROUNDS MEND_HOLD_MARGIN HOLD_TARGET ECO_SETUP_MARGIN ECO_PASSES SIGNAL_LAYERS LAYER_ADJUSTMENTS \
              ROUTE_END_ITERATION ANTENNA_CELL ANTENNA_MARGIN EXTRACT_C_FACTORS EXTRACT_CUT_RES SIGNOFF_VIEWS
 
+# antenna ratios at the SRAM inputs with the SRAM's own ratio added (flow/sram_antenna.tcl): each
+# SRAM pin whose sum comes within SRAM_ANTENNA_MARGIN percent of the limit gets a diode beside
+# it, in up to SRAM_ANTENNA_ROUNDS rounds. The GDS read 222 on one address pin where
+# check_antennas' 181.6 and the pin's own 39.7 make 221.2, so 10% covers what the two differ by.
+SRAM_ANTENNA_MARGIN  := 10
+SRAM_ANTENNA_ROUNDS  := 3
+sram_antenna_VARS := SRAM_ANTENNA_MARGIN SRAM_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN SRAM_LEFS SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_END_ITERATION \
+                     HOLD_TARGET EXTRACT_C_FACTORS EXTRACT_CUT_RES SIGNOFF_VIEWS
+
 # fill, final database and GDS
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 LAYER_MAP            := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -92,7 +101,7 @@ CELL_GDS             := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS             := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS SIGNOFF_VIEWS
 
-BACKEND_STAGES := cts global_route detail_route eco fix mend
+BACKEND_STAGES := cts global_route detail_route eco fix mend sram_antenna
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
 cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(FLOW_SDC)
@@ -102,6 +111,7 @@ eco_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/ec
 fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/clock_tree.tcl flow/clock_fix.tcl \
                        flow/fix.tcl
 mend_FILES          := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/mend.tcl
+sram_antenna_FILES  := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/sram_antenna.tcl
 final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place
 global_route_PREVIOUS := cts
@@ -109,20 +119,21 @@ detail_route_PREVIOUS := global_route
 eco_PREVIOUS          := detail_route
 fix_PREVIOUS          := eco
 mend_PREVIOUS         := fix
-final_PREVIOUS        := mend
+sram_antenna_PREVIOUS := mend
+final_PREVIOUS        := sram_antenna
 
 .PHONY: $(BACKEND_STAGES) final signoff
 $(foreach s,$(BACKEND_STAGES),$(eval $(call STAGE_RULES,$(s))))
 
 # The final stage runs two tools: OpenROAD for fill and the database, KLayout for the GDS.
-$(BUILD)/final/inputs.sha: FORCE $(BUILD)/mend/inputs.sha
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/sram_antenna/inputs.sha
 	@mkdir -p $(BUILD)/final
 	@{ sha256sum $(final_FILES); \
 	   echo '$(foreach v,$(COMMON_VARS) $(final_VARS),$(v)=$($(v)))'; \
-	   cat $(BUILD)/mend/inputs.sha; } | sha256sum > $@.new
+	   cat $(BUILD)/sram_antenna/inputs.sha; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/mend/done
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/sram_antenna/done
 	@echo "== final"
 	@rm -f $@
 	@STAGE_DIR=$(BUILD)/final BUILD=$(BUILD) $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
@@ -142,7 +153,7 @@ scan_shift_MODE_SDC   := flow/constraints/scan_shift.sdc
 scan_capture_MODE_SDC := flow/constraints/scan_capture.sdc
 scan_capture_MODE_FROM := scan_en
 MODE_THREADS          := 4
-MODE_STAGES           := place cts global_route detail_route eco fix mend
+MODE_STAGES           := place cts global_route detail_route eco fix mend sram_antenna
 place_MODE_ODB        := placed.odb
 place_MODE_PARASITICS := placement
 cts_MODE_PARASITICS   := global_routing
@@ -151,6 +162,7 @@ detail_route_MODE_PARASITICS := extracted
 eco_MODE_PARASITICS   := extracted
 fix_MODE_PARASITICS   := extracted
 mend_MODE_PARASITICS  := extracted
+sram_antenna_MODE_PARASITICS := extracted
 MODE_FILES := flow/common.tcl flow/backend.tcl flow/report_modes.tcl $(foreach m,$(MODE_NAMES),$($(m)_MODE_SDC))
 
 # each stage timed with the views that it was built with
@@ -191,7 +203,9 @@ modes: $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done)
 # database, A2 by its ECO on A1's, the sign-off command on all three, the project's own scan,
 # reset, floorplan and clock tree checks on the three final databases (SRAM outputs on A0's,
 # floorplan and spares on the placement too), their power splits, the layout and netlist
-# comparisons of A1 and A2 with the revisions before them, and the proofs of the engine logic.
+# comparisons of A1 and A2 with the revisions before them, the proofs of the engine logic, and
+# the antenna ratios in each revision's GDS by the stricter deck, each beside the rest once its
+# layout is there.
 # A1's RTL, synthesis, ECO and sign-off run beside A0's sign-off and checks, and A2's beside
 # A1's checks once A1's branch has ended, each sign-off on SIGNOFF_JOBS cores. A branch touches
 # no file of the stages before it, and its log is printed once it ends. SIGNOFF_FLAGS passes
@@ -204,6 +218,7 @@ signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done
 	status=0; \
 	mkdir -p $(A1_BUILD); \
 	$(MAKE) --no-print-directory a1-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(A1_BUILD)/signoff.log 2>&1 & a1=$$!; \
+	$(MAKE) --no-print-directory check-antenna-gds > $(BUILD)/final/antenna_gds.log 2>&1 & antenna0=$$!; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
 	$(MAKE) --no-print-directory power-split-selftest || status=1; \
@@ -218,8 +233,10 @@ signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done
 	$(MAKE) --no-print-directory check-clock-tree || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree-selftest || status=1; \
 	$(MAKE) --no-print-directory check-extraction || status=1; \
+	$(MAKE) --no-print-directory check-antenna-gds-selftest || status=1; \
 	wait $$a1 || status=1; \
 	cat $(A1_BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS_LAYOUT=$(A1_BUILD)/final > $(A1_BUILD)/final/antenna_gds.log 2>&1 & antenna1=$$!; \
 	mkdir -p $(A2_BUILD); \
 	$(MAKE) --no-print-directory a2-signoff SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > $(A2_BUILD)/signoff.log 2>&1 & a2=$$!; \
 	$(MAKE) --no-print-directory power-split POWER_RUN=build/signoff/$(DESIGN)_a1 POWER_NETLIST=$(A1_BUILD)/final/final.v \
@@ -233,6 +250,7 @@ signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done
 	$(MAKE) --no-print-directory compare-netlist-a1 || status=1; \
 	wait $$a2 || status=1; \
 	cat $(A2_BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory check-antenna-gds ANTENNA_GDS_LAYOUT=$(A2_BUILD)/final > $(A2_BUILD)/final/antenna_gds.log 2>&1 & antenna2=$$!; \
 	$(MAKE) --no-print-directory power-split POWER_RUN=build/signoff/$(DESIGN)_a2 POWER_NETLIST=$(A2_BUILD)/final/final.v \
 	  || status=1; \
 	scripts/sim_scan_shift.sh $(A2_FINAL_ODB) || status=1; \
@@ -248,4 +266,10 @@ signoff: $(BUILD)/final/done $(foreach s,$(MODE_STAGES),$(BUILD)/$(s)/modes.done
 	$(MAKE) --no-print-directory prove-theta-index || status=1; \
 	$(MAKE) --no-print-directory prove-norm-window || status=1; \
 	$(MAKE) --no-print-directory prove-w-write-valid-reset || status=1; \
+	wait $$antenna0 || status=1; \
+	echo "A0's GDS antenna check:"; cat $(BUILD)/final/antenna_gds.log; \
+	wait $$antenna1 || status=1; \
+	echo "A1's GDS antenna check:"; cat $(A1_BUILD)/final/antenna_gds.log; \
+	wait $$antenna2 || status=1; \
+	echo "A2's GDS antenna check:"; cat $(A2_BUILD)/final/antenna_gds.log; \
 	exit $$status

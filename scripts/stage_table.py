@@ -13,6 +13,7 @@ STAGES = [
     ("ECO", "eco/timing.rpt"),
     ("fix", "fix/timing.rpt"),
     ("mend", "mend/timing.rpt"),
+    ("SRAM antennas", "sram_antenna/timing.rpt"),
     ("final (with fill)", "final/timing.rpt"),
 ]
 
@@ -38,6 +39,7 @@ MODE_STAGES = [
     ("ECO", "eco"),
     ("fix", "fix"),
     ("mend", "mend"),
+    ("SRAM antennas", "sram_antenna"),
 ]
 MODES = ("func", "scan_shift", "scan_capture")
 CORNERS = ("slow", "typ", "fast")
@@ -134,7 +136,7 @@ def main():
         figures = read_report(path)
         cells = figures.get("instances")
         added = ""
-        if name in ("ECO", "fix", "mend") and cells is not None and previous_cells is not None:
+        if name in ("ECO", "fix", "mend", "SRAM antennas") and cells is not None and previous_cells is not None:
             added = f"{int(cells - previous_cells):+,}"
         hold = f"{figures['hold_wns_ns']:+.3f}"
         if "hold_wns_slow_ns" in figures:
