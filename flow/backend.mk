@@ -93,6 +93,7 @@ SRAM_ANTENNA_MARGIN  := 10
 SRAM_ANTENNA_ROUNDS  := 3
 sram_antenna_VARS := SRAM_ANTENNA_MARGIN SRAM_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN SRAM_LEFS SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_END_ITERATION \
                      HOLD_TARGET EXTRACT_C_FACTORS EXTRACT_CUT_RES SIGNOFF_VIEWS
+sram_mend_VARS := $(mend_VARS)
 
 # fill, final database and GDS
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -101,7 +102,7 @@ CELL_GDS             := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS             := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS SIGNOFF_VIEWS
 
-BACKEND_STAGES := cts global_route detail_route eco fix mend sram_antenna
+BACKEND_STAGES := cts global_route detail_route eco fix mend sram_antenna sram_mend
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
 cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(FLOW_SDC)
@@ -112,6 +113,7 @@ fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/cl
                        flow/fix.tcl
 mend_FILES          := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/mend.tcl
 sram_antenna_FILES  := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/sram_antenna.tcl
+sram_mend_FILES     := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/sram_mend.tcl
 final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place
 global_route_PREVIOUS := cts
@@ -120,20 +122,21 @@ eco_PREVIOUS          := detail_route
 fix_PREVIOUS          := eco
 mend_PREVIOUS         := fix
 sram_antenna_PREVIOUS := mend
-final_PREVIOUS        := sram_antenna
+sram_mend_PREVIOUS    := sram_antenna
+final_PREVIOUS        := sram_mend
 
 .PHONY: $(BACKEND_STAGES) final signoff
 $(foreach s,$(BACKEND_STAGES),$(eval $(call STAGE_RULES,$(s))))
 
 # The final stage runs two tools: OpenROAD for fill and the database, KLayout for the GDS.
-$(BUILD)/final/inputs.sha: FORCE $(BUILD)/sram_antenna/inputs.sha
+$(BUILD)/final/inputs.sha: FORCE $(BUILD)/sram_mend/inputs.sha
 	@mkdir -p $(BUILD)/final
 	@{ sha256sum $(final_FILES); \
 	   echo '$(foreach v,$(COMMON_VARS) $(final_VARS),$(v)=$($(v)))'; \
-	   cat $(BUILD)/sram_antenna/inputs.sha; } | sha256sum > $@.new
+	   cat $(BUILD)/sram_mend/inputs.sha; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/sram_antenna/done
+$(BUILD)/final/done: $(BUILD)/final/inputs.sha $(BUILD)/sram_mend/done
 	@echo "== final"
 	@rm -f $@
 	@STAGE_DIR=$(BUILD)/final BUILD=$(BUILD) $(OPENROAD) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
@@ -153,7 +156,7 @@ scan_shift_MODE_SDC   := flow/constraints/scan_shift.sdc
 scan_capture_MODE_SDC := flow/constraints/scan_capture.sdc
 scan_capture_MODE_FROM := scan_en
 MODE_THREADS          := 4
-MODE_STAGES           := place cts global_route detail_route eco fix mend sram_antenna
+MODE_STAGES           := place cts global_route detail_route eco fix mend sram_antenna sram_mend
 place_MODE_ODB        := placed.odb
 place_MODE_PARASITICS := placement
 cts_MODE_PARASITICS   := global_routing
@@ -163,6 +166,7 @@ eco_MODE_PARASITICS   := extracted
 fix_MODE_PARASITICS   := extracted
 mend_MODE_PARASITICS  := extracted
 sram_antenna_MODE_PARASITICS := extracted
+sram_mend_MODE_PARASITICS := extracted
 MODE_FILES := flow/common.tcl flow/backend.tcl flow/report_modes.tcl $(foreach m,$(MODE_NAMES),$($(m)_MODE_SDC))
 
 # each stage timed with the views that it was built with

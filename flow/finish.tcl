@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/backend.tcl
 use_signoff_views
-load_stage sram_antenna
+load_stage sram_mend
 
 # plain fill only, since decap cells break M1.b beside routed Metal1
 filler_placement $::env(FILL_CELLS)

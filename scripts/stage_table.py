@@ -14,6 +14,7 @@ STAGES = [
     ("fix", "fix/timing.rpt"),
     ("mend", "mend/timing.rpt"),
     ("SRAM antennas", "sram_antenna/timing.rpt"),
+    ("SRAM mend", "sram_mend/timing.rpt"),
     ("final (with fill)", "final/timing.rpt"),
 ]
 
@@ -40,6 +41,7 @@ MODE_STAGES = [
     ("fix", "fix"),
     ("mend", "mend"),
     ("SRAM antennas", "sram_antenna"),
+    ("SRAM mend", "sram_mend"),
 ]
 MODES = ("func", "scan_shift", "scan_capture")
 CORNERS = ("slow", "typ", "fast")
@@ -136,7 +138,7 @@ def main():
         figures = read_report(path)
         cells = figures.get("instances")
         added = ""
-        if name in ("ECO", "fix", "mend", "SRAM antennas") and cells is not None and previous_cells is not None:
+        if name in ("ECO", "fix", "mend", "SRAM antennas", "SRAM mend") and cells is not None and previous_cells is not None:
             added = f"{int(cells - previous_cells):+,}"
         hold = f"{figures['hold_wns_ns']:+.3f}"
         if "hold_wns_slow_ns" in figures:
