@@ -192,5 +192,9 @@ Sign-off figures are those of each release run's A0 unless a row says otherwise.
 
 Every release run exits with status 2 because the project's own clock tree check misses its
 budgets on every revision, a listed item in each release. In release 1.0 the A1 ``rtl`` item
-also ended ``SIGNOFF OPEN``. DRC and LVS are clean, and no slew, capacitance, fanout or
-antenna limit is exceeded, in every release.
+also ended ``SIGNOFF OPEN``. DRC and LVS are clean, and no slew, capacitance or fanout limit
+is exceeded, in every release. Sign-off's antenna check passes in every release, but it reads an
+SRAM only as its LEF states. No release was run through the stricter GDS antenna check
+(``make check-antenna-gds``), which came after release 1.5. On A0's layout rebuilt from release
+1.5's commit, it reads 221.5 on ``A_ADDR[1]`` of ``u_channel_tracker.g_bank[2]``'s SRAM, over
+the 220 that it accepts (A1 and A2 of that release were not run through it).

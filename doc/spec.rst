@@ -842,9 +842,9 @@ slow corner, 1.0 at the typical one and 0.88 at the fast one). OpenRCX applies e
 factor as a ratio to the one set before it, so the procedure sets it back to 1.0 and checks a
 sample of nets against the factor at every corner.
 
-After detailed routing the work goes in three stages, each on the previous stage's own
-extraction, and each routes again only the nets that it changes. An extraction inside a stage
-would drop the router's patches from the wires it keeps.
+After detailed routing the work goes in five stages, each on the previous stage's own
+database and extraction, and each routes again only the nets that it changes. An extraction
+inside a stage would drop the router's patches from the wires it keeps.
 
 1. ECO: electrical repair, a strong buffer on each long stage of a failing path, setup repair
    to 0.15 ns and hold repair to 0.04 ns, then antenna rounds.
@@ -855,6 +855,22 @@ would drop the router's patches from the wires it keeps.
 3. Mend: cells sized on paths that the fix stage's own routes left under 0.15 ns, and delay
    cells before pins they left under 0.04 ns of hold. The flow stops if any endpoint stays
    under 0.038 ns of hold at any corner.
+4. SRAM antennas: ``check_antennas`` counts of an SRAM input only the gate area in the SRAM's
+   LEF, not the SRAM's own metal on that gate, which the LEF gives as the pin's
+   ``ANTENNAMAXAREACAR`` (up to 70.2 of the 200 allowed, on ``A_ADDR[5]``). The GDS holds both,
+   and where the driver joins a net only through a higher layer they add up on the layers below
+   it. A route that changes moves such a sum to another pin, and A1 and A2 route the SRAM nets
+   again without adding cells, so every SRAM input that logic drives gets a diode on a free
+   site beside it. The other SRAM inputs (tie-offs and clocks) get one where ``check_antennas``'
+   cumulative ratio plus the pin's own comes within 10% of the limit. Every other cell keeps its
+   place and only the nets with a new diode are routed again. A diode that legalization moves
+   away from its pin can join the net only through a higher layer, so later rounds add another
+   diode where a pin stays within 10% of the limit, and ``repair_antennas`` repairs a net over
+   ``check_antennas``' own ratio. The flow stops if either remains after the third round.
+5. SRAM mend: the mend stage's work again, on the antenna stage's extraction. A diode slows the
+   edge at its SRAM pin, and the SRAM's hold time grows with that slew. In run r43 the antenna
+   stage left four SRAM input pins between 0.016 and 0.033 ns of hold at the fast corner. The
+   flow stops if any endpoint stays under 0.038 ns of hold at any corner.
 
 The setup margin is sign-off's 0.117 ns target and 0.03 ns for the stage's own new wires, and
 the hold margin is the 0.038 ns target rounded up. The leaves are sized on the global routes at
@@ -862,6 +878,15 @@ the tree stage, for 0.19 ns at the slow corner, before the balance. The extracti
 slews up to 12% over that estimate (90th percentile), so the fix stage should find few leaves
 over its limit. The global-route stage places its antenna diodes in rounds that route only the
 nets they change, until its check finds none.
+
+Sign-off's antenna check is ``check_antennas`` on the database, which sees of an SRAM only what
+its LEF states, and the kit's own deck counts a driver's diffusion on a gate's net whatever
+metal joins it. ``make check-antenna-gds`` runs the kit's antenna deck, made stricter at run
+time, on a revision's final GDS: a layer's metal counts unless a diffusion of more than
+0.16 um2 joins the gate through that layer or one below, and the SRAMs' own metal and gates
+count. The sign-off command's notes on closing in this kit accept a ratio up to 220 in this deck,
+so a gate over 220 fails and each gate from 200 to 220 is listed by its instance. ``make
+signoff`` checks A0, A1 and A2 this way, each in about 11 minutes.
 
 Release 1.4 targets, each at the slow, typical and fast corners unless it says otherwise:
 

@@ -17,6 +17,27 @@ and T3, and row E holds CB and FB in the north-east. The small square in the eng
 process monitor's keep-out, and the red bands along the SRAM pin edges are the SRAM output
 registers, placed beside their pins.
 
+## Main after release 1.5: antenna diodes at the SRAM inputs, run r43
+
+Main is **not signed off**. Sign-off's antenna check reads an SRAM only as its LEF states, and
+the kit's antenna deck, made stricter (`make check-antenna-gds`), fails release 1.5's A0 layout
+at 221.5 on `A_ADDR[1]` of the channel tracker's bank 2 SRAM, against the 220 that it accepts.
+Two stages now follow the mend stage: a diode beside each of the 850 SRAM inputs that logic
+drives (853 diodes and 8 more from `repair_antennas`, in three rounds), and a second mend for
+the hold that the diodes take (7 delay cells). Run record r43 gives the figures.
+
+| target | specification | A0, run r43 | source |
+|---|---|---|---|
+| stricter GDS antenna check | no gate over 220 | passes: no SRAM gate at 200 or over, and one flop's two gates at 200.2 (`u_jacobi_array.g_engine[0].u_engine.v[3][3]`), listed | `make check-antenna-gds` |
+| setup, slow | +0.117 ns or better | +0.166 ns | SRAM mend stage |
+| hold, fast / typical / slow | +0.038 ns or better | +0.038 / +0.099 / +0.167 ns | SRAM mend stage |
+| slew and capacitance | no pin over its limit | 42 SRAM input pins over the slew limit at the slow corner (worst 0.696 ns against 0.595 on `A_ADDR[4]` of the combiner's bank 2 matrix SRAM), 2 at the typical and fast corners, and 3 flop outputs at 305.9 fF against 300 fF: a miss | sign-off `electrical` |
+
+The diodes load the SRAM input nets, and no stage after them repairs slew or capacitance, so
+sign-off's electrical check fails on A0 (listed in `signoff/pending`). A1 and A2 were not
+rebuilt on this A0 and signed off in run r43 (RESULT_A12). Release 1.5 below stays the last
+signed-off state.
+
 ## Release 1.5, release run r42
 
 Release 1.5 adds revision A2, a metal-only respin of A1 on A0's unchanged base layers. A2 adds
@@ -105,7 +126,9 @@ more slack than sign-off asks for; release 1.4's flow reads what sign-off reads 
 
 ## Status
 
-Release 1.5 is **released** (commit 2c67e9f, release run r42): A0, A1 and A2 give `SIGNOFF
+Main after release 1.5 is **not signed off**: its A0 (run r43) passes the stricter GDS antenna
+check but fails sign-off's slew and capacitance limits at the SRAM inputs that the new diodes
+load (open items). Release 1.5 is **released** (commit 2c67e9f, release run r42): A0, A1 and A2 give `SIGNOFF
 PASS` with `--release`, and every target of the specification for A2 is met. A2's spare
 coverage is a figure and not a target, and the clock tree check's unit skew budget still fails
 on the combiner (open items). Releases 1.0 to 1.4 stay buildable from be5164d, e044778,
@@ -124,6 +147,7 @@ theirs only on the ECOs' nets.
 | item | figure | cause |
 |---|---|---|
 | clock tree budgets (own check, `signoff/pending`) | the combiner's skew inside its unit: 0.409 ns at the slow corner and 0.329 ns at the typical one (A1 and A2: 0.330), against 0.30; every other figure passes at every corner | the combiner's spare flops and queue registers at the west and east ends of its band arrive last (2.573 ns), as in release 1.3; the tree is release 1.3's, its last attempt, and A1 and A2 keep it |
+| slew and capacitance after the SRAM antenna diodes (`signoff/pending`) | run r43's A0: 42 SRAM input pins over the slew limit at the slow corner (worst 0.696 ns against 0.595), 2 at the typical and fast corners, 3 flop outputs at 305.9 fF against 300 fF | the diodes load the SRAM input nets, and no stage after them repairs slew or capacitance; release 1.5 passed |
 | flat timing against the kit's newer cell views | not a sign-off figure | sign-off reads the platform's views; on release 1.3's layout the kit's newer views read the worst path 0.30 ns slower (run record r37), and releases 1.4 and 1.5 repair to sign-off's views only |
 | A2's spare coverage | 113.0 um farthest cell place from a complete group, 2.24% of cell places beyond 60 um (nine groups used) | a figure, not a target: a group whose cells A2 connected no longer counts as complete, so the coverage shows the reach left for the next change; A0 and A1 pass the 60 um target |
 
@@ -149,7 +173,9 @@ The project needs the machine's `signoff` command (the project's sign-off), Yosy
 read_slang, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, SBY with z3 and ABC, Python 3 and the IHP SG13G2
 kit in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff run signoff/sanya_bfrx.toml` (A0),
 `signoff run signoff/sanya_bfrx_a1.toml` (A1) and `signoff run signoff/sanya_bfrx_a2.toml` (A2)
-counts as signed off.
+counts as signed off. Sign-off's antenna check reads an SRAM only as its LEF states, so `make
+check-antenna-gds` measures the antenna ratios in each revision's GDS with the SRAMs' own metal
+and gates.
 
 ## Building
 
@@ -168,6 +194,7 @@ counts as signed off.
 | `make check-dout` | every SRAM output register within about 100 um of its pin, on the final database |
 | `make check-clock-tree` | clock insertion and skew by clock, corner and unit, and the port registers against the mean arrival |
 | `make clock-spread` | `clk_core`'s spread at the slow corner after each stage from detailed routing on, against the tree stage's |
+| `make check-antenna-gds` | antenna ratios in A0's final GDS by the kit's deck, made stricter (a driver or diode counts only from the metal that joins it, SRAM metal and gates count); `ANTENNA_GDS_LAYOUT=build/sanya_bfrx_a1/final` or `_a2/final` for A1 or A2; `make check-antenna-gds-selftest` shows it failing on an SRAM copy with a long wire on an address pin |
 | `make check-extraction` | two extractions in one session write the same SPEF files, and release 1.3's procedure stops on its second |
 | `make compare-layout` | A1 against A0, and A2 against A0 and A1: only metal and via layers may differ, and copies with one cell moved or resized must fail |
 | `make compare-netlist` | A1 against A0 outside A1's changed nets, A2 against A1 outside A2's and A2 against A0 outside both ECOs' nets: every cell and connection there must be the same, and copies with a connection moved must fail |
