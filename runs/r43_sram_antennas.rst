@@ -108,11 +108,15 @@ repairs slew or capacitance: the SRAM mend stage repairs setup and hold only. Th
 fail in scan shift. Setup, hold, corners, power, placement, grid, antenna, equivalence and
 crossings pass. A1, rebuilt by ``make a1-eco`` on this A0, fails the same way at the slow corner
 (41 SRAM pins, worst 0.6974 ns, and the same three flop outputs at up to 306.4 fF), and its
-frozen check passes.
+frozen check passes. ``make check-antenna-gds`` on A1's GDS passes with the same two
+flop gates at 200.2 listed and no SRAM gate at 200 or over, so A1's routes of the SRAM nets
+keep the diodes' protection.
 
 The next step is an electrical repair in the SRAM mend stage, as the fix stage does it: a
 strong buffer at each driver over its limit and a buffer beside each SRAM input still over its
 slew limit, with the diode kept on the pin's side of the buffer.
 
-Not run in r43: ``make signoff`` as a whole, the release bars, the mode reports of the new
-stages, the clock tree check and the hand-off. REST
+Not run or not finished in r43: ``make signoff`` as a whole, the release bars, A0's and A1's
+DRC and LVS (still running when this record was written), A2's ECO on this A1 (still running),
+its GDS antenna check and sign-off, the mode reports of the new stages, the clock tree check,
+the layout comparisons and the hand-off.

@@ -34,8 +34,11 @@ the hold that the diodes take (7 delay cells). Run record r43 gives the figures.
 | slew and capacitance | no pin over its limit | 42 SRAM input pins over the slew limit at the slow corner (worst 0.696 ns against 0.595 on `A_ADDR[4]` of the combiner's bank 2 matrix SRAM), 2 at the typical and fast corners, and 3 flop outputs at 305.9 fF against 300 fF: a miss | sign-off `electrical` |
 
 The diodes load the SRAM input nets, and no stage after them repairs slew or capacitance, so
-sign-off's electrical check fails on A0 (listed in `signoff/pending`). A1 and A2 were not
-rebuilt on this A0 and signed off in run r43 (RESULT_A12). Release 1.5 below stays the last
+sign-off's electrical check fails on A0 (listed in `signoff/pending`). A1, rebuilt by its ECO on
+this A0, passes the stricter GDS antenna check with the same flop listed, passes sign-off's
+frozen check and fails its electrical check the same way at the slow corner (41 SRAM input
+pins, worst 0.697 ns). A2 was not rebuilt, checked or signed off on this A0 in run r43, and A0's
+DRC and LVS on run r43 had not finished when this was written. Release 1.5 below stays the last
 signed-off state.
 
 ## Release 1.5, release run r42
