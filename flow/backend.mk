@@ -93,7 +93,10 @@ SRAM_ANTENNA_MARGIN  := 10
 SRAM_ANTENNA_ROUNDS  := 3
 sram_antenna_VARS := SRAM_ANTENNA_MARGIN SRAM_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN SRAM_LEFS SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_END_ITERATION \
                      HOLD_TARGET EXTRACT_C_FACTORS EXTRACT_CUT_RES SIGNOFF_VIEWS
-sram_mend_VARS := $(mend_VARS)
+# slew and capacitance on the nets with a diode (flow/sram_mend.tcl): an SRAM input or a driver
+# whose check comes within SRAM_ELECTRICAL_MARGIN percent of its limit gets a buffer
+SRAM_ELECTRICAL_MARGIN := 10
+sram_mend_VARS := $(mend_VARS) SRAM_ELECTRICAL_MARGIN FIX_MACRO_BUFFER ECO_WIRE_BUFFER
 
 # fill, final database and GDS
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
