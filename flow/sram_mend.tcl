@@ -161,8 +161,19 @@ set before [net_pins]
 set old_cells [cell_masters]
 global_route -start_incremental
 
-# A buffer beside each SRAM input, driving the pin and the diodes that stand nearer to it than
-# to any other SRAM input of the net.
+# the SRAM pin that each diode of the antenna stage was put beside, from that stage's report
+set diode_pins [dict create]
+set file [open $build_dir/sram_antenna/sram_antenna.rpt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^(sram_antenna_diode_\d+) at \(.*\) um, [0-9.]+ um from (\S+)$} $line -> diode pin]} {
+    dict set diode_pins $diode $pin
+  }
+}
+close $file
+if {![dict size $diode_pins]} { error "no diode read from the antenna stage's report" }
+
+# A buffer beside each SRAM input, driving the pin, the diodes put beside it and any other diode
+# that stands nearer to it than to any other SRAM input of the net.
 set buffered 0
 dict for {name item} $sram_pins {
   lassign $item net pin why
@@ -171,7 +182,12 @@ dict for {name item} $sram_pins {
     expr {[is_block_pin $load] ? $load : [continue]}}]
   set loads [list $pin]
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {[[[sta::sta_to_db_pin $load] getInst] getMaster] ne [[ord::get_db] findMaster $::env(ANTENNA_CELL)]} continue
+    set diode [[sta::sta_to_db_pin $load] getInst]
+    if {[$diode getMaster] ne [[ord::get_db] findMaster $::env(ANTENNA_CELL)]} continue
+    if {[dict exists $diode_pins [$diode getName]]} {
+      if {[dict get $diode_pins [$diode getName]] eq [string map {\\ {}} [get_full_name $pin]]} { lappend loads $load }
+      continue
+    }
     lassign [pin_xy $load] dx dy
     set nearest ""
     set best 1e18
@@ -190,6 +206,7 @@ dict for {name item} $sram_pins {
     -buffer_name sram_pin_buf_ -net_name sram_pin_net_
   incr buffered
   note "buffer beside [string map {\\ {}} $name] for it and [expr {[llength $loads] - 1}] diodes"
+  if {[llength $loads] == 1} { note "  no diode on the pin's side of the buffer" }
 }
 
 # A strong buffer at each driver named, for all its loads.
