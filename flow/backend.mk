@@ -93,10 +93,14 @@ SRAM_ANTENNA_MARGIN  := 10
 SRAM_ANTENNA_ROUNDS  := 3
 sram_antenna_VARS := SRAM_ANTENNA_MARGIN SRAM_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN SRAM_LEFS SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_END_ITERATION \
                      HOLD_TARGET EXTRACT_C_FACTORS EXTRACT_CUT_RES SIGNOFF_VIEWS
-# slew and capacitance on the nets with a diode (flow/sram_mend.tcl): an SRAM input or a driver
-# whose check comes within SRAM_ELECTRICAL_MARGIN percent of its limit gets a buffer
+# slew and capacitance on the nets with a diode and the nets over a limit
+# (flow/sram_electrical.tcl): an SRAM input or a driver whose check comes within
+# SRAM_ELECTRICAL_MARGIN percent of its limit gets a buffer; setup and hold after it in the SRAM
+# mend stage (flow/sram_mend.tcl)
 SRAM_ELECTRICAL_MARGIN := 10
-sram_mend_VARS := $(mend_VARS) SRAM_ELECTRICAL_MARGIN FIX_MACRO_BUFFER ECO_WIRE_BUFFER
+sram_electrical_VARS := SRAM_ELECTRICAL_MARGIN FIX_MACRO_BUFFER ECO_WIRE_BUFFER FIX_ANTENNA_ROUNDS ANTENNA_CELL ANTENNA_MARGIN \
+                        SIGNAL_LAYERS LAYER_ADJUSTMENTS ROUTE_END_ITERATION EXTRACT_C_FACTORS EXTRACT_CUT_RES SIGNOFF_VIEWS
+sram_mend_VARS := $(mend_VARS)
 
 # fill, final database and GDS
 FILL_CELLS           := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -105,7 +109,7 @@ CELL_GDS             := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS             := $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 final_VARS := FILL_CELLS LAYER_MAP CELL_GDS SRAM_GDS SIGNOFF_VIEWS
 
-BACKEND_STAGES := cts global_route detail_route eco fix mend sram_antenna sram_mend
+BACKEND_STAGES := cts global_route detail_route eco fix mend sram_antenna sram_electrical sram_mend
 export $(sort $(foreach s,$(BACKEND_STAGES) final,$($(s)_VARS)))
 
 cts_FILES           := flow/common.tcl flow/backend.tcl flow/clock_tree.tcl flow/clock_plan.tcl flow/cts.tcl $(FLOW_SDC)
@@ -116,7 +120,8 @@ fix_FILES           := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/cl
                        flow/fix.tcl
 mend_FILES          := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/mend.tcl
 sram_antenna_FILES  := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/sram_antenna.tcl
-sram_mend_FILES     := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/sram_mend.tcl
+sram_electrical_FILES := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/electrical_check.tcl flow/sram_electrical.tcl
+sram_mend_FILES     := flow/common.tcl flow/backend.tcl flow/eco_lib.tcl flow/electrical_check.tcl flow/sram_mend.tcl
 final_FILES         := flow/common.tcl flow/backend.tcl flow/finish.tcl flow/gds.py
 cts_PREVIOUS          := place
 global_route_PREVIOUS := cts
@@ -125,7 +130,8 @@ eco_PREVIOUS          := detail_route
 fix_PREVIOUS          := eco
 mend_PREVIOUS         := fix
 sram_antenna_PREVIOUS := mend
-sram_mend_PREVIOUS    := sram_antenna
+sram_electrical_PREVIOUS := sram_antenna
+sram_mend_PREVIOUS    := sram_electrical
 final_PREVIOUS        := sram_mend
 
 .PHONY: $(BACKEND_STAGES) final signoff
@@ -159,7 +165,7 @@ scan_shift_MODE_SDC   := flow/constraints/scan_shift.sdc
 scan_capture_MODE_SDC := flow/constraints/scan_capture.sdc
 scan_capture_MODE_FROM := scan_en
 MODE_THREADS          := 4
-MODE_STAGES           := place cts global_route detail_route eco fix mend sram_antenna sram_mend
+MODE_STAGES           := place cts global_route detail_route eco fix mend sram_antenna sram_electrical sram_mend
 place_MODE_ODB        := placed.odb
 place_MODE_PARASITICS := placement
 cts_MODE_PARASITICS   := global_routing
@@ -169,6 +175,7 @@ eco_MODE_PARASITICS   := extracted
 fix_MODE_PARASITICS   := extracted
 mend_MODE_PARASITICS  := extracted
 sram_antenna_MODE_PARASITICS := extracted
+sram_electrical_MODE_PARASITICS := extracted
 sram_mend_MODE_PARASITICS := extracted
 MODE_FILES := flow/common.tcl flow/backend.tcl flow/report_modes.tcl $(foreach m,$(MODE_NAMES),$($(m)_MODE_SDC))
 

@@ -99,7 +99,7 @@ check-clock-tree-selftest: $(BUILD)/final/done
 
 # clk_core's spread at the slow corner after each stage that follows detailed routing, extracted
 # as sign-off extracts, against the tree stage's own figure on global routes
-CLOCK_SPREAD_STAGES := detail_route eco fix mend sram_antenna sram_mend final
+CLOCK_SPREAD_STAGES := detail_route eco fix mend sram_antenna sram_electrical sram_mend final
 .PHONY: clock-spread
 clock-spread: $(BUILD)/final/done
 	@grep "^clk_core arrivals" $(BUILD)/cts/cts.log | tail -1 | sed "s/^/cts: /"

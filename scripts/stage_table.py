@@ -14,6 +14,7 @@ STAGES = [
     ("fix", "fix/timing.rpt"),
     ("mend", "mend/timing.rpt"),
     ("SRAM antennas", "sram_antenna/timing.rpt"),
+    ("SRAM electrical", "sram_electrical/timing.rpt"),
     ("SRAM mend", "sram_mend/timing.rpt"),
     ("final (with fill)", "final/timing.rpt"),
 ]
@@ -41,6 +42,7 @@ MODE_STAGES = [
     ("fix", "fix"),
     ("mend", "mend"),
     ("SRAM antennas", "sram_antenna"),
+    ("SRAM electrical", "sram_electrical"),
     ("SRAM mend", "sram_mend"),
 ]
 MODES = ("func", "scan_shift", "scan_capture")
