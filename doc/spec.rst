@@ -842,7 +842,7 @@ slow corner, 1.0 at the typical one and 0.88 at the fast one). OpenRCX applies e
 factor as a ratio to the one set before it, so the procedure sets it back to 1.0 and checks a
 sample of nets against the factor at every corner.
 
-After detailed routing the work goes in five stages, each on the previous stage's own
+After detailed routing the work goes in six stages, each on the previous stage's own
 database and extraction, and each routes again only the nets that it changes. An extraction
 inside a stage would drop the router's patches from the wires it keeps.
 
@@ -867,10 +867,25 @@ inside a stage would drop the router's patches from the wires it keeps.
    away from its pin can join the net only through a higher layer, so later rounds add another
    diode where a pin stays within 10% of the limit, and ``repair_antennas`` repairs a net over
    ``check_antennas``' own ratio. The flow stops if either remains after the third round.
-5. SRAM mend: the mend stage's work again, on the antenna stage's extraction. A diode slows the
-   edge at its SRAM pin, and the SRAM's hold time grows with that slew. In run r43 the antenna
-   stage left four SRAM input pins between 0.016 and 0.033 ns of hold at the fast corner. The
-   flow stops if any endpoint stays under 0.038 ns of hold at any corner.
+5. SRAM electrical: slew and capacitance on every net that carries a diode and on every net
+   with a pin over a limit, on the antenna stage's extraction. Each diode is load on its net, up
+   to 70 um from its pin, on nets that the fix stage sized for the SRAM pins alone, and the
+   antenna stage's routes move wires beside the nets they change. An SRAM input whose slew at
+   any corner comes within 10% of its limit gets a buffer beside it that drives the pin and the
+   diodes put beside that pin, so each diode stays on the pin's side of the buffer; a driver
+   whose load, or any other load's slew, comes within 10% of its limit gets a strong buffer at
+   its output. Only the changed nets are routed again, with antenna rounds after. Timing is left
+   to the next stage: until the new nets are routed, a net whose loads moved behind a new buffer
+   still carries its old wire, so a strong buffer that speeds a slow net up reads as meeting
+   hold at its loads when it does not.
+6. SRAM mend: the mend stage's setup and hold repair on the electrical stage's extraction. A
+   diode slows the edge at its SRAM pin, the SRAM's hold time grows with that slew, and a
+   buffer on a slow net speeds its loads up, so delay cells go before pins under 0.04 ns of
+   hold. A delay cell goes in front of its pin alone, so a diode stays on the net before it.
+
+Both stages stop the flow on any pin over its slew or capacitance limit at any corner on their
+own extraction, and the SRAM mend stage on any endpoint under 0.038 ns of hold at any corner.
+Fanout is left to sign-off, which counts a diode as capacitance and not as fanout.
 
 The setup margin is sign-off's 0.117 ns target and 0.03 ns for the stage's own new wires, and
 the hold margin is the 0.038 ns target rounded up. The leaves are sized on the global routes at

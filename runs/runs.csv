@@ -45,3 +45,4 @@ r40,8209ad9,3,final,43251,2258.9 x 1413.7,0.164,0,0.041,0 (FastRoute),deck clean
 r41,a0e8e56,3,A2 ECO on r40's A1,43251,2258.9 x 1413.7,0.165,0,0.039,0 (FastRoute),deck clean; router 0,950477,"revision A2 from the spare lattice (make a2-eco twice on r40's A1, the same database both times, 7 min 37 s each): 16 lattice gates and one lattice flop from nine groups, no cell added, moved or resized, 33 nets routed again; every crossing under 1 mm and one cycle (worst +0.997 ns, the clear); one antenna net repaired by moving its guides up; no hold load under 0.05 ns; A2 SIGNOFF PASS (30 passed) with --record; compare-layout, compare-netlist, floorplan (coverage 113.0 um, 2.24% beyond 60 um), scan shift and reset pass"
 r42,a0e8e56,3,final,43251,2258.9 x 1413.7,0.164,0,0.041,0 (FastRoute),deck clean; router 0,950477,"release 1.5: one make signoff SIGNOFF_FLAGS=--release from a clean clone of 2c67e9f with build/ empty (2 h 27 min; exit 2 from the clock tree check alone); A0 and A1 equal release 1.4's byte for byte and A2 equals r41's; A0 SIGNOFF PASS (30 passed), A1 and A2 SIGNOFF PASS (31 passed each) with --release, record 19 of 19 each; A2 setup +0.165 ns, hold +0.039 ns, 54.22 mW; A2 layout and netlist comparisons, floorplan with its coverage figure (113.0 um, 2.24%), scan and reset pass; combiner unit skew 0.409 ns the only clock tree miss"
 r43,a0e8e56,3,final,43251,2258.9 x 1413.7,0.166,0,0.038,0 (FastRoute),see run record,not read,"antenna diodes at the SRAM inputs (make final on b9d84bf's stages to mend and 0da3f73's two new stages): 850 diodes beside the SRAM inputs that logic drives, 3 second diodes and 8 from repair_antennas in three rounds, 7 delay cells in the SRAM mend stage; make check-antenna-gds on A0's GDS passes (no SRAM gate at 200 or over, one flop at 200.2; release 1.5's A0 read 221.5 on an SRAM address pin); sign-off electrical fails on 42 SRAM input slews and 3 flop output loads, a listed miss"
+r44,a0e8e56,3,sram_mend (second version),43251,2258.9 x 1413.7,0.160,0,-0.086,0 (FastRoute),not read,not read,"electrical repair after the SRAM antenna diodes (make final from an empty build/): the first version read no report (sta::with_output_to_variable ran them in its own scope) and passed a bad layout, not signed off; the second buffered 76 SRAM inputs and 5 drivers and stopped on hold (-0.086 ns at the fast corner on A_ADDR[7] behind the strong buffer at w_write_group[7]); the third, with hold in a stage of its own, had not finished when recorded"

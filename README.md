@@ -17,29 +17,33 @@ and T3, and row E holds CB and FB in the north-east. The small square in the eng
 process monitor's keep-out, and the red bands along the SRAM pin edges are the SRAM output
 registers, placed beside their pins.
 
-## Main after release 1.5: antenna diodes at the SRAM inputs, run r43
+## Main after release 1.5: antenna diodes at the SRAM inputs, runs r43 and r44
 
-Main is **not signed off**. Sign-off's antenna check reads an SRAM only as its LEF states, and
-the kit's antenna deck, made stricter (`make check-antenna-gds`), fails release 1.5's A0 layout
-at 221.5 on `A_ADDR[1]` of the channel tracker's bank 2 SRAM, against the 220 that it accepts.
-Two stages now follow the mend stage: a diode beside each of the 850 SRAM inputs that logic
-drives (853 diodes and 8 more from `repair_antennas`, in three rounds), and a second mend for
-the hold that the diodes take (7 delay cells). Run record r43 gives the figures.
+Main is **not signed off**, and its flow has not yet finished a layout. Sign-off's antenna
+check reads an SRAM only as its LEF states, and the kit's antenna deck, made stricter (`make
+check-antenna-gds`), fails release 1.5's A0 layout at 221.5 on `A_ADDR[1]` of the channel
+tracker's bank 2 SRAM, against the 220 that it accepts. Three stages now follow the mend stage
+(specification, section "Closure after routing"): a diode beside each of the 850 SRAM inputs
+that logic drives, an electrical repair of the nets that the diodes load, and a second mend of
+setup and hold.
 
-| target | specification | A0, run r43 | source |
-|---|---|---|---|
-| stricter GDS antenna check | no gate over 220 | passes: no SRAM gate at 200 or over, and one flop's two gates at 200.2 (`u_jacobi_array.g_engine[0].u_engine.v[3][3]`), listed | `make check-antenna-gds` |
-| setup, slow | +0.117 ns or better | +0.166 ns | SRAM mend stage |
-| hold, fast / typical / slow | +0.038 ns or better | +0.038 / +0.099 / +0.167 ns | SRAM mend stage |
-| slew and capacitance | no pin over its limit | 42 SRAM input pins over the slew limit at the slow corner (worst 0.696 ns against 0.595 on `A_ADDR[4]` of the combiner's bank 2 matrix SRAM), 2 at the typical and fast corners, and 3 flop outputs at 305.9 fF against 300 fF: a miss | sign-off `electrical` |
+The last finished layout is of commit bb57a5b (run r43), whose flow had no electrical repair
+after the diodes. On that layout the stricter GDS antenna check passes on A0 and A1 (no SRAM gate
+at 200 or over; one flop's two gates at 200.2, `u_jacobi_array.g_engine[0].u_engine.v[3][3]`,
+listed), and sign-off's electrical check fails: 42 SRAM input pins over the slew limit at the
+slow corner (worst 0.696 ns against 0.595 on `A_ADDR[4]` of the combiner's bank 2 matrix SRAM),
+2 at the typical and fast corners, and 3 flop outputs at 305.9 fF against 300 fF (listed in
+`signoff/pending`). Run record r43 gives the figures.
 
-The diodes load the SRAM input nets, and no stage after them repairs slew or capacitance, so
-sign-off's electrical check fails on A0 (listed in `signoff/pending`). A1, rebuilt by its ECO on
-this A0, passes the stricter GDS antenna check with the same flop listed, passes sign-off's
-frozen check and fails its electrical check the same way at the slow corner (41 SRAM input
-pins, worst 0.697 ns). A2 was not rebuilt, checked or signed off on this A0 in run r43, and A0's
-DRC and LVS on run r43 had not finished when this was written. Release 1.5 below stays the last
-signed-off state.
+The electrical repair stage (run r44) finds on the antenna stage's extraction 76 SRAM inputs
+within 10% of their slew limit and 5 drivers within 10% of their capacitance limit, among them
+the three flop outputs, which carry no diode, and buffers them. Its first layout with the
+repair stopped on hold: the strong buffer that it put at `u_combiner.u_banks.w_write_group[7]`
+sped the `A_ADDR[7]` nets of seven combiner SRAMs up, to -0.086 ns of hold at the fast corner,
+where the session, before routing, still read the old wire. Hold is now mended in a stage of its
+own on the repaired layout's extraction; that layout had not finished when this was written, so
+neither A0 nor A1 and A2 on it has been checked or signed off. Release 1.5 (commit 2c67e9f)
+below stays the last signed-off state.
 
 ## Release 1.5, release run r42
 
@@ -129,9 +133,10 @@ more slack than sign-off asks for; release 1.4's flow reads what sign-off reads 
 
 ## Status
 
-Main after release 1.5 is **not signed off**: its A0 (run r43) passes the stricter GDS antenna
-check but fails sign-off's slew and capacitance limits at the SRAM inputs that the new diodes
-load (open items). Release 1.5 is **released** (commit 2c67e9f, release run r42): A0, A1 and A2 give `SIGNOFF
+Main after release 1.5 is **not signed off**: its flow, with the electrical repair after the
+SRAM antenna diodes (run r44), has not finished a layout, and the last finished layout, of commit
+bb57a5b (run r43), passes the stricter GDS antenna check but fails sign-off's slew and
+capacitance limits at the SRAM inputs that the diodes load (open items). Release 1.5 is **released** (commit 2c67e9f, release run r42): A0, A1 and A2 give `SIGNOFF
 PASS` with `--release`, and every target of the specification for A2 is met. A2's spare
 coverage is a figure and not a target, and the clock tree check's unit skew budget still fails
 on the combiner (open items). Releases 1.0 to 1.4 stay buildable from be5164d, e044778,
@@ -150,7 +155,7 @@ theirs only on the ECOs' nets.
 | item | figure | cause |
 |---|---|---|
 | clock tree budgets (own check, `signoff/pending`) | the combiner's skew inside its unit: 0.409 ns at the slow corner and 0.329 ns at the typical one (A1 and A2: 0.330), against 0.30; every other figure passes at every corner | the combiner's spare flops and queue registers at the west and east ends of its band arrive last (2.573 ns), as in release 1.3; the tree is release 1.3's, its last attempt, and A1 and A2 keep it |
-| slew and capacitance after the SRAM antenna diodes (`signoff/pending`) | run r43's A0: 42 SRAM input pins over the slew limit at the slow corner (worst 0.696 ns against 0.595), 2 at the typical and fast corners, 3 flop outputs at 305.9 fF against 300 fF | the diodes load the SRAM input nets, and no stage after them repairs slew or capacitance; release 1.5 passed |
+| slew and capacitance after the SRAM antenna diodes (`signoff/pending`) | run r43's A0 (commit bb57a5b): 42 SRAM input pins over the slew limit at the slow corner (worst 0.696 ns against 0.595), 2 at the typical and fast corners, 3 flop outputs at 305.9 fF against 300 fF | the diodes load the SRAM input nets, and r43's flow had no stage after them to repair slew or capacitance; the electrical repair stage (run r44) buffers 76 SRAM inputs and 5 drivers, and its layout had not finished when this was written; release 1.5 passed |
 | flat timing against the kit's newer cell views | not a sign-off figure | sign-off reads the platform's views; on release 1.3's layout the kit's newer views read the worst path 0.30 ns slower (run record r37), and releases 1.4 and 1.5 repair to sign-off's views only |
 | A2's spare coverage | 113.0 um farthest cell place from a complete group, 2.24% of cell places beyond 60 um (nine groups used) | a figure, not a target: a group whose cells A2 connected no longer counts as complete, so the coverage shows the reach left for the next change; A0 and A1 pass the 60 um target |
 
@@ -208,7 +213,7 @@ and gates.
 | `make signoff` | the three revisions from a clean checkout, the sign-off command on each (A1's branch beside A0's sign-off, A2's beside A1's checks; `SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the three revisions |
 | `make handoff-notes RUN=... COMMIT=...` | the integration notes' clock arrivals, cell counts, chain lengths and port slacks from a hand-off, naming the run; `make handoff-notes-selftest` shows it failing on broken copies |
-| `make modes` | every stage's database from placement to the mend stage timed in the functional, scan shift and scan capture constraint sets at the slow, typical and fast corners |
+| `make modes` | every stage's database from placement to the SRAM mend stage timed in the functional, scan shift and scan capture constraint sets at the slow, typical and fast corners |
 | `python3 scripts/stage_table.py build/sanya_bfrx` | setup, hold and cell counts of every stage, as a table for a run record; with `--modes`, each stage's figures in every mode from `make modes` |
 
 `build/` is the only output folder. A stage reruns when the content of its scripts, settings
