@@ -77,7 +77,23 @@ Repair, third version: two stages
 The repair is now a stage of its own, SRAM electrical, which adds the buffers, routes and
 extracts; the SRAM mend stage then repairs setup and hold on that extraction, and both stop on
 any slew or capacitance violation at any corner (specification, section "Closure after
-routing"). Its run started at 03:29 UTC and had not finished when this record was written.
+routing"). Its run started at 03:29 UTC. The SRAM electrical stage ended at about 04:00:
+
+.. code-block:: text
+
+   buffers beside SRAM inputs: 76, strong buffers at drivers: 5
+   nets with new or moved pins: 127
+   antenna round 1: 7 nets over the ratio
+   antenna round 2: 0 nets over the ratio
+   after the electrical repair: 0 antenna nets, 103 cells added
+   slew and capacitance violations at slow, typ, fast: 0
+
+On its own extraction the worst slew is 0.56 ns against 0.60 at the slow corner
+(``A_WEN`` of the combiner's bank 2 scales SRAM) and 0.42 ns against 0.48 at the typical corner
+(``A_DIN[55]`` of the bank 1 matrix SRAM); the farthest buffer stands 59.9 um from its pin.
+Setup reads +0.129 ns and hold -0.080 ns at the fast corner, -0.030 ns at the typical corner and
++0.049 ns at the slow one, which the SRAM mend stage repairs next. The SRAM mend stage was still
+running when this record was written.
 
 Not run in r44: a finished layout of the third version, its GDS antenna check, sign-off of A0,
 A1's and A2's ECOs on it and their checks, the layout and netlist comparisons, the clock tree

@@ -41,8 +41,11 @@ the three flop outputs, which carry no diode, and buffers them. Its first layout
 repair stopped on hold: the strong buffer that it put at `u_combiner.u_banks.w_write_group[7]`
 sped the `A_ADDR[7]` nets of seven combiner SRAMs up, to -0.086 ns of hold at the fast corner,
 where the session, before routing, still read the old wire. Hold is now mended in a stage of its
-own on the repaired layout's extraction; that layout had not finished when this was written, so
-neither A0 nor A1 and A2 on it has been checked or signed off. Release 1.5 (commit 2c67e9f)
+own on the repaired layout's extraction. In run r44 the electrical stage left no pin over its
+slew or capacitance limit at any corner on its own extraction (worst slew 0.56 ns against 0.60
+at the slow corner), with setup at +0.129 ns and hold at -0.080 ns at the fast corner for the
+SRAM mend stage to repair; that stage had not finished when this was written, so neither A0
+nor A1 and A2 on it has been checked or signed off. Release 1.5 (commit 2c67e9f)
 below stays the last signed-off state.
 
 ## Release 1.5, release run r42
